@@ -114,6 +114,8 @@ count are dropped. Both cases set the length error bit of the status word.
 3.3 Layout Packet
 -----------------
 
+A layout packet is one beat with the fields in the following table.
+
 ============ ============ ====================================================
 Bits         Field        Range
 ============ ============ ====================================================
@@ -134,7 +136,8 @@ type is dropped and sets the format error bit.
 A status packet requests one status word. The word is sent on ``stat_data``
 with ``stat_valid`` high for exactly one cycle, after every earlier packet has
 been ingested. Its fields reflect every earlier packet, and no later one. The
-``stat_`` port has no ready input and is never stalled.
+``stat_`` port has no ready input and is never stalled. The fields of the
+word are given in the following table.
 
 =========== ============================ =====================================
 Bits        Field                        Meaning
@@ -150,19 +153,24 @@ Bits        Field                        Meaning
 [63:32]     primitives                   Primitive packets ingested, modulo 2^32
 =========== ============================ =====================================
 
-The error bits are sticky and only reset clears them.
+The error bits are sticky and only reset clears them. The ``held`` field is
+sampled in the cycle the word is formed. While quads are being accepted and
+retired its value is therefore bounded by the slot rules of section 4.1 but
+not fixed, and it is exact only when no quad is in flight.
 
-In stepping A1, ``slot_exhausted`` is set when ingest stalls with all 128
-slots held, and only reset clears it.
+In stepping A1, ``slot_exhausted`` is set in any cycle in which
+``setup_valid`` is high, the next beat is the first beat of a packet and all
+128 slots are held (``held`` = 128). Only reset clears it.
 
 3.5 Stream Flow Control
 -----------------------
 
-``setup_ready`` can be low in any cycle. It is low in particular:
+``setup_ready`` can be low in any cycle. It is low in particular in the
+following cases.
 
-* while the next beat would be the first beat of a packet and the next slot in
-  the ring is still held, so every packet waits until the next slot is free;
-* in the cycle after a component beat is accepted, because ingest writes one
+* While the next beat would be the first beat of a packet and the next slot in
+  the ring is still held, so every packet waits until the next slot is free.
+* In the cycle after a component beat is accepted, because ingest writes one
   component a cycle.
 
 A primitive's first beat is therefore accepted only once its slot has been
@@ -177,8 +185,8 @@ allocated to it. The rasterizer can rely on this, as section 4.2 states.
 Primitive packets take slots in ring order from slot 0 after reset, so the slot
 of a primitive is its sequence number since reset modulo 128. A slot is held
 from the acceptance of its primitive's header until the last quad of the
-primitive has been accepted and every quad of the primitive has left the
-router. Layout, status and unknown packets take no slot.
+primitive has been accepted and every quad of the primitive has been retired
+by its slice (section 7.4). Layout, status and unknown packets take no slot.
 
 4.2 Quad Rules
 --------------
@@ -222,12 +230,12 @@ of their slots.
 ---------
 
 A wave holds up to eight quads (32 lanes) of one layout. A slice closes its
-open wave:
+open wave in the following cases.
 
-* when the wave holds eight quads;
-* when the next quad that takes a lane has another layout, which then opens a
-  new wave;
-* after 128 consecutive cycles in which the slice accepts no quad.
+* The wave holds eight quads.
+* The next quad that takes a lane has another layout, and that quad opens a
+  new wave.
+* 128 consecutive cycles pass in which the slice accepts no quad.
 
 5.2 Beats
 ---------
@@ -313,7 +321,9 @@ wave that was open or partly sent when reset was sampled.
 
 ``atr_slice`` is the hardened partition, instantiated four times as
 ``u_slice0`` to ``u_slice3``. Every slice port is registered at the slice
-boundary, and every port is on the slice's south edge.
+boundary, and every port is on the slice's south edge. The top sends a slice no
+transfer while that slice's ``rst_n`` is low. The ports are listed
+in the following table.
 
 ========================= ===== ======== =====================================
 Port                      Dir   Width    Description
@@ -360,10 +370,11 @@ shd_layout                out   7        Wave layout
 Port 0 always carries the older quad. ``quad_valid[1]`` is high only with
 ``quad_valid[0]``, and a quad on port 1 is accepted only in a cycle in which
 the quad on port 0 is accepted. ``quad_ready`` is registered. A slice raises
-``quad_ready[0]`` only when a quad of the largest layout accepted in that cycle
-would complete in the wave buffer within 20 cycles, and ``quad_ready[1]`` only
-when two such quads would. The top presents a quad only when its slot is
-ready, so every slice has received the slot's commit before it sees the quad.
+``quad_ready[0]`` only when a quad of the largest layout, if accepted in that
+cycle, would complete in the wave buffer within 20 cycles, and
+``quad_ready[1]`` only when two such quads would. The top presents a quad only
+when its slot is ready, so every slice has received the slot's commit before it
+sees the quad.
 
 7.2 Coefficient Port
 --------------------
