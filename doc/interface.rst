@@ -397,7 +397,9 @@ for that slot has arrived since it last read them. It has at most one request
 outstanding and sends the next one only after the return of the last. Word
 ``w`` of slot ``s`` is held in flat store bank ``(s + w) mod 4`` at address
 ``{s[6:2], w}``. The top grants each bank to one slice a cycle, in round-robin
-order, and returns a granted word a fixed number of cycles later.
+order. A request on ``flat_req_`` in cycle t returns on ``flat_rsp_`` in
+cycle t + 3 when it wins its bank at once, and one cycle later for each
+round it loses, so by cycle t + 6 at most.
 
 7.4 Retire Port
 ---------------

@@ -1,0 +1,286 @@
+// ============================================================================
+// atr_top_quad_queue.sv : quad ports and in-order queue of one slice
+// ============================================================================
+
+module atr_top_quad_queue
+  import atr_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
+
+  input  logic [1:0]                quad_valid,
+  output logic [1:0]                quad_ready,
+  input  logic [2*SLOT_W-1:0]       quad_slot,
+  input  logic [2*OFFSET_W-1:0]     quad_x,
+  input  logic [2*OFFSET_W-1:0]     quad_y,
+  input  logic [2*COVERAGE_W-1:0]   quad_coverage,
+  input  logic [1:0]                quad_last,
+
+  output logic [1:0]                accept_valid,
+  output logic [2*SLOT_W-1:0]       accept_slot,
+  output logic [1:0]                accept_last,
+  input  logic [2*NI_W-1:0]         accept_ni,
+  input  logic [2*NF_W-1:0]         accept_nf,
+
+  input  logic [SLOT_W-1:0]         ready_pointer,
+  input  logic [SLOT_W:0]           loading_count,
+
+  output logic [1:0]                slice_quad_valid,
+  input  logic [1:0]                slice_quad_ready,
+  output logic [2*SLOT_W-1:0]       slice_quad_slot,
+  output logic [2*OFFSET_W-1:0]     slice_quad_x,
+  output logic [2*OFFSET_W-1:0]     slice_quad_y,
+  output logic [2*COVERAGE_W-1:0]   slice_quad_coverage,
+  output logic [2*NI_W-1:0]         slice_quad_ni,
+  output logic [2*NF_W-1:0]         slice_quad_nf
+);
+
+  // Entries 0 and 1 are the slice's port registers. The depth counts the
+  // port and stage registers too, so it bounds every quad held here.
+  localparam int DEPTH   = 6;
+  localparam int COUNT_W = 3;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0]      slot;
+    logic [OFFSET_W-1:0]    x;
+    logic [OFFSET_W-1:0]    y;
+    logic [COVERAGE_W-1:0]  coverage;
+    logic                   last;
+  } port_quad_t;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0]      slot;
+    logic [OFFSET_W-1:0]    x;
+    logic [OFFSET_W-1:0]    y;
+    logic [COVERAGE_W-1:0]  coverage;
+    logic [NI_W-1:0]        ni;
+    logic [NF_W-1:0]        nf;
+  } queue_quad_t;
+
+  logic [1:0]           ready_q;
+  logic [1:0]           port_accept;
+
+  assign port_accept = quad_valid & ready_q;
+
+  // ==========================================================================
+  // Port and stage registers
+  // ==========================================================================
+
+  logic [1:0]           port_valid_q;
+  logic [1:0]           stage_valid_q;
+  port_quad_t           stage_quad_q [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= '0;
+    end else begin
+      port_valid_q <= port_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid_q <= '0;
+    end else begin
+      stage_valid_q <= port_valid_q;
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+
+    logic port_clk;
+    logic stage_clk;
+
+    atr_clock_gate u_port_gate (
+      .clk       (clk),
+      .enable    (port_accept[port]),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    port_quad_t port_register_q;
+    port_quad_t stage_register_q;
+
+    always_ff @(posedge port_clk) begin
+      port_register_q.slot     <= quad_slot[port*SLOT_W +: SLOT_W];
+      port_register_q.x        <= quad_x[port*OFFSET_W +: OFFSET_W];
+      port_register_q.y        <= quad_y[port*OFFSET_W +: OFFSET_W];
+      port_register_q.coverage <= quad_coverage[port*COVERAGE_W +: COVERAGE_W];
+      port_register_q.last     <= quad_last[port];
+    end
+
+    atr_clock_gate u_stage_gate (
+      .clk       (clk),
+      .enable    (port_valid_q[port]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_register_q <= port_register_q;
+    end
+
+    assign stage_quad_q[port] = stage_register_q;
+
+    assign accept_slot[port*SLOT_W +: SLOT_W] = stage_quad_q[port].slot;
+    assign accept_last[port]                  = stage_quad_q[port].last;
+
+  end
+
+  assign accept_valid = stage_valid_q;
+
+  // ==========================================================================
+  // Arrivals in acceptance order
+  // ==========================================================================
+
+  queue_quad_t          arrival [2];
+  queue_quad_t          staged [2];
+  logic [1:0]           arrival_count;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      staged[port].slot     = stage_quad_q[port].slot;
+      staged[port].x        = stage_quad_q[port].x;
+      staged[port].y        = stage_quad_q[port].y;
+      staged[port].coverage = stage_quad_q[port].coverage;
+      staged[port].ni       = accept_ni[port*NI_W +: NI_W];
+      staged[port].nf       = accept_nf[port*NF_W +: NF_W];
+    end
+    arrival[0]    = stage_valid_q[0] ? staged[0] : staged[1];
+    arrival[1]    = staged[1];
+    arrival_count = 2'(stage_valid_q[0]) + 2'(stage_valid_q[1]);
+  end
+
+  // ==========================================================================
+  // Queue
+  // ==========================================================================
+
+  queue_quad_t          entry_q [DEPTH];
+  queue_quad_t          entry_next [DEPTH];
+  logic [DEPTH-1:0]     entry_load;
+  logic [COUNT_W-1:0]   count_q;
+  logic [COUNT_W-1:0]   count_next;
+  logic [1:0]           present_q;
+  logic [1:0]           taken;
+  logic [1:0]           pop_count;
+
+  assign taken     = present_q & slice_quad_ready;
+  assign pop_count = 2'(taken[0]) + 2'(taken[1]);
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (index + int'(pop_count) < int'(count_q)) begin
+        entry_next[index] = entry_q[index + int'(pop_count)];
+      end else if (index + int'(pop_count) == int'(count_q)) begin
+        entry_next[index] = arrival[0];
+      end else begin
+        entry_next[index] = arrival[1];
+      end
+      entry_load[index] = index < int'(count_next) &&
+                          (pop_count != '0 || index >= int'(count_q));
+    end
+  end
+
+  assign count_next = count_q - COUNT_W'(pop_count) + COUNT_W'(arrival_count);
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+
+    logic        entry_clk;
+    queue_quad_t entry_register_q;
+
+    atr_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load[index]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_register_q <= entry_next[index];
+    end
+
+    assign entry_q[index] = entry_register_q;
+
+  end
+
+  // ==========================================================================
+  // Presentation to the slice
+  // ==========================================================================
+
+  // A slot is ready when it is outside the loading window that starts at
+  // ready_pointer. Readiness only grows while a quad of the slot is held,
+  // so judging the next head from this cycle's window is safe.
+  function automatic logic slot_ready(input logic [SLOT_W-1:0] slot);
+    logic [SLOT_W-1:0] distance;
+    distance   = slot - ready_pointer;
+    slot_ready = {1'b0, distance} >= loading_count;
+  endfunction
+
+  logic                 present_head;
+  logic                 present_second;
+
+  assign present_head   = count_next != '0 && slot_ready(entry_next[0].slot);
+  assign present_second = present_head && count_next >= COUNT_W'(2) && slot_ready(entry_next[1].slot);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count_q   <= '0;
+      present_q <= '0;
+    end else begin
+      count_q   <= count_next;
+      present_q <= {present_second, present_head};
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_slice_port
+    assign slice_quad_slot[port*SLOT_W +: SLOT_W]             = entry_q[port].slot;
+    assign slice_quad_x[port*OFFSET_W +: OFFSET_W]            = entry_q[port].x;
+    assign slice_quad_y[port*OFFSET_W +: OFFSET_W]            = entry_q[port].y;
+    assign slice_quad_coverage[port*COVERAGE_W +: COVERAGE_W] = entry_q[port].coverage;
+    assign slice_quad_ni[port*NI_W +: NI_W]                   = entry_q[port].ni;
+    assign slice_quad_nf[port*NF_W +: NF_W]                   = entry_q[port].nf;
+  end
+
+  assign slice_quad_valid = present_q;
+
+  // ==========================================================================
+  // Quad ready, one cycle ahead
+  // ==========================================================================
+
+  logic [COUNT_W-1:0]   occupancy_q;
+  logic [COUNT_W-1:0]   occupancy_next;
+
+  assign occupancy_next = occupancy_q + COUNT_W'(port_accept[0]) + COUNT_W'(port_accept[1]) -
+                          COUNT_W'(pop_count);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      occupancy_q <= '0;
+    end else begin
+      occupancy_q <= occupancy_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else if (!reset_n) begin
+      ready_q <= 2'b11;
+    end else begin
+      ready_q[0] <= occupancy_next <= COUNT_W'(DEPTH - 1);
+      ready_q[1] <= occupancy_next <= COUNT_W'(DEPTH - 2);
+    end
+  end
+
+  assign quad_ready = ready_q;
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(taken[1] && !taken[0]));
+  assert property (@(posedge clk) disable iff (!reset_n)
+    occupancy_q <= COUNT_W'(DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_n)
+    count_q <= COUNT_W'(DEPTH));
+
+endmodule
