@@ -372,9 +372,12 @@ Port 0 always carries the older quad. ``quad_valid[1]`` is high only with
 the quad on port 0 is accepted. ``quad_ready`` is registered. A slice raises
 ``quad_ready[0]`` only when a quad of the largest layout, if accepted in that
 cycle, would complete in the wave buffer within 20 cycles, and
-``quad_ready[1]`` only when two such quads would. The top presents a quad only
-when its slot is ready, so every slice has received the slot's commit before it
-sees the quad.
+``quad_ready[1]`` only when two such quads would. With one buffer write a
+cycle and about 14 cycles from acceptance to the first interpolated write, two
+quads of the largest layout never both fit in the window at 8 lanes, so
+``quad_ready[1]`` stays low and port 1 is held in reserve for a wider buffer
+write path. The top presents a quad only when its slot is ready, so every
+slice has received the slot's commit before it sees the quad.
 
 7.2 Coefficient Port
 --------------------
@@ -391,8 +394,8 @@ for that slot.
 7.3 Flat Port
 -------------
 
-A slice reads the flat words of a slot only when a quad with Nf above zero has
-another slot than the quad before it that had Nf above zero, or when a commit
+A slice reads the flat words of a slot only when a quad with Nf above zero
+that takes a lane has another slot than the last such quad before it, or when a commit
 for that slot has arrived since it last read them. It has at most one request
 outstanding and sends the next one only after the return of the last. Word
 ``w`` of slot ``s`` is held in flat store bank ``(s + w) mod 4`` at address
