@@ -175,6 +175,9 @@ following cases.
 
 A primitive's first beat is therefore accepted only once its slot has been
 allocated to it. The rasterizer can rely on this, as section 4.2 states.
+The type of a packet is known only once its first beat has been accepted, so
+layout and status packets wait for a free slot too. A status word therefore
+never reports ``held`` = 128 in stepping A0.
 
 4. Slots and Quads
 ==================
