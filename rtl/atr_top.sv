@@ -99,11 +99,12 @@ module atr_top
   // ==========================================================================
 
   logic                   ready_event;
-  logic [7:0]             accept_valid;
-  logic [8*SLOT_W-1:0]    accept_slot;
-  logic [7:0]             accept_last;
-  logic [8*NI_W-1:0]      accept_ni;
-  logic [8*NF_W-1:0]      accept_nf;
+  logic [3:0]             accept_valid;
+  logic [4*SLOT_W-1:0]    accept_slot;
+  logic [3:0]             accept_last;
+  logic [4*SLOT_W-1:0]    lookup_slot;
+  logic [4*NI_W-1:0]      lookup_ni;
+  logic [4*NF_W-1:0]      lookup_nf;
   logic [3:0]             retire_valid;
   logic [4*SLOT_W-1:0]    retire_slot;
   logic [SLOT_W-1:0]      broadcast_slot;
@@ -122,8 +123,9 @@ module atr_top
     .accept_valid   (accept_valid),
     .accept_slot    (accept_slot),
     .accept_last    (accept_last),
-    .accept_ni      (accept_ni),
-    .accept_nf      (accept_nf),
+    .lookup_slot    (lookup_slot),
+    .lookup_ni      (lookup_ni),
+    .lookup_nf      (lookup_nf),
     .retire_valid   (retire_valid),
     .retire_slot    (retire_slot),
     .broadcast_slot (broadcast_slot),
@@ -227,11 +229,12 @@ module atr_top
       .quad_y              (quad_y[2*slice*OFFSET_W +: 2*OFFSET_W]),
       .quad_coverage       (quad_coverage[2*slice*COVERAGE_W +: 2*COVERAGE_W]),
       .quad_last           (quad_last[2*slice +: 2]),
-      .accept_valid        (accept_valid[2*slice +: 2]),
-      .accept_slot         (accept_slot[2*slice*SLOT_W +: 2*SLOT_W]),
-      .accept_last         (accept_last[2*slice +: 2]),
-      .accept_ni           (accept_ni[2*slice*NI_W +: 2*NI_W]),
-      .accept_nf           (accept_nf[2*slice*NF_W +: 2*NF_W]),
+      .accept_valid        (accept_valid[slice]),
+      .accept_slot         (accept_slot[slice*SLOT_W +: SLOT_W]),
+      .accept_last         (accept_last[slice]),
+      .lookup_slot         (lookup_slot[slice*SLOT_W +: SLOT_W]),
+      .lookup_ni           (lookup_ni[slice*NI_W +: NI_W]),
+      .lookup_nf           (lookup_nf[slice*NF_W +: NF_W]),
       .ready_pointer       (ready_pointer),
       .loading_count       (loading_count),
       .slice_quad_valid    (slice_quad_valid[slice]),

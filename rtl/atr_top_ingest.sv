@@ -270,13 +270,37 @@ module atr_top_ingest
   // Ready, one cycle ahead
   // ==========================================================================
 
+  // The free bits of the ring slot and the one after it come from registers
+  // one cycle behind slot_free. Slots ahead of the ring only change from
+  // held to free, so the lag can only hold a packet back for one more cycle.
+  logic [2:0]           free_window;
+  logic                 advance;
+  logic                 free_here_q;
+  logic                 free_next_q;
+
+  always_comb begin
+    for (int offset = 0; offset < 3; offset++) begin
+      free_window[offset] = slot_free[ring_q + SLOT_W'(offset)];
+    end
+  end
+
+  assign advance = accept && header_primitive;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_here_q <= 1'b1;
+      free_next_q <= 1'b1;
+    end else begin
+      free_here_q <= advance ? free_window[1] : free_window[0];
+      free_next_q <= advance ? free_window[2] : free_window[1];
+    end
+  end
+
   // The next beat may be taken when the work of every accepted beat ends in
   // the coming cycle, its slot is free if it opens a packet, and the staging
   // buffer has room.
   logic                 busy_after;
   logic                 first_after;
-  logic                 free_here;
-  logic                 free_next_slot;
   logic                 slot_ok;
   logic                 ready_next;
 
@@ -284,10 +308,8 @@ module atr_top_ingest
                       (second_next && fill_left_next != '0) ||
                       (fill_next && fill_left_next > NI_W'(1));
 
-  assign first_after    = accept ? setup_last : expect_first_q;
-  assign free_here      = slot_free[ring_q];
-  assign free_next_slot = slot_free[ring_q + SLOT_W'(1)];
-  assign slot_ok        = !first_after || (accept && header_primitive ? free_next_slot : free_here);
+  assign first_after = accept ? setup_last : expect_first_q;
+  assign slot_ok     = !first_after || (advance ? free_next_q : free_here_q);
   assign ready_next     = !busy_after && slot_ok && stage_free_q >= 8'(STAGE_MARGIN);
 
   always_ff @(posedge clk) begin

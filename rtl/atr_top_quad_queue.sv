@@ -18,11 +18,12 @@ module atr_top_quad_queue
   input  logic [2*COVERAGE_W-1:0]   quad_coverage,
   input  logic [1:0]                quad_last,
 
-  output logic [1:0]                accept_valid,
-  output logic [2*SLOT_W-1:0]       accept_slot,
-  output logic [1:0]                accept_last,
-  input  logic [2*NI_W-1:0]         accept_ni,
-  input  logic [2*NF_W-1:0]         accept_nf,
+  output logic                      accept_valid,
+  output logic [SLOT_W-1:0]         accept_slot,
+  output logic                      accept_last,
+  output logic [SLOT_W-1:0]         lookup_slot,
+  input  logic [NI_W-1:0]           lookup_ni,
+  input  logic [NF_W-1:0]           lookup_nf,
 
   input  logic [SLOT_W-1:0]         ready_pointer,
   input  logic [SLOT_W:0]           loading_count,
@@ -37,8 +38,8 @@ module atr_top_quad_queue
   output logic [2*NF_W-1:0]         slice_quad_nf
 );
 
-  // Entries 0 and 1 are the slice's port registers. The depth counts the
-  // port and stage registers too, so it bounds every quad held here.
+  // DEPTH bounds every quad held here, port, hold and count stage included.
+  // Entries 0 and 1 of the queue are the slice's port registers.
   localparam int DEPTH   = 6;
   localparam int COUNT_W = 3;
 
@@ -65,12 +66,11 @@ module atr_top_quad_queue
   assign port_accept = quad_valid & ready_q;
 
   // ==========================================================================
-  // Port and stage registers
+  // Port registers
   // ==========================================================================
 
   logic [1:0]           port_valid_q;
-  logic [1:0]           stage_valid_q;
-  port_quad_t           stage_quad_q [2];
+  port_quad_t           port_quad_q [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,18 +80,10 @@ module atr_top_quad_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage_valid_q <= '0;
-    end else begin
-      stage_valid_q <= port_valid_q;
-    end
-  end
-
   for (genvar port = 0; port < 2; port++) begin : g_port
 
-    logic port_clk;
-    logic stage_clk;
+    logic       port_clk;
+    port_quad_t port_register_q;
 
     atr_clock_gate u_port_gate (
       .clk       (clk),
@@ -99,9 +91,6 @@ module atr_top_quad_queue
       .scan_en   (scan_en),
       .gated_clk (port_clk)
     );
-
-    port_quad_t port_register_q;
-    port_quad_t stage_register_q;
 
     always_ff @(posedge port_clk) begin
       port_register_q.slot     <= quad_slot[port*SLOT_W +: SLOT_W];
@@ -111,52 +100,92 @@ module atr_top_quad_queue
       port_register_q.last     <= quad_last[port];
     end
 
-    atr_clock_gate u_stage_gate (
-      .clk       (clk),
-      .enable    (port_valid_q[port]),
-      .scan_en   (scan_en),
-      .gated_clk (stage_clk)
-    );
-
-    always_ff @(posedge stage_clk) begin
-      stage_register_q <= port_register_q;
-    end
-
-    assign stage_quad_q[port] = stage_register_q;
-
-    assign accept_slot[port*SLOT_W +: SLOT_W] = stage_quad_q[port].slot;
-    assign accept_last[port]                  = stage_quad_q[port].last;
+    assign port_quad_q[port] = port_register_q;
 
   end
 
-  assign accept_valid = stage_valid_q;
-
   // ==========================================================================
-  // Arrivals in acceptance order
+  // Intake, one quad a cycle
   // ==========================================================================
 
-  queue_quad_t          arrival [2];
-  queue_quad_t          staged [2];
-  logic [1:0]           arrival_count;
+  // The oldest waiting quad (hold register, then port 0, then port 1) moves
+  // to the count stage. At most one other quad waits, and it moves to the
+  // hold register. The ready logic below keeps that bound, so no quad waits
+  // more than one extra cycle for its count.
+  logic                 hold_valid_q;
+  port_quad_t           hold_quad_q;
+  logic                 intake_valid;
+  port_quad_t           intake;
+  logic                 leftover_valid;
+  port_quad_t           leftover;
 
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      staged[port].slot     = stage_quad_q[port].slot;
-      staged[port].x        = stage_quad_q[port].x;
-      staged[port].y        = stage_quad_q[port].y;
-      staged[port].coverage = stage_quad_q[port].coverage;
-      staged[port].ni       = accept_ni[port*NI_W +: NI_W];
-      staged[port].nf       = accept_nf[port*NF_W +: NF_W];
+  assign intake_valid   = hold_valid_q || port_valid_q != '0;
+  assign intake         = hold_valid_q ? hold_quad_q :
+                          port_valid_q[0] ? port_quad_q[0] : port_quad_q[1];
+  assign leftover_valid = hold_valid_q ? port_valid_q != '0 : port_valid_q == 2'b11;
+  assign leftover       = hold_valid_q && port_valid_q[0] ? port_quad_q[0] : port_quad_q[1];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_valid_q <= 1'b0;
+    end else begin
+      hold_valid_q <= leftover_valid;
     end
-    arrival[0]    = stage_valid_q[0] ? staged[0] : staged[1];
-    arrival[1]    = staged[1];
-    arrival_count = 2'(stage_valid_q[0]) + 2'(stage_valid_q[1]);
   end
+
+  logic                 hold_clk;
+
+  atr_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (leftover_valid),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_quad_q <= leftover;
+  end
+
+  // ==========================================================================
+  // Count stage
+  // ==========================================================================
+
+  // The quad waits here for one cycle while the slot table counts it and
+  // looks up its layout. The lookup spans all 128 slots, so it starts from
+  // this register and has the whole cycle.
+  logic                 accept_valid_q;
+  port_quad_t           counted_q;
+  logic                 counted_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accept_valid_q <= 1'b0;
+    end else begin
+      accept_valid_q <= intake_valid;
+    end
+  end
+
+  atr_clock_gate u_counted_gate (
+    .clk       (clk),
+    .enable    (intake_valid),
+    .scan_en   (scan_en),
+    .gated_clk (counted_clk)
+  );
+
+  always_ff @(posedge counted_clk) begin
+    counted_q <= intake;
+  end
+
+  assign accept_valid = accept_valid_q;
+  assign accept_slot  = counted_q.slot;
+  assign accept_last  = counted_q.last;
+  assign lookup_slot  = counted_q.slot;
 
   // ==========================================================================
   // Queue
   // ==========================================================================
 
+  queue_quad_t          arrival;
   queue_quad_t          entry_q [DEPTH];
   queue_quad_t          entry_next [DEPTH];
   logic [DEPTH-1:0]     entry_load;
@@ -166,24 +195,27 @@ module atr_top_quad_queue
   logic [1:0]           taken;
   logic [1:0]           pop_count;
 
+  assign arrival = '{slot: counted_q.slot, x: counted_q.x, y: counted_q.y,
+                     coverage: counted_q.coverage, ni: lookup_ni, nf: lookup_nf};
+
   assign taken     = present_q & slice_quad_ready;
   assign pop_count = 2'(taken[0]) + 2'(taken[1]);
 
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (index + int'(pop_count) < int'(count_q)) begin
-        entry_next[index] = entry_q[index + int'(pop_count)];
-      end else if (index + int'(pop_count) == int'(count_q)) begin
-        entry_next[index] = arrival[0];
-      end else begin
-        entry_next[index] = arrival[1];
+      entry_next[index] = arrival;
+      for (int shift = 0; shift < 3; shift++) begin
+        if (index + shift < DEPTH && int'(pop_count) == shift &&
+            index + shift < int'(count_q)) begin
+          entry_next[index] = entry_q[index + shift];
+        end
       end
       entry_load[index] = index < int'(count_next) &&
                           (pop_count != '0 || index >= int'(count_q));
     end
   end
 
-  assign count_next = count_q - COUNT_W'(pop_count) + COUNT_W'(arrival_count);
+  assign count_next = count_q - COUNT_W'(pop_count) + COUNT_W'(accept_valid_q);
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
 
@@ -211,7 +243,9 @@ module atr_top_quad_queue
 
   // A slot is ready when it is outside the loading window that starts at
   // ready_pointer. Readiness only grows while a quad of the slot is held,
-  // so judging the next head from this cycle's window is safe.
+  // so judging the next head from this cycle's window is safe. A quad
+  // enters the queue on the edge at which it is counted, so its retire
+  // always comes after its count.
   function automatic logic slot_ready(input logic [SLOT_W-1:0] slot);
     logic [SLOT_W-1:0] distance;
     distance   = slot - ready_pointer;
@@ -249,11 +283,15 @@ module atr_top_quad_queue
   // Quad ready, one cycle ahead
   // ==========================================================================
 
+  // Port 1 opens only when at most one quad waits for the intake after this
+  // edge, so that at most two wait after the next.
   logic [COUNT_W-1:0]   occupancy_q;
   logic [COUNT_W-1:0]   occupancy_next;
+  logic [1:0]           waiting_next;
 
   assign occupancy_next = occupancy_q + COUNT_W'(port_accept[0]) + COUNT_W'(port_accept[1]) -
                           COUNT_W'(pop_count);
+  assign waiting_next   = 2'(leftover_valid) + 2'(port_accept[0]) + 2'(port_accept[1]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -270,7 +308,7 @@ module atr_top_quad_queue
       ready_q <= 2'b11;
     end else begin
       ready_q[0] <= occupancy_next <= COUNT_W'(DEPTH - 1);
-      ready_q[1] <= occupancy_next <= COUNT_W'(DEPTH - 2);
+      ready_q[1] <= occupancy_next <= COUNT_W'(DEPTH - 2) && waiting_next <= 2'd1;
     end
   end
 
@@ -279,8 +317,13 @@ module atr_top_quad_queue
   assert property (@(posedge clk) disable iff (!reset_n)
     !(taken[1] && !taken[0]));
   assert property (@(posedge clk) disable iff (!reset_n)
+    !(hold_valid_q && port_valid_q == 2'b11));
+  assert property (@(posedge clk) disable iff (!reset_n)
     occupancy_q <= COUNT_W'(DEPTH));
   assert property (@(posedge clk) disable iff (!reset_n)
     count_q <= COUNT_W'(DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_n)
+    occupancy_q == count_q + COUNT_W'(hold_valid_q) + COUNT_W'(accept_valid_q) +
+                   COUNT_W'(port_valid_q[0]) + COUNT_W'(port_valid_q[1]));
 
 endmodule

@@ -15,11 +15,13 @@ module atr_top_slot_table
 
   input  logic                     ready_event,
 
-  input  logic [7:0]               accept_valid,
-  input  logic [8*SLOT_W-1:0]      accept_slot,
-  input  logic [7:0]               accept_last,
-  output logic [8*NI_W-1:0]        accept_ni,
-  output logic [8*NF_W-1:0]        accept_nf,
+  input  logic [3:0]               accept_valid,
+  input  logic [4*SLOT_W-1:0]      accept_slot,
+  input  logic [3:0]               accept_last,
+
+  input  logic [4*SLOT_W-1:0]      lookup_slot,
+  output logic [4*NI_W-1:0]        lookup_ni,
+  output logic [4*NF_W-1:0]        lookup_nf,
 
   input  logic [3:0]               retire_valid,
   input  logic [4*SLOT_W-1:0]      retire_slot,
@@ -35,17 +37,23 @@ module atr_top_slot_table
 );
 
   // Every quad of a slot is held between its accept at a top port and its
-  // retire. Per slice that is at most 6 in the top's quad queue (port and
-  // stage registers included), 2 in the slice's port registers and 2 quads a
-  // cycle over the QUAD_WINDOW cycles in which an accepted quad completes,
-  // plus one retire register a slice: 4 x 48 + 4 = 196, so 8 bits.
+  // retire. Per slice that is at most 6 in the top's quad path, 2 in the
+  // slice's port registers and 2 quads a cycle over the QUAD_WINDOW cycles
+  // in which an accepted quad completes, plus one retire register a slice:
+  // 4 x 48 + 4 = 196, so 8 bits.
   localparam int QUADS_IN_FLIGHT = 4 * (6 + 2 + 2 * QUAD_WINDOW) + 4;
   localparam int COUNT_W         = 8;
 
   // ==========================================================================
-  // Retire registers
+  // Event registers
   // ==========================================================================
 
+  // Each quad path sends at most one count event a cycle, from a register,
+  // and looks up the same quad's layout from that register. A quad is
+  // counted two or three edges after its accept at the top port.
+  // The other quads of a primitive are accepted at least one edge before its
+  // last quad, so they are counted no later than the last one, and the last
+  // quad's own count then holds the slot until that quad retires.
   logic [3:0]          retire_valid_q;
   logic [SLOT_W-1:0]   retire_slot_q [4];
 
@@ -63,6 +71,22 @@ module atr_top_slot_table
     end
   end
 
+  // Event slots are decoded once, as a one-hot upper half and lower half,
+  // so each slot matches an event with a single AND.
+  logic [7:0]          accept_upper [4];
+  logic [15:0]         accept_lower [4];
+  logic [7:0]          retire_upper [4];
+  logic [15:0]         retire_lower [4];
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      accept_upper[slice] = accept_valid[slice] ? 8'(1) << accept_slot[slice*SLOT_W+4 +: 3] : '0;
+      accept_lower[slice] = 16'(1) << accept_slot[slice*SLOT_W +: 4];
+      retire_upper[slice] = retire_valid_q[slice] ? 8'(1) << retire_slot_q[slice][6:4] : '0;
+      retire_lower[slice] = 16'(1) << retire_slot_q[slice][3:0];
+    end
+  end
+
   // ==========================================================================
   // Per-slot state
   // ==========================================================================
@@ -74,53 +98,27 @@ module atr_top_slot_table
   logic [COUNT_W-1:0]  quad_count_q [SLOTS];
   logic [LAYOUT_W-1:0] layout_q [SLOTS];
 
-  // Event slots are decoded once, as a one-hot upper half and lower half,
-  // so each slot matches an event with a single AND.
-  logic [7:0]          accept_upper [8];
-  logic [15:0]         accept_lower [8];
-  logic [7:0]          retire_upper [4];
-  logic [15:0]         retire_lower [4];
-
-  always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      accept_upper[port] = accept_valid[port] ? 8'(1) << accept_slot[port*SLOT_W+4 +: 3] : '0;
-      accept_lower[port] = 16'(1) << accept_slot[port*SLOT_W +: 4];
-    end
-    for (int slice = 0; slice < 4; slice++) begin
-      retire_upper[slice] = retire_valid_q[slice] ? 8'(1) << retire_slot_q[slice][6:4] : '0;
-      retire_lower[slice] = 16'(1) << retire_slot_q[slice][3:0];
-    end
-  end
-
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
 
-    logic [7:0]  accept_hit;
+    logic [3:0]  accept_hit;
     logic [3:0]  retire_hit;
-    logic [3:0]  accepted;
+    logic [2:0]  accepted;
     logic [2:0]  retired;
     logic        last_seen;
     logic        allocated;
 
     // Event match
     always_comb begin
-      for (int port = 0; port < 8; port++) begin
-        accept_hit[port] = accept_upper[port][slot/16] && accept_lower[port][slot%16];
-      end
       for (int slice = 0; slice < 4; slice++) begin
+        accept_hit[slice] = accept_upper[slice][slot/16] && accept_lower[slice][slot%16];
         retire_hit[slice] = retire_upper[slice][slot/16] && retire_lower[slice][slot%16];
       end
-      accepted = '0;
-      for (int port = 0; port < 8; port++) begin
-        accepted = accepted + 4'(accept_hit[port]);
-      end
-      retired = '0;
-      for (int slice = 0; slice < 4; slice++) begin
-        retired = retired + 3'(retire_hit[slice]);
-      end
+      accepted  = 3'(accept_hit[0]) + 3'(accept_hit[1]) + 3'(accept_hit[2]) + 3'(accept_hit[3]);
+      retired   = 3'(retire_hit[0]) + 3'(retire_hit[1]) + 3'(retire_hit[2]) + 3'(retire_hit[3]);
       last_seen = (accept_hit & accept_last) != '0;
     end
 
-    assign allocated   = alloc_valid && alloc_slot == SLOT_W'(slot);
+    assign allocated         = alloc_valid && alloc_slot == SLOT_W'(slot);
     assign release_now[slot] = last_accepted_q[slot] && quad_count_q[slot] == '0;
 
     // Quad count
@@ -173,29 +171,36 @@ module atr_top_slot_table
   // Layout lookups
   // ==========================================================================
 
-  // Written as a plain binary tree, one 2:1 mux a node, because synthesis
-  // otherwise decodes every read port separately.
+  // Written as three 4:1 stages with one-hot selects and a final 2:1,
+  // which maps to AND-OR cells and is about a fifth smaller than a tree of
+  // 2:1 muxes. Each quad path looks up one quad a cycle, so four ports
+  // serve the eight quad inputs.
   function automatic logic [LAYOUT_W-1:0] layout_of(input logic [SLOT_W-1:0] slot);
     logic [LAYOUT_W-1:0] level [SLOTS];
+    logic [3:0]          select;
     for (int index = 0; index < SLOTS; index++) begin
       level[index] = layout_q[index];
     end
-    for (int select = 0; select < SLOT_W; select++) begin
-      for (int index = 0; index < (SLOTS >> (select + 1)); index++) begin
-        level[index] = slot[select] ? level[2*index+1] : level[2*index];
+    for (int step = 0; step < 3; step++) begin
+      select = 4'(1) << slot[2*step +: 2];
+      for (int index = 0; index < (SLOTS >> (2*step + 2)); index++) begin
+        level[index] = (level[4*index]   & {LAYOUT_W{select[0]}}) |
+                       (level[4*index+1] & {LAYOUT_W{select[1]}}) |
+                       (level[4*index+2] & {LAYOUT_W{select[2]}}) |
+                       (level[4*index+3] & {LAYOUT_W{select[3]}});
       end
     end
-    return level[0];
+    return slot[6] ? level[1] : level[0];
   endfunction
 
-  logic [LAYOUT_W-1:0] accept_layout [8];
+  logic [LAYOUT_W-1:0] lookup_layout [4];
   logic [LAYOUT_W-1:0] broadcast_layout;
 
   always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      accept_layout[port]          = layout_of(accept_slot[port*SLOT_W +: SLOT_W]);
-      accept_ni[port*NI_W +: NI_W] = accept_layout[port][NI_W-1:0];
-      accept_nf[port*NF_W +: NF_W] = accept_layout[port][LAYOUT_W-1:NI_W];
+    for (int slice = 0; slice < 4; slice++) begin
+      lookup_layout[slice]          = layout_of(lookup_slot[slice*SLOT_W +: SLOT_W]);
+      lookup_ni[slice*NI_W +: NI_W] = lookup_layout[slice][NI_W-1:0];
+      lookup_nf[slice*NF_W +: NF_W] = lookup_layout[slice][LAYOUT_W-1:NI_W];
     end
     broadcast_layout = layout_of(broadcast_slot);
   end
@@ -209,17 +214,26 @@ module atr_top_slot_table
   // Held count and A1 status register
   // ==========================================================================
 
+  // Releases are summed as a balanced tree of adders, not a chain
+  function automatic logic [SLOT_W:0] count_ones(input logic [SLOTS-1:0] bits);
+    logic [SLOT_W:0] level [SLOTS];
+    for (int index = 0; index < SLOTS; index++) begin
+      level[index] = (SLOT_W+1)'(bits[index]);
+    end
+    for (int step = 0; step < SLOT_W; step++) begin
+      for (int index = 0; index < (SLOTS >> (step + 1)); index++) begin
+        level[index] = level[2*index] + level[2*index+1];
+      end
+    end
+    return level[0];
+  endfunction
+
   logic [SLOT_W:0]  released;
   logic [SLOT_W:0]  held_count_q;
   logic             slot_exhausted_q;
   logic             slot_exhausted_next;
 
-  always_comb begin
-    released = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      released = released + (SLOT_W+1)'(release_q[slot]);
-    end
-  end
+  assign released = count_ones(release_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -271,6 +285,8 @@ module atr_top_slot_table
 
   assert property (@(posedge clk) disable iff (!reset_n)
     held_count_q <= (SLOT_W+1)'(SLOTS));
+  assert property (@(posedge clk) disable iff (!reset_n)
+    held_count_q == (SLOT_W+1)'($countones(held_q)));
   assert property (@(posedge clk) disable iff (!reset_n)
     !(ready_event && loading_count_q == '0));
 
