@@ -41,7 +41,9 @@ module atr_top
   // ==========================================================================
 
   // Port ready and valid registers take rst_n itself. Everything else, the
-  // slices included, takes this registered copy.
+  // slices included, takes this registered copy. The assertions of every
+  // unit are checked only while both are high, because the copy holds a
+  // random value until the first edge in a simulation from random state.
   logic                   reset_n_q;
 
   always_ff @(posedge clk) begin
@@ -99,42 +101,43 @@ module atr_top
   // ==========================================================================
 
   logic                   ready_event;
-  logic [3:0]             accept_valid;
-  logic [4*SLOT_W-1:0]    accept_slot;
+  logic [4*8-1:0]         accept_upper;
+  logic [4*16-1:0]        accept_lower;
   logic [3:0]             accept_last;
   logic [4*SLOT_W-1:0]    lookup_slot;
   logic [4*NI_W-1:0]      lookup_ni;
   logic [4*NF_W-1:0]      lookup_nf;
   logic [3:0]             retire_valid;
   logic [4*SLOT_W-1:0]    retire_slot;
-  logic [SLOT_W-1:0]      broadcast_slot;
-  logic [NI_W-1:0]        broadcast_ni;
+  logic [SLOT_W-1:0]      broadcast_next_slot;
+  logic [NI_W-1:0]        broadcast_next_ni;
   logic [SLOT_W-1:0]      ready_pointer;
   logic [SLOT_W:0]        loading_count;
 
   atr_top_slot_table u_slot_table (
-    .clk            (clk),
-    .reset_n        (reset_n_q),
-    .alloc_valid    (alloc_valid),
-    .alloc_slot     (alloc_slot),
-    .alloc_ni       (alloc_ni),
-    .alloc_nf       (alloc_nf),
-    .ready_event    (ready_event),
-    .accept_valid   (accept_valid),
-    .accept_slot    (accept_slot),
-    .accept_last    (accept_last),
-    .lookup_slot    (lookup_slot),
-    .lookup_ni      (lookup_ni),
-    .lookup_nf      (lookup_nf),
-    .retire_valid   (retire_valid),
-    .retire_slot    (retire_slot),
-    .broadcast_slot (broadcast_slot),
-    .broadcast_ni   (broadcast_ni),
-    .slot_free      (slot_free),
-    .ready_pointer  (ready_pointer),
-    .loading_count  (loading_count),
-    .held_count     (held_count),
-    .slot_exhausted (slot_exhausted)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .reset_n             (reset_n_q),
+    .alloc_valid         (alloc_valid),
+    .alloc_slot          (alloc_slot),
+    .alloc_ni            (alloc_ni),
+    .alloc_nf            (alloc_nf),
+    .ready_event         (ready_event),
+    .accept_upper        (accept_upper),
+    .accept_lower        (accept_lower),
+    .accept_last         (accept_last),
+    .lookup_slot         (lookup_slot),
+    .lookup_ni           (lookup_ni),
+    .lookup_nf           (lookup_nf),
+    .retire_valid        (retire_valid),
+    .retire_slot         (retire_slot),
+    .broadcast_next_slot (broadcast_next_slot),
+    .broadcast_next_ni   (broadcast_next_ni),
+    .slot_free           (slot_free),
+    .ready_pointer       (ready_pointer),
+    .loading_count       (loading_count),
+    .held_count          (held_count),
+    .slot_exhausted      (slot_exhausted)
   );
 
   // ==========================================================================
@@ -150,24 +153,27 @@ module atr_top
   logic [3:0]             coef_done;
 
   atr_top_broadcast u_broadcast (
-    .clk            (clk),
-    .reset_n        (reset_n_q),
-    .scan_en        (scan_en),
-    .stage_write    (stage_write),
-    .stage_address  (stage_address),
-    .stage_data     (stage_data),
-    .stage_read     (stage_read),
-    .alloc_valid    (alloc_valid),
-    .broadcast_slot (broadcast_slot),
-    .broadcast_ni   (broadcast_ni),
-    .ready_event    (ready_event),
-    .coef_valid     (coef_valid),
-    .coef_commit    (coef_commit),
-    .coef_slot      (coef_slot),
-    .coef_comp      (coef_comp),
-    .coef_data      (coef_data),
-    .coef_credit    (coef_credit),
-    .coef_done      (coef_done)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .reset_n             (reset_n_q),
+    .scan_en             (scan_en),
+    .stage_write         (stage_write),
+    .stage_address       (stage_address),
+    .stage_data          (stage_data),
+    .stage_read          (stage_read),
+    .alloc_valid         (alloc_valid),
+    .alloc_slot          (alloc_slot),
+    .alloc_ni            (alloc_ni),
+    .broadcast_next_slot (broadcast_next_slot),
+    .broadcast_next_ni   (broadcast_next_ni),
+    .ready_event         (ready_event),
+    .coef_valid          (coef_valid),
+    .coef_commit         (coef_commit),
+    .coef_slot           (coef_slot),
+    .coef_comp           (coef_comp),
+    .coef_data           (coef_data),
+    .coef_credit         (coef_credit),
+    .coef_done           (coef_done)
   );
 
   // ==========================================================================
@@ -182,6 +188,7 @@ module atr_top
 
   atr_top_flat_store u_flat_store (
     .clk            (clk),
+    .rst_n          (rst_n),
     .reset_n        (reset_n_q),
     .scan_en        (scan_en),
     .flat_write     (flat_write),
@@ -229,8 +236,8 @@ module atr_top
       .quad_y              (quad_y[2*slice*OFFSET_W +: 2*OFFSET_W]),
       .quad_coverage       (quad_coverage[2*slice*COVERAGE_W +: 2*COVERAGE_W]),
       .quad_last           (quad_last[2*slice +: 2]),
-      .accept_valid        (accept_valid[slice]),
-      .accept_slot         (accept_slot[slice*SLOT_W +: SLOT_W]),
+      .accept_upper        (accept_upper[8*slice +: 8]),
+      .accept_lower        (accept_lower[16*slice +: 16]),
       .accept_last         (accept_last[slice]),
       .lookup_slot         (lookup_slot[slice*SLOT_W +: SLOT_W]),
       .lookup_ni           (lookup_ni[slice*NI_W +: NI_W]),

@@ -6,6 +6,7 @@ module atr_top_broadcast
   import atr_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   rst_n,
   input  logic                   reset_n,
   input  logic                   scan_en,
 
@@ -15,8 +16,10 @@ module atr_top_broadcast
   output logic                   stage_read,
 
   input  logic                   alloc_valid,
-  output logic [SLOT_W-1:0]      broadcast_slot,
-  input  logic [NI_W-1:0]        broadcast_ni,
+  input  logic [SLOT_W-1:0]      alloc_slot,
+  input  logic [NI_W-1:0]        alloc_ni,
+  output logic [SLOT_W-1:0]      broadcast_next_slot,
+  input  logic [NI_W-1:0]        broadcast_next_ni,
   output logic                   ready_event,
 
   output logic                   coef_valid,
@@ -63,6 +66,8 @@ module atr_top_broadcast
   // ==========================================================================
 
   logic [SLOT_W-1:0]    slot_q;
+  logic [SLOT_W-1:0]    next_slot_q;
+  logic [NI_W-1:0]      ni_q;
   logic [NI_W-1:0]      component_q;
   logic [SLOT_W:0]      pending_q;
   logic [7:0]           available_q;
@@ -81,16 +86,37 @@ module atr_top_broadcast
   end
 
   assign slot_pending = pending_q != '0 && credit_ok;
-  assign send_write   = slot_pending && component_q != broadcast_ni && available_q != '0;
-  assign send_commit  = slot_pending && component_q == broadcast_ni;
+  assign send_write   = slot_pending && component_q != ni_q && available_q != '0;
+  assign send_commit  = slot_pending && component_q == ni_q;
   assign issue        = send_write || send_commit;
 
-  assign stage_read     = send_write;
-  assign broadcast_slot = slot_q;
+  assign stage_read          = send_write;
+  assign broadcast_next_slot = next_slot_q;
+
+  // Ni of the current slot is kept in ni_q so that the send decision starts
+  // from a register. The slot table looks up the slot after it ahead of the
+  // commit, and an allocation of either slot in the same cycle bypasses the
+  // table, which is written only at that edge.
+  logic                 alloc_here;
+  logic                 alloc_next;
+  logic [NI_W-1:0]      ni_next;
+
+  assign alloc_here = alloc_valid && alloc_slot == slot_q;
+  assign alloc_next = alloc_valid && alloc_slot == next_slot_q;
+
+  always_comb begin
+    if (send_commit) begin
+      ni_next = alloc_next ? alloc_ni : broadcast_next_ni;
+    end else begin
+      ni_next = alloc_here ? alloc_ni : ni_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_q         <= '0;
+      next_slot_q    <= SLOT_W'(1);
+      ni_q           <= '0;
       component_q    <= '0;
       pending_q      <= '0;
       available_q    <= '0;
@@ -101,8 +127,10 @@ module atr_top_broadcast
       end
       if (send_commit) begin
         component_q <= '0;
-        slot_q      <= slot_q + SLOT_W'(1);
+        slot_q      <= next_slot_q;
+        next_slot_q <= next_slot_q + SLOT_W'(1);
       end
+      ni_q           <= ni_next;
       pending_q      <= pending_q + (SLOT_W+1)'(alloc_valid) - (SLOT_W+1)'(send_commit);
       available_q    <= available_q + 8'(stage_write) - 8'(send_write);
       read_pointer_q <= read_pointer_q + 7'(send_write);
@@ -214,13 +242,20 @@ module atr_top_broadcast
   logic unused_read_bits;
   assign unused_read_bits = ^stage_read_data[127:COEF_W];
 
-  assert property (@(posedge clk) disable iff (!reset_n)
-    !(stage_read && stage_write && stage_address == read_pointer_q));
-  assert property (@(posedge clk) disable iff (!reset_n)
-    pending_q == '0 || broadcast_ni <= NI_W'(MAX_NI));
+  always @(posedge clk) begin
+    if (rst_n && reset_n) begin
+      assert (!(stage_read && stage_write && stage_address == read_pointer_q));
+      assert (pending_q == '0 || ni_q <= NI_W'(MAX_NI));
+      assert (next_slot_q == slot_q + SLOT_W'(1));
+    end
+  end
+
   for (genvar slice = 0; slice < 4; slice++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (!reset_n)
-      credit_q[slice] <= CREDIT_W'(COEF_CREDITS));
+    always @(posedge clk) begin
+      if (rst_n && reset_n) begin
+        assert (credit_q[slice] <= CREDIT_W'(COEF_CREDITS));
+      end
+    end
   end
 
 endmodule

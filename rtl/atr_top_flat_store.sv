@@ -6,6 +6,7 @@ module atr_top_flat_store
   import atr_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   rst_n,
   input  logic                   reset_n,
   input  logic                   scan_en,
 
@@ -132,8 +133,11 @@ module atr_top_flat_store
 
     // A slot's flat words are written only at its allocation, which comes
     // after every read of the slot's previous primitive has returned.
-    assert property (@(posedge clk) disable iff (!reset_n)
-      !(bank_write && bank_read[bank] && write_address == bank_read_address[bank]));
+    always @(posedge clk) begin
+      if (rst_n && reset_n) begin
+        assert (!(bank_write && bank_read[bank] && write_address == bank_read_address[bank]));
+      end
+    end
 
   end
 
@@ -185,8 +189,11 @@ module atr_top_flat_store
 
     assign flat_rsp_data[slice*FLAT_W +: FLAT_W] = response_register_q;
 
-    assert property (@(posedge clk) disable iff (!reset_n)
-      !(flat_req_valid[slice] && (request_q[slice] || wait_q[slice])));
+    always @(posedge clk) begin
+      if (rst_n && reset_n) begin
+        assert (!(flat_req_valid[slice] && (request_q[slice] || wait_q[slice])));
+      end
+    end
 
   end
 

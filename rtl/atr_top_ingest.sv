@@ -134,9 +134,8 @@ module atr_top_ingest
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      length_error_q    <= 1'b0;
-      format_error_q    <= 1'b0;
-      primitive_count_q <= '0;
+      length_error_q <= 1'b0;
+      format_error_q <= 1'b0;
     end else if (accept) begin
       if (short_packet || (extra_beat && packet_kind_q != KIND_UNKNOWN)) begin
         length_error_q <= 1'b1;
@@ -144,9 +143,17 @@ module atr_top_ingest
       if (header_unknown || (header_layout && !layout_in_range)) begin
         format_error_q <= 1'b1;
       end
-      if (header_primitive) begin
-        primitive_count_q <= primitive_count_q + 32'd1;
-      end
+    end
+  end
+
+  // The count steps on the registered header, one edge after the accept.
+  // A status header cannot reach the status register sooner than that, so
+  // the word still counts every earlier primitive.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      primitive_count_q <= '0;
+    end else if (alloc_valid) begin
+      primitive_count_q <= primitive_count_q + 32'd1;
     end
   end
 
@@ -324,10 +331,12 @@ module atr_top_ingest
 
   assign setup_ready = ready_q;
 
-  assert property (@(posedge clk) disable iff (!reset_n)
-    !(accept && (write_lower || start_fill || (fill_q && fill_left_q != NI_W'(1)))));
-  assert property (@(posedge clk) disable iff (!reset_n)
-    !(stage_write && stage_free_q == '0));
+  always @(posedge clk) begin
+    if (rst_n && reset_n) begin
+      assert (!(accept && (write_lower || start_fill || (fill_q && fill_left_q != NI_W'(1)))));
+      assert (!(stage_write && stage_free_q == '0));
+    end
+  end
 
   // ==========================================================================
   // Status word

@@ -18,8 +18,8 @@ module atr_top_quad_queue
   input  logic [2*COVERAGE_W-1:0]   quad_coverage,
   input  logic [1:0]                quad_last,
 
-  output logic                      accept_valid,
-  output logic [SLOT_W-1:0]         accept_slot,
+  output logic [7:0]                accept_upper,
+  output logic [15:0]               accept_lower,
   output logic                      accept_last,
   output logic [SLOT_W-1:0]         lookup_slot,
   input  logic [NI_W-1:0]           lookup_ni,
@@ -38,7 +38,8 @@ module atr_top_quad_queue
   output logic [2*NF_W-1:0]         slice_quad_nf
 );
 
-  // DEPTH bounds every quad held here, port, hold and count stage included.
+  // DEPTH bounds every quad held here, port, hold, count and layout stages
+  // included.
   // Entries 0 and 1 of the queue are the slice's port registers.
   localparam int DEPTH   = 6;
   localparam int COUNT_W = 3;
@@ -151,8 +152,8 @@ module atr_top_quad_queue
   // ==========================================================================
 
   // The quad waits here for one cycle while the slot table counts it and
-  // looks up its layout. The lookup spans all 128 slots, so it starts from
-  // this register and has the whole cycle.
+  // looks up its layout. The lookup spans all 128 slots, so it runs from
+  // this register to the layout stage and has the whole cycle.
   logic                 accept_valid_q;
   port_quad_t           counted_q;
   logic                 counted_clk;
@@ -176,34 +177,81 @@ module atr_top_quad_queue
     counted_q <= intake;
   end
 
-  assign accept_valid = accept_valid_q;
-  assign accept_slot  = counted_q.slot;
+  // The count event leaves as a one-hot upper and lower half of the slot,
+  // decoded ahead of the register, so that each of the 128 slot counters
+  // sees it through a single AND.
+  logic [7:0]           accept_upper_q;
+  logic [15:0]          accept_lower_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accept_upper_q <= '0;
+    end else begin
+      accept_upper_q <= intake_valid ? 8'(1) << intake.slot[6:4] : '0;
+    end
+  end
+
+  always_ff @(posedge counted_clk) begin
+    accept_lower_q <= 16'(1) << intake.slot[3:0];
+  end
+
+  assign accept_upper = accept_upper_q;
+  assign accept_lower = accept_lower_q;
   assign accept_last  = counted_q.last;
   assign lookup_slot  = counted_q.slot;
+
+  // ==========================================================================
+  // Layout stage
+  // ==========================================================================
+
+  logic                 arrival_valid_q;
+  queue_quad_t          arrival_q;
+  logic                 arrival_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arrival_valid_q <= 1'b0;
+    end else begin
+      arrival_valid_q <= accept_valid_q;
+    end
+  end
+
+  atr_clock_gate u_arrival_gate (
+    .clk       (clk),
+    .enable    (accept_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_q.slot     <= counted_q.slot;
+    arrival_q.x        <= counted_q.x;
+    arrival_q.y        <= counted_q.y;
+    arrival_q.coverage <= counted_q.coverage;
+    arrival_q.ni       <= lookup_ni;
+    arrival_q.nf       <= lookup_nf;
+  end
 
   // ==========================================================================
   // Queue
   // ==========================================================================
 
-  queue_quad_t          arrival;
   queue_quad_t          entry_q [DEPTH];
   queue_quad_t          entry_next [DEPTH];
   logic [DEPTH-1:0]     entry_load;
+  logic [3:0]           entry_ready;
   logic [COUNT_W-1:0]   count_q;
   logic [COUNT_W-1:0]   count_next;
   logic [1:0]           present_q;
   logic [1:0]           taken;
   logic [1:0]           pop_count;
 
-  assign arrival = '{slot: counted_q.slot, x: counted_q.x, y: counted_q.y,
-                     coverage: counted_q.coverage, ni: lookup_ni, nf: lookup_nf};
-
   assign taken     = present_q & slice_quad_ready;
   assign pop_count = 2'(taken[0]) + 2'(taken[1]);
 
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
-      entry_next[index] = arrival;
+      entry_next[index] = arrival_q;
       for (int shift = 0; shift < 3; shift++) begin
         if (index + shift < DEPTH && int'(pop_count) == shift &&
             index + shift < int'(count_q)) begin
@@ -215,7 +263,7 @@ module atr_top_quad_queue
     end
   end
 
-  assign count_next = count_q - COUNT_W'(pop_count) + COUNT_W'(accept_valid_q);
+  assign count_next = count_q - COUNT_W'(pop_count) + COUNT_W'(arrival_valid_q);
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
 
@@ -235,6 +283,10 @@ module atr_top_quad_queue
 
     assign entry_q[index] = entry_register_q;
 
+    if (index < 4) begin : g_ready
+      assign entry_ready[index] = slot_ready(entry_register_q.slot, ready_pointer, loading_count);
+    end
+
   end
 
   // ==========================================================================
@@ -244,19 +296,37 @@ module atr_top_quad_queue
   // A slot is ready when it is outside the loading window that starts at
   // ready_pointer. Readiness only grows while a quad of the slot is held,
   // so judging the next head from this cycle's window is safe. A quad
-  // enters the queue on the edge at which it is counted, so its retire
-  // always comes after its count.
-  function automatic logic slot_ready(input logic [SLOT_W-1:0] slot);
+  // enters the queue one edge after it is counted, so its retire always
+  // comes after its count.
+  function automatic logic slot_ready(input logic [SLOT_W-1:0] slot,
+                                      input logic [SLOT_W-1:0] pointer,
+                                      input logic [SLOT_W:0]   loading);
     logic [SLOT_W-1:0] distance;
-    distance   = slot - ready_pointer;
-    slot_ready = {1'b0, distance} >= loading_count;
+    distance   = slot - pointer;
+    slot_ready = {1'b0, distance} >= loading;
   endfunction
 
+  // Each candidate for the next two heads is judged before the shift mux
+  logic                 arrival_ready;
+  logic [1:0]           next_ready;
   logic                 present_head;
   logic                 present_second;
 
-  assign present_head   = count_next != '0 && slot_ready(entry_next[0].slot);
-  assign present_second = present_head && count_next >= COUNT_W'(2) && slot_ready(entry_next[1].slot);
+  assign arrival_ready = slot_ready(arrival_q.slot, ready_pointer, loading_count);
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      next_ready[port] = arrival_ready;
+      for (int shift = 0; shift < 3; shift++) begin
+        if (int'(pop_count) == shift && port + shift < int'(count_q)) begin
+          next_ready[port] = entry_ready[port + shift];
+        end
+      end
+    end
+  end
+
+  assign present_head   = count_next != '0 && next_ready[0];
+  assign present_second = present_head && count_next >= COUNT_W'(2) && next_ready[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -269,12 +339,18 @@ module atr_top_quad_queue
   end
 
   for (genvar port = 0; port < 2; port++) begin : g_slice_port
-    assign slice_quad_slot[port*SLOT_W +: SLOT_W]             = entry_q[port].slot;
-    assign slice_quad_x[port*OFFSET_W +: OFFSET_W]            = entry_q[port].x;
-    assign slice_quad_y[port*OFFSET_W +: OFFSET_W]            = entry_q[port].y;
-    assign slice_quad_coverage[port*COVERAGE_W +: COVERAGE_W] = entry_q[port].coverage;
-    assign slice_quad_ni[port*NI_W +: NI_W]                   = entry_q[port].ni;
-    assign slice_quad_nf[port*NF_W +: NF_W]                   = entry_q[port].nf;
+
+    queue_quad_t presented;
+
+    assign presented = entry_q[port];
+
+    assign slice_quad_slot[port*SLOT_W +: SLOT_W]             = presented.slot;
+    assign slice_quad_x[port*OFFSET_W +: OFFSET_W]            = presented.x;
+    assign slice_quad_y[port*OFFSET_W +: OFFSET_W]            = presented.y;
+    assign slice_quad_coverage[port*COVERAGE_W +: COVERAGE_W] = presented.coverage;
+    assign slice_quad_ni[port*NI_W +: NI_W]                   = presented.ni;
+    assign slice_quad_nf[port*NF_W +: NF_W]                   = presented.nf;
+
   end
 
   assign slice_quad_valid = present_q;
@@ -314,16 +390,16 @@ module atr_top_quad_queue
 
   assign quad_ready = ready_q;
 
-  assert property (@(posedge clk) disable iff (!reset_n)
-    !(taken[1] && !taken[0]));
-  assert property (@(posedge clk) disable iff (!reset_n)
-    !(hold_valid_q && port_valid_q == 2'b11));
-  assert property (@(posedge clk) disable iff (!reset_n)
-    occupancy_q <= COUNT_W'(DEPTH));
-  assert property (@(posedge clk) disable iff (!reset_n)
-    count_q <= COUNT_W'(DEPTH));
-  assert property (@(posedge clk) disable iff (!reset_n)
-    occupancy_q == count_q + COUNT_W'(hold_valid_q) + COUNT_W'(accept_valid_q) +
-                   COUNT_W'(port_valid_q[0]) + COUNT_W'(port_valid_q[1]));
+  always @(posedge clk) begin
+    if (rst_n && reset_n) begin
+      assert (!(taken[1] && !taken[0]));
+      assert (!(hold_valid_q && port_valid_q == 2'b11));
+      assert (occupancy_q <= COUNT_W'(DEPTH));
+      assert (count_q <= COUNT_W'(DEPTH));
+      assert (occupancy_q == count_q + COUNT_W'(hold_valid_q) + COUNT_W'(accept_valid_q) +
+                             COUNT_W'(arrival_valid_q) + COUNT_W'(port_valid_q[0]) +
+                             COUNT_W'(port_valid_q[1]));
+    end
+  end
 
 endmodule

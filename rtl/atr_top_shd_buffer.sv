@@ -52,8 +52,11 @@ module atr_top_shd_buffer
   logic                 port_valid_next;
   logic                 skid_valid_next;
 
-  assign incoming = '{first: slice_first, last: slice_last, data: slice_data,
-                      mask: slice_mask, layout: slice_layout};
+  assign incoming.first  = slice_first;
+  assign incoming.last   = slice_last;
+  assign incoming.data   = slice_data;
+  assign incoming.mask   = slice_mask;
+  assign incoming.layout = slice_layout;
 
   assign take      = slice_valid && slice_ready_q;
   assign port_free = !port_valid_q || shd_ready;
@@ -124,7 +127,10 @@ module atr_top_shd_buffer
   assign shd_mask   = port_beat_q.mask;
   assign shd_layout = port_beat_q.layout;
 
-  assert property (@(posedge clk) disable iff (!reset_n)
-    !(skid_valid_q && take));
+  always @(posedge clk) begin
+    if (rst_n && reset_n) begin
+      assert (!(skid_valid_q && take));
+    end
+  end
 
 endmodule

@@ -6,6 +6,7 @@ module atr_top_slot_table
   import atr_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     rst_n,
   input  logic                     reset_n,
 
   input  logic                     alloc_valid,
@@ -15,8 +16,8 @@ module atr_top_slot_table
 
   input  logic                     ready_event,
 
-  input  logic [3:0]               accept_valid,
-  input  logic [4*SLOT_W-1:0]      accept_slot,
+  input  logic [4*8-1:0]           accept_upper,
+  input  logic [4*16-1:0]          accept_lower,
   input  logic [3:0]               accept_last,
 
   input  logic [4*SLOT_W-1:0]      lookup_slot,
@@ -26,8 +27,8 @@ module atr_top_slot_table
   input  logic [3:0]               retire_valid,
   input  logic [4*SLOT_W-1:0]      retire_slot,
 
-  input  logic [SLOT_W-1:0]        broadcast_slot,
-  output logic [NI_W-1:0]          broadcast_ni,
+  input  logic [SLOT_W-1:0]        broadcast_next_slot,
+  output logic [NI_W-1:0]          broadcast_next_ni,
 
   output logic [SLOTS-1:0]         slot_free,
   output logic [SLOT_W-1:0]        ready_pointer,
@@ -54,37 +55,31 @@ module atr_top_slot_table
   // The other quads of a primitive are accepted at least one edge before its
   // last quad, so they are counted no later than the last one, and the last
   // quad's own count then holds the slot until that quad retires.
-  logic [3:0]          retire_valid_q;
-  logic [SLOT_W-1:0]   retire_slot_q [4];
+  //
+  // Count and retire events arrive as a one-hot upper and lower half of
+  // the slot, decoded ahead of their registers, so each slot matches an
+  // event with a single AND straight from a register.
+  logic [7:0]          retire_upper_q [4];
+  logic [15:0]         retire_lower_q [4];
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      retire_valid_q <= '0;
-    end else begin
-      retire_valid_q <= retire_valid;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_retire
+
+    logic [SLOT_W-1:0] slot;
+
+    assign slot = retire_slot[slice*SLOT_W +: SLOT_W];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        retire_upper_q[slice] <= '0;
+      end else begin
+        retire_upper_q[slice] <= retire_valid[slice] ? 8'(1) << slot[6:4] : '0;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      retire_slot_q[slice] <= retire_slot[slice*SLOT_W +: SLOT_W];
+    always_ff @(posedge clk) begin
+      retire_lower_q[slice] <= 16'(1) << slot[3:0];
     end
-  end
 
-  // Event slots are decoded once, as a one-hot upper half and lower half,
-  // so each slot matches an event with a single AND.
-  logic [7:0]          accept_upper [4];
-  logic [15:0]         accept_lower [4];
-  logic [7:0]          retire_upper [4];
-  logic [15:0]         retire_lower [4];
-
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      accept_upper[slice] = accept_valid[slice] ? 8'(1) << accept_slot[slice*SLOT_W+4 +: 3] : '0;
-      accept_lower[slice] = 16'(1) << accept_slot[slice*SLOT_W +: 4];
-      retire_upper[slice] = retire_valid_q[slice] ? 8'(1) << retire_slot_q[slice][6:4] : '0;
-      retire_lower[slice] = 16'(1) << retire_slot_q[slice][3:0];
-    end
   end
 
   // ==========================================================================
@@ -108,15 +103,14 @@ module atr_top_slot_table
     logic        allocated;
 
     // Event match
-    always_comb begin
-      for (int slice = 0; slice < 4; slice++) begin
-        accept_hit[slice] = accept_upper[slice][slot/16] && accept_lower[slice][slot%16];
-        retire_hit[slice] = retire_upper[slice][slot/16] && retire_lower[slice][slot%16];
-      end
-      accepted  = 3'(accept_hit[0]) + 3'(accept_hit[1]) + 3'(accept_hit[2]) + 3'(accept_hit[3]);
-      retired   = 3'(retire_hit[0]) + 3'(retire_hit[1]) + 3'(retire_hit[2]) + 3'(retire_hit[3]);
-      last_seen = (accept_hit & accept_last) != '0;
+    for (genvar slice = 0; slice < 4; slice++) begin : g_event
+      assign accept_hit[slice] = accept_upper[8*slice + slot/16] && accept_lower[16*slice + slot%16];
+      assign retire_hit[slice] = retire_upper_q[slice][slot/16] && retire_lower_q[slice][slot%16];
     end
+
+    assign accepted  = 3'(accept_hit[0]) + 3'(accept_hit[1]) + 3'(accept_hit[2]) + 3'(accept_hit[3]);
+    assign retired   = 3'(retire_hit[0]) + 3'(retire_hit[1]) + 3'(retire_hit[2]) + 3'(retire_hit[3]);
+    assign last_seen = (accept_hit & accept_last) != '0;
 
     assign allocated         = alloc_valid && alloc_slot == SLOT_W'(slot);
     assign release_now[slot] = last_accepted_q[slot] && quad_count_q[slot] == '0;
@@ -152,16 +146,15 @@ module atr_top_slot_table
     end
 
     // Count bounds and slot life cycle
-    assert property (@(posedge clk) disable iff (!reset_n)
-      COUNT_W'(accepted) <= COUNT_W'(QUADS_IN_FLIGHT) - quad_count_q[slot]);
-    assert property (@(posedge clk) disable iff (!reset_n)
-      COUNT_W'(retired) <= quad_count_q[slot]);
-    assert property (@(posedge clk) disable iff (!reset_n)
-      !(allocated && held_q[slot]));
-    assert property (@(posedge clk) disable iff (!reset_n)
-      !(release_now[slot] && (accepted != '0 || retired != '0)));
-    assert property (@(posedge clk) disable iff (!reset_n)
-      !((accepted != '0 || retired != '0) && !held_q[slot]));
+    always @(posedge clk) begin
+      if (rst_n && reset_n) begin
+        assert (COUNT_W'(accepted) <= COUNT_W'(QUADS_IN_FLIGHT) - quad_count_q[slot]);
+        assert (COUNT_W'(retired) <= quad_count_q[slot]);
+        assert (!(allocated && held_q[slot]));
+        assert (!(release_now[slot] && (accepted != '0 || retired != '0)));
+        assert (!((accepted != '0 || retired != '0) && !held_q[slot]));
+      end
+    end
 
   end
 
@@ -171,75 +164,102 @@ module atr_top_slot_table
   // Layout lookups
   // ==========================================================================
 
-  // Written as three 4:1 stages with one-hot selects and a final 2:1,
-  // which maps to AND-OR cells and is about a fifth smaller than a tree of
-  // 2:1 muxes. Each quad path looks up one quad a cycle, so four ports
-  // serve the eight quad inputs.
-  function automatic logic [LAYOUT_W-1:0] layout_of(input logic [SLOT_W-1:0] slot);
-    logic [LAYOUT_W-1:0] level [SLOTS];
-    logic [3:0]          select;
-    for (int index = 0; index < SLOTS; index++) begin
-      level[index] = layout_q[index];
-    end
-    for (int step = 0; step < 3; step++) begin
-      select = 4'(1) << slot[2*step +: 2];
-      for (int index = 0; index < (SLOTS >> (2*step + 2)); index++) begin
-        level[index] = (level[4*index]   & {LAYOUT_W{select[0]}}) |
-                       (level[4*index+1] & {LAYOUT_W{select[1]}}) |
-                       (level[4*index+2] & {LAYOUT_W{select[2]}}) |
-                       (level[4*index+3] & {LAYOUT_W{select[3]}});
-      end
-    end
-    return slot[6] ? level[1] : level[0];
-  endfunction
+  // Each lookup decodes its slot into 128 selects and ORs the selected
+  // layouts in a balanced tree. A mux tree would load each low slot bit
+  // with several hundred gates, and the buffer chain on that net costs
+  // more than the whole AND-OR. Lookups 0 to 3 serve the quad paths and
+  // lookup 4 the broadcast sequencer.
+  logic [SLOT_W-1:0]   lookup_index [5];
+  logic [LAYOUT_W-1:0] lookup_layout [5];
 
-  logic [LAYOUT_W-1:0] lookup_layout [4];
-  logic [LAYOUT_W-1:0] broadcast_layout;
-
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      lookup_layout[slice]          = layout_of(lookup_slot[slice*SLOT_W +: SLOT_W]);
-      lookup_ni[slice*NI_W +: NI_W] = lookup_layout[slice][NI_W-1:0];
-      lookup_nf[slice*NF_W +: NF_W] = lookup_layout[slice][LAYOUT_W-1:NI_W];
-    end
-    broadcast_layout = layout_of(broadcast_slot);
+  for (genvar port = 0; port < 4; port++) begin : g_quad_lookup
+    assign lookup_index[port]           = lookup_slot[port*SLOT_W +: SLOT_W];
+    assign lookup_ni[port*NI_W +: NI_W] = lookup_layout[port][NI_W-1:0];
+    assign lookup_nf[port*NF_W +: NF_W] = lookup_layout[port][LAYOUT_W-1:NI_W];
   end
 
-  assign broadcast_ni = broadcast_layout[NI_W-1:0];
+  assign lookup_index[4]   = broadcast_next_slot;
+  assign broadcast_next_ni = lookup_layout[4][NI_W-1:0];
+
+  for (genvar port = 0; port < 5; port++) begin : g_lookup
+
+    logic [7:0]          upper;
+    logic [15:0]         lower;
+    logic [LAYOUT_W-1:0] level [SLOTS];
+
+    assign upper = 8'(1) << lookup_index[port][6:4];
+    assign lower = 16'(1) << lookup_index[port][3:0];
+
+    always_comb begin
+      for (int index = 0; index < SLOTS; index++) begin
+        level[index] = layout_q[index] & {LAYOUT_W{upper[index/16] && lower[index%16]}};
+      end
+      for (int step = 0; step < SLOT_W; step++) begin
+        for (int index = 0; index < SLOTS/2; index++) begin
+          if (index < (SLOTS >> (step + 1))) begin
+            level[index] = level[2*index] | level[2*index+1];
+          end
+        end
+      end
+    end
+
+    assign lookup_layout[port] = level[0];
+
+  end
 
   logic unused_broadcast_nf;
-  assign unused_broadcast_nf = ^broadcast_layout[LAYOUT_W-1:NI_W];
+  assign unused_broadcast_nf = ^lookup_layout[4][LAYOUT_W-1:NI_W];
 
   // ==========================================================================
   // Held count and A1 status register
   // ==========================================================================
 
-  // Releases are summed as a balanced tree of adders, not a chain
-  function automatic logic [SLOT_W:0] count_ones(input logic [SLOTS-1:0] bits);
-    logic [SLOT_W:0] level [SLOTS];
+  // A slot is released only on the retire that empties it, so at most four
+  // slots are released in a cycle. The sum is kept as a thermometer code
+  // (bit k set for more than k releases), which merges with AND-OR gates
+  // instead of adder carries. It is taken from release_now and registered
+  // beside release_q, so the held count still drops at the edge that
+  // clears held_q.
+  function automatic logic [3:0] merge_counts(input logic [3:0] left, input logic [3:0] right);
+    logic [4:0] left_code;
+    logic [4:0] right_code;
+    logic [3:0] merged;
+    left_code  = {left, 1'b1};
+    right_code = {right, 1'b1};
+    merged     = '0;
+    for (int total = 1; total <= 4; total++) begin
+      for (int part = 0; part <= total; part++) begin
+        merged[total-1] = merged[total-1] | (left_code[part] & right_code[total-part]);
+      end
+    end
+    return merged;
+  endfunction
+
+  function automatic logic [2:0] count_releases(input logic [SLOTS-1:0] bits);
+    logic [3:0] level [SLOTS];
     for (int index = 0; index < SLOTS; index++) begin
-      level[index] = (SLOT_W+1)'(bits[index]);
+      level[index] = {3'b0, bits[index]};
     end
     for (int step = 0; step < SLOT_W; step++) begin
       for (int index = 0; index < (SLOTS >> (step + 1)); index++) begin
-        level[index] = level[2*index] + level[2*index+1];
+        level[index] = merge_counts(level[2*index], level[2*index+1]);
       end
     end
-    return level[0];
+    return {level[0][3], level[0][1] && !level[0][3], (level[0][0] && !level[0][1]) || (level[0][2] && !level[0][3])};
   endfunction
 
-  logic [SLOT_W:0]  released;
+  logic [2:0]       released_q;
   logic [SLOT_W:0]  held_count_q;
   logic             slot_exhausted_q;
   logic             slot_exhausted_next;
 
-  assign released = count_ones(release_q);
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      released_q   <= '0;
       held_count_q <= '0;
     end else begin
-      held_count_q <= held_count_q + (SLOT_W+1)'(alloc_valid) - released;
+      released_q   <= count_releases(release_now);
+      held_count_q <= held_count_q + (SLOT_W+1)'(alloc_valid) - (SLOT_W+1)'(released_q);
     end
   end
 
@@ -283,11 +303,14 @@ module atr_top_slot_table
   assign ready_pointer = ready_pointer_q;
   assign loading_count = loading_count_q;
 
-  assert property (@(posedge clk) disable iff (!reset_n)
-    held_count_q <= (SLOT_W+1)'(SLOTS));
-  assert property (@(posedge clk) disable iff (!reset_n)
-    held_count_q == (SLOT_W+1)'($countones(held_q)));
-  assert property (@(posedge clk) disable iff (!reset_n)
-    !(ready_event && loading_count_q == '0));
+  always @(posedge clk) begin
+    if (rst_n && reset_n) begin
+      assert (held_count_q <= (SLOT_W+1)'(SLOTS));
+      assert (held_count_q == (SLOT_W+1)'($countones(held_q)));
+      assert ($countones(release_now) <= 4);
+      assert (released_q == 3'($countones(release_q)));
+      assert (!(ready_event && loading_count_q == '0));
+    end
+  end
 
 endmodule
