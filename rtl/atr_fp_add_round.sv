@@ -22,19 +22,14 @@ module atr_fp_add_round
 
   assign normalized = partial.magnitude[26:0] << leading_zeros;
 
-  always_comb begin
-    if (partial.magnitude[27]) begin
-      significand = partial.magnitude[27:4];
-      guard       = partial.magnitude[3];
-      sticky      = |partial.magnitude[2:0];
-      exponent    = {2'b00, partial.exponent} + 10'd1;
-    end else begin
-      significand = normalized[26:3];
-      guard       = normalized[2];
-      sticky      = |normalized[1:0];
-      exponent    = {2'b00, partial.exponent} - {5'd0, leading_zeros};
-    end
-  end
+  logic carried;
+
+  assign carried     = partial.magnitude[27];
+  assign significand = carried ? partial.magnitude[27:4] : normalized[26:3];
+  assign guard       = carried ? partial.magnitude[3] : normalized[2];
+  assign sticky      = carried ? |partial.magnitude[2:0] : |normalized[1:0];
+  assign exponent    = carried ? {2'b00, partial.exponent} + 10'd1
+                               : {2'b00, partial.exponent} - {5'd0, leading_zeros};
 
   // Round to nearest even
   logic        round_up;
@@ -54,20 +49,11 @@ module atr_fp_add_round
   assign flush      = exponent_rounded[9] | (exponent_rounded == 10'd0);
   assign overflow   = !exponent_rounded[9] & (exponent_rounded >= 10'd255);
 
-  always_comb begin
-    if (partial.nan) begin
-      result = QUIET_NAN;
-    end else if (partial.infinity) begin
-      result = {partial.infinity_sign, 8'hff, 23'd0};
-    end else if (exact_zero) begin
-      result = {partial.sign & !partial.subtract, 31'd0};
-    end else if (flush) begin
-      result = {partial.sign, 31'd0};
-    end else if (overflow) begin
-      result = {partial.sign, 8'hff, 23'd0};
-    end else begin
-      result = {partial.sign, exponent_rounded[7:0], rounded[22:0]};
-    end
-  end
+  assign result = partial.nan      ? QUIET_NAN
+                : partial.infinity ? {partial.infinity_sign, 8'hff, 23'd0}
+                : exact_zero       ? {partial.sign & !partial.subtract, 31'd0}
+                : flush            ? {partial.sign, 31'd0}
+                : overflow         ? {partial.sign, 8'hff, 23'd0}
+                :                    {partial.sign, exponent_rounded[7:0], rounded[22:0]};
 
 endmodule

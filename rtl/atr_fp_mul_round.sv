@@ -21,35 +21,25 @@ module atr_fp_mul_round
   assign full = partial.sum + partial.carry;
 
   // Normalize by one place at most
-  always_comb begin
-    if (full[35]) begin
-      significand = full[35:12];
-      guard       = full[11];
-      sticky      = |full[10:0];
-      exponent    = {1'b0, partial.exponent} + 10'd1;
-    end else begin
-      significand = full[34:11];
-      guard       = full[10];
-      sticky      = |full[9:0];
-      exponent    = {1'b0, partial.exponent};
-    end
-  end
+  logic carried;
+
+  assign carried     = full[35];
+  assign significand = carried ? full[35:12] : full[34:11];
+  assign guard       = carried ? full[11] : full[10];
+  assign sticky      = carried ? |full[10:0] : |full[9:0];
+  assign exponent    = {1'b0, partial.exponent} + {9'd0, carried};
 
   // Round to nearest even
   assign round_up         = guard & (sticky | significand[0]);
   assign rounded          = {1'b0, significand} + {24'd0, round_up};
   assign exponent_rounded = exponent + {9'd0, rounded[24]};
 
-  always_comb begin
-    if (partial.nan) begin
-      product = QUIET_NAN;
-    end else if (partial.infinity || (!partial.zero && exponent_rounded >= 10'd255)) begin
-      product = {partial.sign, 8'hff, 23'd0};
-    end else if (partial.zero) begin
-      product = {partial.sign, 31'd0};
-    end else begin
-      product = {partial.sign, exponent_rounded[7:0], rounded[22:0]};
-    end
-  end
+  logic overflow;
+
+  assign overflow = partial.infinity || (!partial.zero && exponent_rounded >= 10'd255);
+  assign product  = partial.nan  ? QUIET_NAN
+                  : overflow     ? {partial.sign, 8'hff, 23'd0}
+                  : partial.zero ? {partial.sign, 31'd0}
+                  :                {partial.sign, exponent_rounded[7:0], rounded[22:0]};
 
 endmodule

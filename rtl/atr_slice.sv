@@ -6,45 +6,45 @@ module atr_slice
   import atr_pkg::*;
   import atr_fp_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic [3:0]               scan_in,
+  output logic [3:0]               scan_out,
 
-  input  logic [1:0]   quad_valid,
-  output logic [1:0]   quad_ready,
-  input  logic [13:0]  quad_slot,
-  input  logic [23:0]  quad_x,
-  input  logic [23:0]  quad_y,
-  input  logic [7:0]   quad_coverage,
-  input  logic [7:0]   quad_ni,
-  input  logic [5:0]   quad_nf,
+  input  logic [1:0]               quad_valid,
+  output logic [1:0]               quad_ready,
+  input  logic [2*SLOT_W-1:0]      quad_slot,
+  input  logic [2*OFFSET_W-1:0]    quad_x,
+  input  logic [2*OFFSET_W-1:0]    quad_y,
+  input  logic [2*COVERAGE_W-1:0]  quad_coverage,
+  input  logic [2*NI_W-1:0]        quad_ni,
+  input  logic [2*NF_W-1:0]        quad_nf,
 
-  input  logic         coef_valid,
-  input  logic         coef_commit,
-  input  logic [6:0]   coef_slot,
-  input  logic [2:0]   coef_comp,
-  input  logic [95:0]  coef_data,
-  output logic         coef_credit,
-  output logic         coef_done,
+  input  logic                     coef_valid,
+  input  logic                     coef_commit,
+  input  logic [SLOT_W-1:0]        coef_slot,
+  input  logic [2:0]               coef_comp,
+  input  logic [COEF_W-1:0]        coef_data,
+  output logic                     coef_credit,
+  output logic                     coef_done,
 
-  output logic         flat_req_valid,
-  output logic [6:0]   flat_req_slot,
-  output logic         flat_req_word,
-  input  logic         flat_rsp_valid,
-  input  logic [63:0]  flat_rsp_data,
+  output logic                     flat_req_valid,
+  output logic [SLOT_W-1:0]        flat_req_slot,
+  output logic                     flat_req_word,
+  input  logic                     flat_rsp_valid,
+  input  logic [FLAT_W-1:0]        flat_rsp_data,
 
-  output logic         retire_valid,
-  output logic [6:0]   retire_slot,
+  output logic                     retire_valid,
+  output logic [SLOT_W-1:0]        retire_slot,
 
-  output logic         shd_valid,
-  input  logic         shd_ready,
-  output logic         shd_first,
-  output logic         shd_last,
-  output logic [255:0] shd_data,
-  output logic [31:0]  shd_mask,
-  output logic [6:0]   shd_layout
+  output logic                     shd_valid,
+  input  logic                     shd_ready,
+  output logic                     shd_first,
+  output logic                     shd_last,
+  output logic [BEAT_W-1:0]        shd_data,
+  output logic [MASK_W-1:0]        shd_mask,
+  output logic [LAYOUT_W-1:0]      shd_layout
 );
 
   localparam logic [6:0] LARGEST_LAYOUT = {3'(MAX_NF), 4'(MAX_NI)};
@@ -100,6 +100,24 @@ module atr_slice
     port_nf       <= quad_nf[2:0];
   end
 
+  // Quad left waiting at port 0 in the last cycle
+  logic       held_valid;
+  logic       held_flat;
+  logic [6:0] held_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= quad_valid[0] && !quad_ready[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_flat <= (quad_coverage[3:0] != 4'd0) && (quad_nf[2:0] != 3'd0);
+    held_slot <= quad_slot[6:0];
+  end
+
   // Layout of the quad at the port
   logic       port_lane;
   logic [2:0] port_pairs;
@@ -119,40 +137,38 @@ module atr_slice
   // Wave packer
   // ==========================================================================
 
-  typedef struct packed {
-    logic        in_use;
-    logic        closed;
-    logic [6:0]  layout;
-    logic [3:0]  quads;
-    logic [31:0] mask;
-    logic [5:0]  written;
-  } wave_t;
+  logic [3:0]  wave_in_use;
+  logic [3:0]  wave_closed;
+  logic [6:0]  wave_layout [4];
+  logic [3:0]  wave_quads [4];
+  logic [31:0] wave_mask [4];
+  logic [5:0]  wave_written [4];
+  logic        open_valid;
+  logic [1:0]  newest;
+  logic [6:0]  newest_layout;
+  logic [3:0]  newest_quads;
+  logic [6:0]  idle_cycles;
+  logic        join_wave;
+  logic        open_wave;
+  logic        timeout;
+  logic [1:0]  port_wave;
+  logic [2:0]  port_lane_index;
+  logic        fills;
+  logic        open_next;
+  logic [1:0]  newest_next;
+  logic [6:0]  layout_next;
 
-  wave_t      waves [4];
-  wave_t      newest_record;
-  logic       open_valid;
-  logic [1:0] newest;
-  logic [6:0] idle_cycles;
-  logic       join_wave;
-  logic       open_wave;
-  logic       timeout;
-  logic [1:0] port_wave;
-  logic [2:0] port_lane_index;
-  logic       fills;
-  logic       open_next;
-  logic [1:0] newest_next;
-  logic [6:0] layout_next;
-
-  assign newest_record   = waves[newest];
-  assign join_wave       = port_lane && open_valid && (port_layout == newest_record.layout);
+  assign newest_layout   = wave_layout[newest];
+  assign newest_quads    = wave_quads[newest];
+  assign join_wave       = port_lane && open_valid && (port_layout == newest_layout);
   assign open_wave       = port_lane && !join_wave;
   assign timeout         = !port_valid && open_valid && (idle_cycles == 7'(WAVE_TIMEOUT - 1));
   assign port_wave       = open_wave ? newest + 2'd1 : newest;
-  assign port_lane_index = open_wave ? 3'd0 : newest_record.quads[2:0];
-  assign fills           = join_wave && (newest_record.quads == 4'(WAVE_QUADS - 1));
+  assign port_lane_index = open_wave ? 3'd0 : newest_quads[2:0];
+  assign fills           = join_wave && (newest_quads == 4'(WAVE_QUADS - 1));
   assign open_next       = open_wave || (open_valid && !timeout && !fills);
   assign newest_next     = open_wave ? newest + 2'd1 : newest;
-  assign layout_next     = open_wave ? port_layout : newest_record.layout;
+  assign layout_next     = open_wave ? port_layout : newest_layout;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,44 +194,77 @@ module atr_slice
   logic       readout_start;
   logic [1:0] readout_next;
 
-  always_ff @(posedge clk) begin
-    for (int wave = 0; wave < 4; wave++) begin
+  // Wave records
+  for (genvar wave = 0; wave < 4; wave++) begin : g_wave
+    logic opens;
+    logic joins;
+    logic closes;
+    logic sent;
+    logic written;
+    logic mask_clk;
+    logic [31:0] mask;
+
+    assign opens   = open_wave && (port_wave == wave);
+    assign joins   = join_wave && (newest == wave);
+    assign closes  = (newest == wave) && (fills || (open_valid && (open_wave || timeout)));
+    assign sent    = readout_start && (readout_next == wave);
+    assign written = write_valid && (write_wave == wave);
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        waves[wave].in_use <= 1'b0;
-      end else if (open_wave && (port_wave == wave[1:0])) begin
-        waves[wave].in_use  <= 1'b1;
-        waves[wave].closed  <= 1'b0;
-        waves[wave].layout  <= port_layout;
-        waves[wave].quads   <= 4'd1;
-        waves[wave].mask    <= {28'd0, port_coverage};
-        waves[wave].written <= 6'd0;
+        wave_in_use[wave] <= 1'b0;
+      end else if (opens) begin
+        wave_in_use[wave] <= 1'b1;
+      end else if (sent) begin
+        wave_in_use[wave] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (opens) begin
+        wave_closed[wave]  <= 1'b0;
+        wave_layout[wave]  <= port_layout;
+        wave_quads[wave]   <= 4'd1;
+        wave_written[wave] <= 6'd0;
       end else begin
-        if (readout_start && (readout_next == wave[1:0])) begin
-          waves[wave].in_use <= 1'b0;
+        if (joins) begin
+          wave_quads[wave] <= wave_quads[wave] + 4'd1;
         end
-        if (join_wave && (newest == wave[1:0])) begin
-          waves[wave].quads <= waves[wave].quads + 4'd1;
-          waves[wave].mask  <= waves[wave].mask | (32'(port_coverage) << (4 * port_lane_index));
+        if (closes) begin
+          wave_closed[wave] <= 1'b1;
         end
-        if ((newest == wave[1:0]) && (fills || (open_valid && (open_wave || timeout)))) begin
-          waves[wave].closed <= 1'b1;
-        end
-        if (write_valid && (write_wave == wave[1:0])) begin
-          waves[wave].written <= waves[wave].written + 6'd1;
+        if (written) begin
+          wave_written[wave] <= wave_written[wave] + 6'd1;
         end
       end
     end
+
+    atr_clock_gate u_mask_gate (
+      .clk       (clk),
+      .enable    (opens || joins),
+      .scan_en   (scan_en),
+      .gated_clk (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      if (opens) begin
+        mask <= {28'd0, port_coverage};
+      end else begin
+        mask <= mask | (32'(port_coverage) << (4 * port_lane_index));
+      end
+    end
+
+    assign wave_mask[wave] = mask;
   end
 
   // Next wave for the readout
-  wave_t      next_record;
+  logic [6:0] next_layout;
   logic [2:0] next_entries;
   logic [5:0] next_expected;
 
-  assign next_record   = waves[readout_next];
-  assign next_entries  = 3'((next_record.layout[3:0] + 4'd1) >> 1)
-                       + 3'((next_record.layout[6:4] + 3'd1) >> 1);
-  assign next_expected = 6'(next_record.quads * next_entries);
+  assign next_layout   = wave_layout[readout_next];
+  assign next_entries  = 3'((next_layout[3:0] + 4'd1) >> 1) + 3'((next_layout[6:4] + 3'd1) >> 1);
+  assign next_expected = 6'(wave_quads[readout_next] * next_entries);
 
   // ==========================================================================
   // Flat words
@@ -234,6 +283,7 @@ module atr_slice
   logic [63:0] flat_words [2][2];
   logic        flat_busy;
   logic        flat_spare_free;
+  logic        flat_presented_hit;
 
   atr_slice_flat u_flat (
     .clk            (clk),
@@ -244,6 +294,8 @@ module atr_slice
     .decide_words   (port_flat_words),
     .decide_set     (flat_set),
     .decide_miss    (flat_miss),
+    .presented_slot (held_slot),
+    .presented_hit  (flat_presented_hit),
     .commit_valid   (coef_port_valid && coef_port_commit),
     .commit_slot    (coef_port_slot),
     .release_valid  (flat_release),
@@ -276,7 +328,6 @@ module atr_slice
     logic            flat_set;
     logic            flat_odd;
     logic [5:0]      flat_base;
-    logic            twelve;
   } quad_t;
 
   localparam int QUEUE_DEPTH = 4;
@@ -305,7 +356,6 @@ module atr_slice
   assign incoming.flat_set   = flat_set;
   assign incoming.flat_odd   = port_nf[0];
   assign incoming.flat_base  = port_base + 6'(port_pairs_raw);
-  assign incoming.twelve     = ({1'b0, port_ni} + {2'd0, port_nf} == 5'd12);
 
   // Shift queue, so the arbiter always sees the head in entry 0
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
@@ -326,15 +376,19 @@ module atr_slice
       .gated_clk (queue_clk[entry])
     );
 
+    quad_t stored;
+
     if (entry < QUEUE_DEPTH - 1) begin : g_data
       always_ff @(posedge queue_clk[entry]) begin
-        queue[entry] <= load_next ? queue[entry+1] : incoming;
+        stored <= load_next ? queue[entry+1] : incoming;
       end
     end else begin : g_data_last
       always_ff @(posedge queue_clk[entry]) begin
-        queue[entry] <= incoming;
+        stored <= incoming;
       end
     end
+
+    assign queue[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -413,15 +467,19 @@ module atr_slice
       .gated_clk (coef_queue_clk[entry])
     );
 
+    coefficient_t stored;
+
     if (entry < COEF_CREDITS - 1) begin : g_data
       always_ff @(posedge coef_queue_clk[entry]) begin
-        coef_queue[entry] <= load_next ? coef_queue[entry+1] : coef_incoming;
+        stored <= load_next ? coef_queue[entry+1] : coef_incoming;
       end
     end else begin : g_data_last
       always_ff @(posedge coef_queue_clk[entry]) begin
-        coef_queue[entry] <= coef_incoming;
+        stored <= coef_incoming;
       end
     end
+
+    assign coef_queue[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -572,34 +630,32 @@ module atr_slice
 
   assign result_token = tokens[STAGES-1];
 
-  always_comb begin
-    for (int pixel = 0; pixel < 4; pixel++) begin
-      result_beat[64*pixel +: 32]      = lower_values[pixel];
-      result_beat[64*pixel + 32 +: 32] = result_token.upper ? upper_values[pixel] : 32'd0;
-    end
+  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_result
+    assign result_beat[64*pixel +: 32]      = lower_values[pixel];
+    assign result_beat[64*pixel + 32 +: 32] = result_token.upper ? upper_values[pixel] : 32'd0;
   end
 
   // ==========================================================================
   // Retire queue and flat entries
   // ==========================================================================
 
-  typedef struct packed {
-    logic [6:0] slot;
-    logic [1:0] flat_words;
-    logic       flat_set;
-    logic       flat_odd;
-    logic [1:0] wave;
-    logic [5:0] flat_base;
-    logic [2:0] lane;
-    logic       twelve;
-  } retire_t;
-
   localparam int RETIRE_DEPTH = 8;
 
-  retire_t    retire_entries [RETIRE_DEPTH];
-  retire_t    pushed;
-  retire_t    retiring;
-  retire_t    flat_entry;
+  logic [6:0] retire_slots [RETIRE_DEPTH];
+  logic [1:0] job_words [RETIRE_DEPTH];
+  logic       job_set [RETIRE_DEPTH];
+  logic       job_odd [RETIRE_DEPTH];
+  logic [1:0] job_wave [RETIRE_DEPTH];
+  logic [5:0] job_base [RETIRE_DEPTH];
+  logic [2:0] job_lane [RETIRE_DEPTH];
+  logic [1:0] retiring_words;
+  logic       retiring_set;
+  logic [1:0] entry_words;
+  logic       entry_set;
+  logic       entry_odd;
+  logic [1:0] entry_wave;
+  logic [5:0] entry_base;
+  logic [2:0] entry_lane;
   logic [3:0] push_pointer;
   logic [3:0] retire_pointer;
   logic [3:0] flat_pointer;
@@ -610,48 +666,49 @@ module atr_slice
   logic       flat_present;
   logic       flat_writable;
   logic       flat_advance;
-  logic [1:0] buffer_reading;
+  logic [1:0] buffer_read_next;
   logic [3:0] retire_occupancy;
-
-  assign pushed.slot       = head.slot;
-  assign pushed.flat_words = head.flat_words;
-  assign pushed.flat_set   = head.flat_set;
-  assign pushed.flat_odd   = head.flat_odd;
-  assign pushed.wave       = head.wave;
-  assign pushed.flat_base  = head.flat_base;
-  assign pushed.lane       = head.lane;
-  assign pushed.twelve     = head.twelve;
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      retire_entries[push_pointer[2:0]] <= pushed;
+      retire_slots[push_pointer[2:0]] <= head.slot;
+      job_words[push_pointer[2:0]]    <= head.flat_words;
+      job_set[push_pointer[2:0]]      <= head.flat_set;
+      job_odd[push_pointer[2:0]]      <= head.flat_odd;
+      job_wave[push_pointer[2:0]]     <= head.wave;
+      job_base[push_pointer[2:0]]     <= head.flat_base;
+      job_lane[push_pointer[2:0]]     <= head.lane;
     end
   end
 
   // Retire in order once the flat words are in
-  assign retiring   = retire_entries[retire_pointer[2:0]];
-  assign retire_now = (retire_pointer != push_pointer)
-                   && ((retiring.flat_words == 2'd0)
-                       || (flat_word_valid[retiring.flat_set][0]
-                           && ((retiring.flat_words == 2'd1)
-                               || flat_word_valid[retiring.flat_set][1])));
+  assign retiring_words = job_words[retire_pointer[2:0]];
+  assign retiring_set   = job_set[retire_pointer[2:0]];
+  assign retire_now     = (retire_pointer != push_pointer)
+                       && ((retiring_words == 2'd0)
+                           || (flat_word_valid[retiring_set][0]
+                               && ((retiring_words == 2'd1) || flat_word_valid[retiring_set][1])));
 
   // Flat entries, written in cycles the pipeline leaves free
-  assign flat_entry    = retire_entries[flat_pointer[2:0]];
-  assign flat_present  = (flat_pointer != push_pointer) && ({1'b0, flat_sub} < flat_entry.flat_words);
-  assign flat_writable = (flat_entry.wave[0] ? (write_owner[1] == flat_entry.wave)
-                                              : (write_owner[0] == flat_entry.wave))
-                      && !buffer_reading[flat_entry.wave[0]];
+  assign entry_words   = job_words[flat_pointer[2:0]];
+  assign entry_set     = job_set[flat_pointer[2:0]];
+  assign entry_odd     = job_odd[flat_pointer[2:0]];
+  assign entry_wave    = job_wave[flat_pointer[2:0]];
+  assign entry_base    = job_base[flat_pointer[2:0]];
+  assign entry_lane    = job_lane[flat_pointer[2:0]];
+  assign flat_present  = (flat_pointer != push_pointer) && ({1'b0, flat_sub} < entry_words);
+  assign flat_writable = (entry_wave[0] ? (write_owner[1] == entry_wave) : (write_owner[0] == entry_wave))
+                      && !buffer_read_next[entry_wave[0]];
   assign flat_write    = flat_present && flat_writable && !token_valid[STAGES-1]
-                      && flat_word_valid[flat_entry.flat_set][flat_sub];
-  assign flat_last     = flat_write && ({1'b0, flat_sub} == flat_entry.flat_words - 2'd1);
+                      && flat_word_valid[entry_set][flat_sub];
+  assign flat_last     = flat_write && ({1'b0, flat_sub} == entry_words - 2'd1);
   assign flat_advance  = (flat_pointer != push_pointer)
-                      && (flat_last || (flat_entry.flat_words == 2'd0)
-                          || ({1'b0, flat_sub} == flat_entry.flat_words))
+                      && (flat_last || (entry_words == 2'd0)
+                          || ({1'b0, flat_sub} == entry_words))
                       && ((flat_pointer != retire_pointer) || retire_now);
 
-  assign flat_release     = flat_advance && (flat_entry.flat_words != 2'd0);
-  assign flat_release_set = flat_entry.flat_set;
+  assign flat_release     = flat_advance && (entry_words != 2'd0);
+  assign flat_release_set = entry_set;
   assign retire_occupancy = push_pointer - flat_pointer;
 
   always_ff @(posedge clk) begin
@@ -672,15 +729,15 @@ module atr_slice
 
   always_ff @(posedge clk) begin
     if (retire_now) begin
-      retire_slot <= retiring.slot;
+      retire_slot <= retire_slots[retire_pointer[2:0]];
     end
   end
 
   logic [63:0]  flat_pair;
   logic [255:0] flat_beat;
 
-  assign flat_pair = flat_words[flat_entry.flat_set][flat_sub]
-                   & {{32{!(flat_entry.flat_odd && (flat_sub == flat_entry.flat_words[1]))}},
+  assign flat_pair = flat_words[entry_set][flat_sub]
+                   & {{32{!(entry_odd && (flat_sub == entry_words[1]))}},
                       32'hffff_ffff};
   assign flat_beat = {4{flat_pair}};
 
@@ -719,9 +776,9 @@ module atr_slice
       write_lane    <= result_token.lane;
       write_data    <= result_beat;
     end else begin
-      write_wave    <= flat_entry.wave;
-      write_address <= flat_entry.flat_base + {5'd0, flat_sub};
-      write_lane    <= flat_entry.lane;
+      write_wave    <= entry_wave;
+      write_address <= entry_base + {5'd0, flat_sub};
+      write_lane    <= entry_lane;
       write_data    <= flat_beat;
     end
   end
@@ -739,10 +796,16 @@ module atr_slice
   logic         readout_active;
   logic         readout_advance;
   logic         drain_soon;
+  logic         readout_ending;
   logic         next_complete;
 
-  assign next_complete = next_record.in_use && next_record.closed
-                      && (next_record.written == next_expected);
+  // The readout starts in the cycle of the wave's last write, so its first read
+  // follows that write directly. A buffer is busy in every cycle at 48 cycles a wave.
+  logic next_landing;
+
+  assign next_landing  = write_valid && (write_wave == readout_next);
+  assign next_complete = wave_in_use[readout_next] && wave_closed[readout_next]
+                      && (wave_written[readout_next] + {5'd0, next_landing} == next_expected);
 
   atr_slice_readout u_readout (
     .clk            (clk),
@@ -751,14 +814,15 @@ module atr_slice
     .next_complete  (next_complete),
     .next_beats     ((next_entries == 3'd0) ? 6'd1 : next_expected),
     .next_zero      (next_entries == 3'd0),
-    .next_mask      (next_record.mask),
-    .next_layout    (next_record.layout),
+    .next_mask      (wave_mask[readout_next]),
+    .next_layout    (next_layout),
     .next_wave      (readout_next),
     .start          (readout_start),
     .current_wave   (current_wave),
     .active         (readout_active),
     .advance        (readout_advance),
     .drain_soon     (drain_soon),
+    .ending         (readout_ending),
     .buffer_read    (buffer_read),
     .buffer_address (buffer_read_address),
     .buffer_data    (buffer_data),
@@ -775,7 +839,10 @@ module atr_slice
     logic writing;
 
     assign writing                = write_valid && (write_buffer == buffer[0]);
-    assign buffer_reading[buffer] = readout_active && (current_wave[0] == buffer[0]);
+    // A flat write loaded now reaches the buffer next cycle, so only a read in
+    // that cycle blocks it. The last read of a wave does not.
+    assign buffer_read_next[buffer] = readout_active && !readout_ending
+                                   && (current_wave[0] == buffer[0]);
 
     atr_sram_64x256 u_buffer (
       .clk        (clk),
@@ -796,7 +863,7 @@ module atr_slice
       end
     end
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
       if (rst_n) begin
         assert (!(writing && buffer_read[buffer]));
       end
@@ -827,14 +894,22 @@ module atr_slice
     end
   end
 
+  // A quad held at port 0 that will not miss the kept flat words can be taken
+  // while a flat read is in progress. This relies on the top holding a quad on
+  // the port until it is accepted. Any other quad waits until the read is done.
+  logic presented_no_miss;
+
+  assign presented_no_miss = held_valid && (!held_flat || flat_presented_hit);
+
   assign pairs_ahead     = pairs_owed + {2'd0, port_pairs};
   assign flats_ahead     = flats_owed + {3'd0, port_flat_words};
   assign largest_joins   = open_next && (layout_next == LARGEST_LAYOUT);
   assign target_wave     = largest_joins ? newest_next : newest_next + 2'd1;
   assign target_writable = target_wave[0] ? (write_owner[1] == target_wave)
                                           : (write_owner[0] == target_wave);
+  // The pair granted in this cycle no longer delays a quad admitted now
   assign target_soon     = drain_soon && (current_wave + 2'd2 == target_wave)
-                        && (pairs_ahead == 5'd0);
+                        && (pairs_ahead == {4'd0, read_grant});
 
   // One pair may still be ahead of a new largest quad, so one forced write in
   // every four read cycles still lets it finish inside the window. The ready
@@ -842,9 +917,7 @@ module atr_slice
   assign ready_next = !port_accept
                    && (queue_count + {2'd0, port_valid} <= 3'd2)
                    && (retire_occupancy + {1'd0, queue_count} + {3'd0, port_valid} <= 4'd6)
-                   && !flat_busy
-                   && !flat_miss
-                   && flat_spare_free
+                   && (presented_no_miss || (!flat_busy && !flat_miss && flat_spare_free))
                    && (pairs_ahead <= 5'd1)
                    && (flats_ahead <= 5'd8)
                    && (target_writable || target_soon);
@@ -863,12 +936,15 @@ module atr_slice
 
   // Every accepted twelve-component quad must have its last buffer write issued
   // within QUAD_WINDOW cycles of its acceptance at the port.
+  logic        port_twelve;
   int unsigned cycle;
   int unsigned accepted_at [4][8];
   logic [2:0]  writes_left [4][8];
   logic        tracked [4][8];
 
-  always_ff @(posedge clk) begin
+  assign port_twelve = (port_layout == LARGEST_LAYOUT);
+
+  always @(posedge clk) begin
     if (!rst_n) begin
       cycle <= 0;
       for (int wave = 0; wave < 4; wave++) begin
@@ -878,7 +954,7 @@ module atr_slice
       end
     end else begin
       cycle <= cycle + 1;
-      if (port_lane && incoming.twelve) begin
+      if (port_lane && port_twelve) begin
         tracked[port_wave][port_lane_index]     <= 1'b1;
         accepted_at[port_wave][port_lane_index] <= cycle;
         writes_left[port_wave][port_lane_index] <= port_entries;

@@ -14,6 +14,10 @@ module atr_slice_flat (
   output logic        decide_set,
   output logic        decide_miss,
 
+  // Quad held at the slice port
+  input  logic [6:0]  presented_slot,
+  output logic        presented_hit,
+
   // Commit at the coefficient port register
   input  logic        commit_valid,
   input  logic [6:0]  commit_slot,
@@ -68,6 +72,12 @@ module atr_slice_flat (
       current_slot <= decide_slot;
     end
   end
+
+  // Compare against the kept slot as it will be after this cycle's decision.
+  // A commit cannot drop that slot in between, because the top presents a
+  // quad only after the commit of its slot has completed.
+  assign presented_hit = decide_miss ? (presented_slot == decide_slot)
+                                     : (current_valid && !invalidate && (presented_slot == current_slot));
 
   // ==========================================================================
   // Users of each set
@@ -129,8 +139,9 @@ module atr_slice_flat (
 
   for (genvar set_index = 0; set_index < 2; set_index++) begin : g_set
     for (genvar word_index = 0; word_index < 2; word_index++) begin : g_word
-      logic capture;
-      logic word_clk;
+      logic        capture;
+      logic        word_clk;
+      logic [63:0] kept;
 
       assign capture = flat_rsp_valid && (job_set == set_index[0]) && (job_word == word_index[0]);
 
@@ -142,8 +153,10 @@ module atr_slice_flat (
       );
 
       always_ff @(posedge word_clk) begin
-        words[set_index][word_index] <= flat_rsp_data;
+        kept <= flat_rsp_data;
       end
+
+      assign words[set_index][word_index] = kept;
 
       always_ff @(posedge clk) begin
         if (!rst_n || (decide_miss && (decide_set == set_index[0]))) begin
@@ -157,7 +170,7 @@ module atr_slice_flat (
 
   // The admission rule keeps one read job at a time, and a miss only takes a set
   // whose earlier users have all written their flat entries.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && decide_miss) begin
       assert (!busy);
       assert (users[!current_set] == 4'd0);

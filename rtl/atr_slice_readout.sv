@@ -21,6 +21,7 @@ module atr_slice_readout (
   output logic         active,
   output logic         advance,
   output logic         drain_soon,
+  output logic         ending,
 
   // Wave buffers
   output logic [1:0]   buffer_read,
@@ -67,6 +68,7 @@ module atr_slice_readout (
   assign issue      = active && room;
   assign issue_last = issue && (beat == beats - 6'd1);
   assign start      = (!active || issue_last) && next_complete;
+  assign ending     = issue_last;
   assign remaining  = beats - beat;
   assign free       = COUNT_W'(DEPTH) - count - {{(COUNT_W-1){1'b0}}, inflight};
   assign advance    = active && (remaining <= 6'(ADVANCE_BEATS))
@@ -167,6 +169,8 @@ module atr_slice_readout (
   assign incoming.data   = inflight_zero ? 256'd0 : buffer_data[inflight_buffer];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    beat_t stored;
+
     atr_clock_gate u_gate (
       .clk       (clk),
       .enable    (inflight && (tail == INDEX_W'(entry))),
@@ -175,8 +179,10 @@ module atr_slice_readout (
     );
 
     always_ff @(posedge entry_clk[entry]) begin
-      entries[entry] <= incoming;
+      stored <= incoming;
     end
+
+    assign entries[entry] = stored;
   end
 
   // The output register follows valid/ready directly, so shd_ready feeds its load
