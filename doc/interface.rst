@@ -370,7 +370,8 @@ shd_layout                out   7        Wave layout
 7.1 Quad Ports
 --------------
 
-Port 0 always carries the older quad. ``quad_valid[1]`` is high only with
+Port 0 always carries the older quad. A quad presented on a port stays there,
+unchanged, until it is accepted. ``quad_valid[1]`` is high only with
 ``quad_valid[0]``, and a quad on port 1 is accepted only in a cycle in which
 the quad on port 0 is accepted. ``quad_ready`` is registered. A slice raises
 ``quad_ready[0]`` only when a quad of the largest layout, if accepted in that
