@@ -1,0 +1,60 @@
+# ============================================================================
+# config.mk : atr_slice flow settings
+# ============================================================================
+
+export DESIGN_NAME     = atr_slice
+export DESIGN_NICKNAME = atr_slice
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+LEVEL_DIR = $(PROJECT)/flow/atr_slice
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+SLICE_MACROS = fakeram_256x128 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(ASAP7_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+export SDC_FILE        = $(PROJECT)/constraints/atr_slice/func.sdc
+export LEVEL_SDC       = $(SDC_FILE)
+export FLOW_SCAN_FREE  = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan: 156 x 234 um core, 1.08 um margin (four rows)
+# ----------------------------------------------------------------------------
+# The plan's 131 x 196 um core was sized for 4,100 um2 of cells. The first
+# full synthesis placed 9,400 um2 (run r1, 70% utilization), so the core
+# grows at 1.5:1 to keep 50% (run r3: 49.6%).
+export CORE_AREA = 1.08 1.08 157.086 235.170
+export DIE_AREA  = 0 0 158.166 236.250
+
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export PIN_ORDER_FILE       = $(LEVEL_DIR)/pin_order.cfg
+
+# Pins are placed by the project's own script after the macros, so the
+# flow's random pin placer is skipped (FOOTPRINT_TCL set, doing nothing).
+export FOOTPRINT_TCL        = $(FLOW_HOME)/scripts/noop.tcl
+export MACRO_HALO          = 10
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+export CHANNEL_BLOCKAGES   = 1
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+# Signals on M2 to M6, supply pins on M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Scan, placement and clock hooks
+# ----------------------------------------------------------------------------
+export SCAN_CHAINS           = 4
+export SPARE_ANCHORS        ?= *arbiter*
+export POST_SYNTH_TCL        = $(LEVEL_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/supplies.tcl
+export POST_CTS_TCL          = $(LEVEL_DIR)/clock.tcl
+

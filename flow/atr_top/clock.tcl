@@ -1,0 +1,13 @@
+# ============================================================================
+# clock.tcl : atr_top constraints and repair after the clock tree
+# ============================================================================
+
+# Port budgets count from the mean clock arrival at the registers, which is
+# known only now, so the SDC is read again with the tree in place.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

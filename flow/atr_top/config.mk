@@ -1,0 +1,75 @@
+# ============================================================================
+# config.mk : atr_top flow settings
+# ============================================================================
+
+export DESIGN_NAME     = atr_top
+export DESIGN_NICKNAME = atr_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+LEVEL_DIR = $(PROJECT)/flow/atr_top
+
+# ----------------------------------------------------------------------------
+# Macros and the slice abstract
+# ----------------------------------------------------------------------------
+# SLICE_VIEWS is the results folder of the slice run that the top builds on
+# (make SLICE_RUN=...). Its Liberty also makes synthesis treat atr_slice as
+# a black box.
+TOP_MACROS = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(ASAP7_DIR)/lef/$(m).lef) \
+                         $(SLICE_VIEWS)/atr_slice.lef
+export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(m).lib) \
+                         $(SLICE_VIEWS)/atr_slice_slow.lib
+
+# The slice's own RTL stays out of the top's synthesis, which takes atr_slice
+# from its Liberty view alone.
+SLICE_RTL = $(wildcard $(PROJECT)/rtl/atr_slice*.sv $(PROJECT)/rtl/atr_fp_*.sv $(PROJECT)/rtl/atr_sram_*.sv)
+export VERILOG_FILES = $(filter-out $(SLICE_RTL),$(RTL_FILES))
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) \
+                         $(foreach m,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(m).lib) \
+                         $(SLICE_VIEWS)/atr_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
+                         $(foreach m,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(m).lib) \
+                         $(SLICE_VIEWS)/atr_slice_fast.lib
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) \
+                         $(foreach m,$(TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(m).lib) \
+                         $(SLICE_VIEWS)/atr_slice_typ.lib
+
+# The register files ship without a layout
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+export SDC_FILE        = $(PROJECT)/constraints/atr_top/func.sdc
+export LEVEL_SDC       = $(SDC_FILE)
+export FLOW_SCAN_FREE  = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan: 587.8 x 366.7 um core, 1.08 um margin (four rows)
+# ----------------------------------------------------------------------------
+export CORE_AREA = 1.08 1.08 588.924 367.740
+export DIE_AREA  = 0 0 590.004 368.820
+
+export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export PIN_ORDER_FILE       = $(LEVEL_DIR)/pin_order.cfg
+export FOOTPRINT_TCL        = $(FLOW_HOME)/scripts/noop.tcl
+export MACRO_HALO          = 10
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+
+# Signals on M2 to M7, M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Scan, placement and clock hooks
+# ----------------------------------------------------------------------------
+export SCAN_CHAINS           = 4
+export SPARE_ANCHORS        ?= u_slot_table.* u_ingest.stat_data_q*
+export POST_SYNTH_TCL        = $(LEVEL_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/supplies.tcl
+export POST_CTS_TCL          = $(LEVEL_DIR)/clock.tcl
+
