@@ -5,7 +5,8 @@
 # PICTURE_RESOLUTION in um a pixel.
 
 read_db $::env(PICTURE_ODB)
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(PICTURE_PNG)
+
+# Standard cells are hidden by default in a headless session
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
