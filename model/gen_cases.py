@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import atr_model
 from atr_cases import (Case, TIMEOUT_GAP, SHD_UNTIL_STALL, SHD_RANDOM, SHD_AFTER_QUADS,
                        FIGURE_WAVE_CYCLES, normal_float)
 
@@ -68,9 +69,39 @@ def ring():
     again = case.primitive()
     assert again.slot == reused.slot
     case.spread(again, [8, 0, 0, 0], ports="single")
+    case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
 
+    every_slot(case)
     case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
     return case
+
+
+def every_slot(case):
+    """Every slot on every slice, with a layout that changes with any one slot bit."""
+    layouts = [(0, 4), (1, 2)]
+    primitives = {}
+    for _ in range(atr_model.SLOTS):
+        slot = case.ingest.sequence % atr_model.SLOTS
+        layout = layouts[bin(slot).count("1") % 2]
+        if (case.ingest.ni, case.ingest.nf) != layout:
+            case.layout(*layout)
+        primitives[slot] = case.primitive()
+    last_beat = max(p.last_beat for p in primitives.values())
+
+    # Flat words kept for one slot, then a slot one bit away in each direction.
+    # The walk starts after every commit has reached the slices.
+    for slice_index, base in enumerate([0x00, 0x7F, 0x2A, 0x55]):
+        walk = [base]
+        for bit in range(7):
+            walk += [base ^ (1 << bit), base]
+        for number, slot in enumerate(walk):
+            case.quad(primitives[slot], 2 * slice_index, after=last_beat,
+                      gap=100 if number == 0 else 0, timeout=number == 0)
+
+    for slot in range(atr_model.SLOTS):
+        for slice_index in range(4):
+            case.quad(primitives[slot], 2 * slice_index, after=last_beat,
+                      last=slice_index == 3)
 
 
 # ----------------------------------------------------------------------------
@@ -100,6 +131,7 @@ def holdback():
 def layouts():
     case = Case("layouts", seed=4, max_cycles=30000)
     case.determined = False
+    no_reads(case)
     case.shader(SHD_RANDOM, ALL_SLICES, 60000)
 
     def traffic(count, markers=0.2):
@@ -279,6 +311,44 @@ def starve():
 
 
 # ----------------------------------------------------------------------------
+# Quads without coefficient reads through the retire path
+# ----------------------------------------------------------------------------
+
+def no_reads(case):
+    """Quads that need no coefficient reads, with every shader port ready."""
+
+    # Long runs of quads that read nothing, offered on both ports of every slice
+    case.layout(0, 0)
+    for _ in range(3):
+        primitive = case.primitive()
+        case.spread(primitive, [40, 40, 40, 40], ports="both", end_markers=0.3,
+                    last_slice=case.rng.randint(0, 3))
+
+    # End markers of the largest layout read neither coefficients nor flat words
+    case.layout(8, 4)
+    primitive = case.primitive()
+    case.spread(primitive, [40, 40, 40, 40], ports="both", end_markers=1.0)
+
+    # One flat read a slice, then quads that keep the flat words
+    case.layout(0, 4)
+    for _ in range(2):
+        primitive = case.primitive()
+        case.spread(primitive, [40, 40, 40, 40], ports="both", end_markers=0.2)
+
+    # Runs of markers and flat-free quads between twelve-component quads
+    for _ in range(6):
+        case.layout(8, 4)
+        primitive = case.primitive()
+        case.spread(primitive, [6, 6, 6, 6], ports="both", end_markers=0.5)
+        case.layout(0, 0)
+        primitive = case.primitive()
+        case.spread(primitive, [12, 12, 12, 12], ports="both", end_markers=0.5)
+
+    case.shader(SHD_AFTER_QUADS, ALL_SLICES, case.mark())
+    case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
+
+
+# ----------------------------------------------------------------------------
 # Special values through the interpolator
 # ----------------------------------------------------------------------------
 
@@ -345,8 +415,157 @@ def fp():
                     case.quad(primitive, 2 * slice_index + number % 2, x=x, y=y)
             primitive.quads[-1].last = True
 
+    limits(case)
     case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
     return case
+
+
+# ----------------------------------------------------------------------------
+# Adder and multiplier limits on every slice, component and pixel
+# ----------------------------------------------------------------------------
+
+def pack_float(sign, exponent, significand):
+    """Bits of sign x significand x 2^(exponent - 23), significand in [2^23, 2^24)."""
+    assert 1 << 23 <= significand < 1 << 24 and -126 <= exponent <= 127
+    return (sign << 31) | ((exponent + 127) << 23) | (significand - (1 << 23))
+
+
+def cancellation_pairs(rng):
+    """Differences of nearby values that leave 0 to 24 leading zeros in the sum."""
+    pairs = []
+
+    # Equal exponents: the difference has 1 to 23 leading zeros
+    for zeros in range(1, 24):
+        for single in (True, False):
+            low = 1 << (23 - zeros)
+            difference = low if single else rng.randrange(low, 2 * low)
+            smaller = rng.randrange(1 << 23, (1 << 24) - difference)
+            exponent = rng.randint(-100, 100)
+            sign = rng.getrandbits(1)
+            pairs.append((pack_float(sign, exponent, smaller + difference),
+                          pack_float(1 - sign, exponent, smaller)))
+
+    # Exponents one apart: 2L - S leaves 0 to 24 leading zeros
+    for zeros in range(0, 25):
+        for single in (True, False):
+            low = 1 << (24 - zeros)
+            difference = low if single else rng.randrange(low, min(2 * low, 3 << 23))
+            first = max(1 << 23, (1 << 24) - difference)
+            last = min(1 << 24, (1 << 25) - difference)
+            smaller = rng.randrange(first, last)
+            if (smaller + difference) % 2:
+                smaller += 1 if smaller + 1 < last else -1
+            larger = (smaller + difference) // 2
+            exponent = rng.randint(-100, 100)
+            sign = rng.getrandbits(1)
+            pairs.append((pack_float(sign, exponent, larger),
+                          pack_float(1 - sign, exponent - 1, smaller)))
+    return pairs
+
+
+def limit_pairs(rng):
+    """Exact zeros, overflow, flush, ties, special and far-apart operands of one add."""
+    largest = 0x7F7FFFFF
+    pairs = [
+        # Exact zeros and signed zeros
+        (0x3FC00000, 0xBFC00000), (0xC1234567, 0x41234567),
+        (0x00800000, 0x80800000), (0x7F7FFFFF, 0xFF7FFFFF),
+        (0x00000000, 0x80000000), (0x80000000, 0x80000000),
+        (0x80000000, 0x00000000), (0x00000000, 0x00000000),
+        # Overflow, by carry and by rounding, and just short of it
+        (largest, largest), (0xFF7FFFFF, 0xFF7FFFFF),
+        (0x7F000000, 0x7F000000), (0x7F7FFFFF, 0x73000000),
+        (0xFF7FFFFF, 0xF3000000), (0x7F7FFFFF, 0x72FFFFFF),
+        (0x7F7FFFFE, 0x73000000), (0x7F7FFFFF, 0xF3000000),
+        # Flush: at 2^-126, just below, far below, and same-sign tiny sums
+        (0x01000000, 0x80800000), (0x01000000, 0x80800001),
+        (0x00800001, 0x80800000), (0x00FFFFFF, 0x80800000),
+        (0x81000001, 0x00800001), (0x00800000, 0x00800000),
+        (0x01400000, 0x81000000), (0x01000001, 0x81000000),
+        # Ties to even, down and up, with and without a carry
+        (0x3F800000, 0x33800000), (0x3F800001, 0x33800000),
+        (0x3F800000, 0xB3000000), (0x4B000000, 0x3F000000),
+        (0x4B000001, 0x3F000000), (0xBFFFFFFF, 0xB4000000),
+        # NaN and infinite operands
+        (0x7F800000, 0xFF800000), (0x7F800000, 0x7F800000),
+        (0xFF800000, 0x3F800000), (0x3F800000, 0x7F800000),
+        (0x7FC00000, 0x3F800000), (0x3F800000, 0xFF800001),
+        (0x7F800001, 0xFF800000),
+        # Subnormal operands read as zero
+        (0x00000001, 0x3F800000), (0xBF800000, 0x807FFFFF),
+        (0x00400000, 0x80400000), (0x807FFFFF, 0x807FFFFF),
+        (0x00000001, 0x00800000),
+    ]
+
+    # Ties at every alignment distance
+    for distance in range(1, 25, 3):
+        larger = rng.randrange(1 << 23, 1 << 24)
+        smaller = (rng.randrange(1 << 23, 1 << 24) >> distance << distance) | (1 << (distance - 1))
+        exponent = rng.randint(-60, 60)
+        sign = rng.getrandbits(1)
+        pairs.append((pack_float(sign, exponent, larger),
+                      pack_float(sign ^ (distance % 2), exponent - distance, smaller)))
+
+    # Random operands far apart and near the flush threshold
+    for distance in [2, 5, 11, 23, 24, 25, 26, 27, 28, 40]:
+        exponent = rng.randint(-80, 80)
+        pairs.append((pack_float(rng.getrandbits(1), exponent, rng.randrange(1 << 23, 1 << 24)),
+                      pack_float(rng.getrandbits(1), exponent - distance, rng.randrange(1 << 23, 1 << 24))))
+    for _ in range(8):
+        pairs.append((pack_float(0, rng.randint(-126, -124), rng.randrange(1 << 23, 1 << 24)),
+                      pack_float(1, rng.randint(-126, -124), rng.randrange(1 << 23, 1 << 24))))
+    return pairs
+
+
+def product_cases():
+    """(a, x0) pairs: overflow exactly at 2^128, by rounding and just short, ties."""
+    cases = [
+        (0x7F000000, 2), (0xFF000000, 2), (0x7F000000, -2), (0x7EFFFFFF, 2),
+        (0x7EAAAAAA, 3), (0x7EAAAAAB, 3), (0x7F7FFFFF, -2048), (0x7F7FFFFF, 1),
+        (0x3F800001, 3), (0x3F800003, 3), (0xBF800001, -5), (0x3F800001, 2047),
+        (0x00800000, 1), (0x00800001, -1),
+    ]
+
+    # Products that reach 2^128 only by rounding up, and the next value below
+    found = 0
+    for factor in range(3, 2048, 2):
+        shift = factor.bit_length() - 1
+        significand = -(-(((1 << 25) - 1) << (shift - 1)) // factor)
+        if significand * factor < 1 << (24 + shift) and found < 4:
+            for value in (significand, significand - 1):
+                cases.append((pack_float(0, 127 - shift, value), factor))
+            found += 1
+    return cases
+
+
+def limits(case):
+    pairs = cancellation_pairs(case.rng) + limit_pairs(case.rng)
+
+    # Each pair (p, q) reaches every adder of both components on every slice.
+    # (p, q, 0) at (1, 1) feeds a + b and a x0 + b y0, (q, 0, p) feeds
+    # (a x0 + b y0) + c at (1, 1) and v0 + a, v0 + (a + b) at (0, 0), and
+    # (0, q, p) feeds v0 + b and v0 + (a + b) at (0, 0).
+    case.layout(6, 0)
+    for number, (left, right) in enumerate(pairs):
+        if number % 2:
+            left, right = right, left
+        sets = [(left, right, 0), (right, 0, left), (0, right, left)]
+        primitive = case.primitive(components=[sets[k // 2] for k in range(6)])
+        for slice_index in range(4):
+            case.quad(primitive, 2 * slice_index, x=1, y=1)
+            case.quad(primitive, 2 * slice_index + 1, x=0, y=0)
+        primitive.quads[-1].last = True
+
+    # Products a x0 and b y0, each alone in v0
+    case.layout(4, 0)
+    products = product_cases()
+    for number, (value, factor) in enumerate(products):
+        other_value, other_factor = products[(number + 1) % len(products)]
+        sets = [(value, 0, 0), (0, other_value, 0)]
+        primitive = case.primitive(components=[sets[k // 2] for k in range(4)])
+        for slice_index in range(4):
+            case.quad(primitive, 2 * slice_index + slice_index % 2, x=factor, y=other_factor)
+        primitive.quads[-1].last = True
 
 
 # ----------------------------------------------------------------------------

@@ -24,6 +24,9 @@ module atr_tb;
   localparam int STALL_LIMIT = 6000;
   localparam int ERROR_LIMIT = 20;
 
+  // A twelve-component wave is 384 pixel-components at LANES a cycle
+  localparam real RATE_LIMIT = 384.0 / LANES;
+
   localparam int SHD_FIXED       = 0;
   localparam int SHD_UNTIL_STALL = 1;
   localparam int SHD_RANDOM      = 2;
@@ -243,8 +246,8 @@ module atr_tb;
   // Figures and probes
   int  waves_seen;
   int  lanes_seen;
-  int  first_beats [MAX_WAVES];
-  int  first_beat_count;
+  int  first_beats [4][MAX_WAVES];
+  int  first_beat_count [4];
   int  probe_one_cycle [4];
   int  probe_next_hits;
   int  probe_pair_hits;
@@ -352,6 +355,7 @@ module atr_tb;
 
   task automatic finish_run();
     real interval;
+    real worst;
     int  first;
     int  last;
     int  slice_index;
@@ -359,19 +363,33 @@ module atr_tb;
     finished = 1'b1;
     if (waves_seen > 0)
       $display("FIGURE lanes_per_wave %0.2f", 4.0 * lanes_seen / waves_seen);
+    // Steady wave interval of every slice, without the first and last four waves
     if (figures[0]) begin
-      first = 4;
-      last = first_beat_count - 4;
-      if (last - first >= 8) begin
-        interval = real'(first_beats[last] - first_beats[first]) / real'(last - first);
-        $display("FIGURE wave_cycles %0.2f", interval);
-        $display("FIGURE lanes %0d", LANES);
-        $display("FIGURE busy_start_ns %0.1f", first_beats[first] * period_ns);
-        $display("FIGURE busy_end_ns %0.1f", first_beats[last] * period_ns);
-      end else begin
-        errors++;
-        $display("ERROR: slice 0 sent %0d waves, too few to measure the wave interval", first_beat_count);
+      worst = 0.0;
+      for (slice_index = 0; slice_index < 4; slice_index++) begin
+        first = 4;
+        last = first_beat_count[slice_index] - 4;
+        if (last - first < 8) begin
+          errors++;
+          $display("ERROR: slice %0d sent %0d waves, too few to measure the wave interval",
+                   slice_index, first_beat_count[slice_index]);
+          continue;
+        end
+        interval = real'(first_beats[slice_index][last] - first_beats[slice_index][first]) / real'(last - first);
+        $display("BENCH slice %0d: steady wave interval %0.2f cycles over %0d waves", slice_index, interval, last - first);
+        if (interval > RATE_LIMIT) begin
+          errors++;
+          $display("ERROR: slice %0d steady wave interval %0.2f cycles exceeds %0.2f (384 / LANES)",
+                   slice_index, interval, RATE_LIMIT);
+        end
+        if (interval > worst) worst = interval;
+        if (slice_index == 0) begin
+          $display("FIGURE busy_start_ns %0.1f", first_beats[0][first] * period_ns);
+          $display("FIGURE busy_end_ns %0.1f", first_beats[0][last] * period_ns);
+        end
       end
+      $display("FIGURE wave_cycles %0.2f", worst);
+      $display("FIGURE lanes %0d", LANES);
     end
     $display("FIGURE cycles %0d", cycle);
     if (probe_next_cases > 0)
@@ -580,9 +598,9 @@ module atr_tb;
       wave_size[slice_index] = quads;
       wave_entries[slice_index] = entries(quad_ni(first_index), quad_nf(first_index));
       wave_total[slice_index] = wave_entries[slice_index] == 0 ? 1 : quads * wave_entries[slice_index];
-      if (slice_index == 0 && first_beat_count < MAX_WAVES) begin
-        first_beats[first_beat_count] = cycle;
-        first_beat_count++;
+      if (first_beat_count[slice_index] < MAX_WAVES) begin
+        first_beats[slice_index][first_beat_count[slice_index]] = cycle;
+        first_beat_count[slice_index]++;
       end
     end
 
@@ -843,7 +861,9 @@ module atr_tb;
     rst_previous = 1'b1;
     reset_seen = 1'b0;
     reset_left = 0;
-    power_on_left = 8;
+    // Reset reaches the slices through registered copies, and gate-level runs
+    // start from random state, so reset is held well past their settling.
+    power_on_left = 16;
     last_progress = 0;
     setup_index = 0;
     setup_state = SETUP_SYNC;
@@ -862,7 +882,6 @@ module atr_tb;
     random_state = 32'h2545_F491;
     waves_seen = 0;
     lanes_seen = 0;
-    first_beat_count = 0;
     probe_next_hits = 0;
     probe_pair_hits = 0;
     finished = 1'b0;
@@ -880,6 +899,7 @@ module atr_tb;
       waves_sent[slice_index] = 0;
       beat_number[slice_index] = 0;
       probe_one_cycle[slice_index] = -10;
+      first_beat_count[slice_index] = 0;
     end
   end
 
