@@ -1,5 +1,5 @@
 // ============================================================================
-// atr_fp_add_align.sv : binary32 add, operand operand swap and alignment
+// atr_fp_add_align.sv : binary32 add, operand swap and alignment
 // ============================================================================
 
 module atr_fp_add_align
@@ -42,34 +42,61 @@ module atr_fp_add_align
   assign partial.infinity_sign = left_infinity ? left[31] : right[31];
 
   // Larger magnitude first
-  logic        swap;
-  logic [30:0] larger;
-  logic [30:0] smaller;
-  logic [7:0]  distance;
+  logic swap;
 
-  assign swap     = (right_magnitude > left_magnitude);
-  assign larger   = swap ? right_magnitude : left_magnitude;
-  assign smaller  = swap ? left_magnitude : right_magnitude;
-  assign distance = larger[30:23] - smaller[30:23];
+  assign swap = (right_magnitude > left_magnitude);
 
   assign partial.sign     = swap ? right[31] : left[31];
   assign partial.subtract = left[31] ^ right[31];
-  assign partial.exponent = larger[30:23];
+  assign partial.exponent = swap ? right_magnitude[30:23] : left_magnitude[30:23];
 
-  // Align with guard, round and sticky bits
+  // Shift and sticky for either order
+  // Both orders are worked out from the inputs alongside the magnitude compare,
+  // which then only selects one. The sticky bit comes from the trailing zeros
+  // of the smaller significand rather than from the shifted bits, so nothing
+  // follows the shifter.
+  logic [23:0] left_significand;
+  logic [23:0] right_significand;
+  logic [7:0]  left_ahead;
+  logic [7:0]  right_ahead;
+  logic [4:0]  left_shift;
+  logic [4:0]  right_shift;
+  logic        left_sticky;
+  logic        right_sticky;
+
+  assign left_significand  = {!left_zero, left_magnitude[22:0]};
+  assign right_significand = {!right_zero, right_magnitude[22:0]};
+  assign left_ahead        = left_magnitude[30:23] - right_magnitude[30:23];
+  assign right_ahead       = right_magnitude[30:23] - left_magnitude[30:23];
+  assign left_shift        = (left_ahead > 8'd27) ? 5'd27 : left_ahead[4:0];
+  assign right_shift       = (right_ahead > 8'd27) ? 5'd27 : right_ahead[4:0];
+
+  // Bit i of the smaller significand falls into the sticky position when
+  // i + 2 < shift. A zero significand counts 31 trailing zeros.
+  function automatic logic [4:0] trailing_zeros(input logic [23:0] value);
+    trailing_zeros = 5'd31;
+    for (int bit_index = 23; bit_index >= 0; bit_index--) begin
+      if (value[bit_index]) begin
+        trailing_zeros = 5'(bit_index);
+      end
+    end
+  endfunction
+
+  assign left_sticky  = ({1'b0, trailing_zeros(right_significand)} + 6'd2 < {1'b0, left_shift});
+  assign right_sticky = ({1'b0, trailing_zeros(left_significand)} + 6'd2 < {1'b0, right_shift});
+
+  // Align with guard and round bits
   logic [23:0] larger_significand;
   logic [23:0] smaller_significand;
   logic [4:0]  shift;
-  logic [53:0] shifted;
-  logic [26:0] aligned;
+  logic [25:0] shifted;
 
-  assign larger_significand = {larger[30:23] != 8'h00, larger[22:0]};
-  assign smaller_significand = {smaller[30:23] != 8'h00, smaller[22:0]};
-  assign shift             = (distance > 8'd27) ? 5'd27 : distance[4:0];
-  assign shifted           = {smaller_significand, 30'd0} >> shift;
-  assign aligned           = {shifted[53:28], shifted[27] | (|shifted[26:0])};
+  assign larger_significand  = swap ? right_significand : left_significand;
+  assign smaller_significand = swap ? left_significand : right_significand;
+  assign shift               = swap ? right_shift : left_shift;
+  assign shifted             = {smaller_significand, 2'd0} >> shift;
 
   assign partial.larger  = larger_significand;
-  assign partial.aligned = aligned;
+  assign partial.aligned = {shifted, swap ? right_sticky : left_sticky};
 
 endmodule

@@ -56,6 +56,27 @@ module atr_slice
   // Scan chains are stitched by the flow
   assign scan_out = 4'd0;
 
+`ifndef SYNTHESIS
+  // Checks start after the first edge at which rst_n is sampled low. Before it
+  // the state and rst_n itself are random in a simulation from random state.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Port 1 stays closed at 8 lanes
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      assert (!quad_ready[1]);
+    end
+  end
+`endif
+
   // ==========================================================================
   // Quad port register
   // ==========================================================================
@@ -317,8 +338,11 @@ module atr_slice
 
   typedef struct packed {
     logic [6:0]      slot;
-    logic [2:0]      pairs;
+    logic            reads;
+    logic [1:0]      last;
     logic            odd;
+    logic [3:0]      banks;
+    logic [3:0]      last_banks;
     offset_operand_t offset_x;
     offset_operand_t offset_y;
     logic [1:0]      wave;
@@ -331,6 +355,13 @@ module atr_slice
   } quad_t;
 
   localparam int QUEUE_DEPTH = 4;
+
+  // Banks read by one pair, lower component first
+  function automatic logic [3:0] pair_banks(input logic [1:0] lower, input logic upper);
+    logic [1:0] upper_bank;
+    upper_bank = lower + 2'd1;
+    return (4'b0001 << lower) | ({3'b000, upper} << upper_bank);
+  endfunction
 
   quad_t            incoming;
   quad_t            head;
@@ -347,8 +378,11 @@ module atr_slice
   atr_fp_offset_convert u_convert_y (.offset(port_y), .operand(incoming.offset_y));
 
   assign incoming.slot       = port_slot;
-  assign incoming.pairs      = port_pairs;
+  assign incoming.reads      = (port_pairs != 3'd0);
+  assign incoming.last       = 2'(port_pairs - 3'd1);
   assign incoming.odd        = port_ni[0];
+  assign incoming.banks      = pair_banks(port_slot[1:0], 1'b1);
+  assign incoming.last_banks = pair_banks({port_slot[1] ^ incoming.last[0], port_slot[0]}, !port_ni[0]);
   assign incoming.wave       = port_wave;
   assign incoming.base       = port_base;
   assign incoming.lane       = port_lane_index;
@@ -405,7 +439,7 @@ module atr_slice
 
   typedef struct packed {
     logic        commit;
-    logic [1:0]  bank;
+    logic [3:0]  banks;
     logic [7:0]  address;
     logic [95:0] data;
   } coefficient_t;
@@ -417,7 +451,9 @@ module atr_slice
   logic [COEF_CREDITS-1:0] coef_queue_clk;
   logic         coef_pop;
   logic         coef_port_clk;
+  logic [1:0]   coef_port_bank;
   logic         write_grant;
+  logic         commit_popped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -442,7 +478,8 @@ module atr_slice
   end
 
   assign coef_incoming.commit  = coef_port_commit;
-  assign coef_incoming.bank    = coef_port_slot[1:0] + coef_port_comp[1:0];
+  assign coef_port_bank        = coef_port_slot[1:0] + coef_port_comp[1:0];
+  assign coef_incoming.banks   = 4'b0001 << coef_port_bank;
   assign coef_incoming.address = {coef_port_slot, coef_port_comp[2]};
   assign coef_incoming.data    = coef_port_data;
 
@@ -482,25 +519,30 @@ module atr_slice
     assign coef_queue[entry] = stored;
   end
 
+  // A write reaches its bank one cycle after its grant, through the bank
+  // control registers, so a commit is reported one cycle later as well.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      coef_count  <= 3'd0;
-      coef_credit <= 1'b0;
-      coef_done   <= 1'b0;
+      coef_count    <= 3'd0;
+      coef_credit   <= 1'b0;
+      commit_popped <= 1'b0;
+      coef_done     <= 1'b0;
     end else begin
-      coef_count  <= coef_count + {2'd0, coef_port_valid} - {2'd0, coef_pop};
-      coef_credit <= coef_pop;
-      coef_done   <= coef_pop && coef_head.commit;
+      coef_count    <= coef_count + {2'd0, coef_port_valid} - {2'd0, coef_pop};
+      coef_credit   <= coef_pop;
+      commit_popped <= coef_pop && coef_head.commit;
+      coef_done     <= commit_popped;
     end
   end
 
   // ==========================================================================
-  // Bank arbiter and coefficient banks
+  // Bank arbiter
   // ==========================================================================
 
   logic [1:0] write_owner [2];
   logic       head_valid;
   logic       head_writable;
+  logic       coef_write_valid;
   logic       read_grant;
   logic [1:0] pair;
   logic       pair_upper;
@@ -508,41 +550,83 @@ module atr_slice
   logic [3:0] bank_enable;
   logic [3:0] bank_write;
   logic [7:0] bank_address [4];
-  logic [127:0] bank_data [4];
 
-  assign head_valid    = (queue_count != 3'd0);
-  assign head_writable = head.wave[0] ? (write_owner[1] == head.wave) : (write_owner[0] == head.wave);
+  assign head_valid       = (queue_count != 3'd0);
+  assign head_writable    = head.wave[0] ? (write_owner[1] == head.wave) : (write_owner[0] == head.wave);
+  assign coef_write_valid = (coef_count != 3'd0) && !coef_head.commit;
 
   atr_slice_arbiter u_arbiter (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .head_valid    (head_valid),
-    .head_slot     (head.slot),
-    .head_pairs    (head.pairs),
-    .head_odd      (head.odd),
-    .head_writable (head_writable),
-    .write_valid   ((coef_count != 3'd0) && !coef_head.commit),
-    .write_bank    (coef_head.bank),
-    .write_address (coef_head.address),
-    .write_force   (1'b0),
-    .read_grant    (read_grant),
-    .write_grant   (write_grant),
-    .pop           (pop),
-    .pair          (pair),
-    .pair_upper    (pair_upper),
-    .lower_bank    (lower_bank),
-    .bank_enable   (bank_enable),
-    .bank_write    (bank_write),
-    .bank_address  (bank_address)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .head_valid      (head_valid),
+    .head_reads      (head.reads),
+    .head_last       (head.last),
+    .head_odd        (head.odd),
+    .head_slot       (head.slot),
+    .head_banks      (head.banks),
+    .head_last_banks (head.last_banks),
+    .head_writable   (head_writable),
+    .write_valid     (coef_write_valid),
+    .write_banks     (coef_head.banks),
+    .write_address   (coef_head.address),
+    .write_force     (1'b0),
+    .read_grant      (read_grant),
+    .write_grant     (write_grant),
+    .pop             (pop),
+    .pair            (pair),
+    .pair_upper      (pair_upper),
+    .lower_bank      (lower_bank),
+    .bank_enable     (bank_enable),
+    .bank_write      (bank_write),
+    .bank_address    (bank_address)
   );
 
+  // ==========================================================================
+  // Bank control registers and coefficient banks
+  // ==========================================================================
+
+  // Grants end at these registers, and each bank's pins are driven by its own
+  // register. The bank access follows its grant by one cycle.
+  logic [95:0]  control_data;
+  logic         control_data_clk;
+  logic [127:0] bank_data [4];
+
+  atr_clock_gate u_control_data_gate (
+    .clk       (clk),
+    .enable    (coef_write_valid),
+    .scan_en   (scan_en),
+    .gated_clk (control_data_clk)
+  );
+
+  always_ff @(posedge control_data_clk) begin
+    control_data <= coef_head.data;
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic       control_enable;
+    logic       control_write;
+    logic [7:0] control_address;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        control_enable <= 1'b0;
+        control_write  <= 1'b0;
+      end else begin
+        control_enable <= bank_enable[bank];
+        control_write  <= bank_write[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      control_address <= bank_address[bank];
+    end
+
     atr_sram_256x128 u_bank (
       .clk        (clk),
-      .enable     (bank_enable[bank]),
-      .write      (bank_write[bank]),
-      .address    (bank_address[bank]),
-      .write_data ({32'd0, coef_head.data}),
+      .enable     (control_enable),
+      .write      (control_write),
+      .address    (control_address),
+      .write_data ({32'd0, control_data}),
       .read_data  (bank_data[bank])
     );
   end
@@ -558,7 +642,9 @@ module atr_slice
     logic       upper;
   } token_t;
 
-  localparam int STAGES = 12;
+  // One token stage for the bank control register, one for the bank read and
+  // eleven from the read data to the buffer write register
+  localparam int STAGES = 13;
 
   logic [STAGES-1:0] token_valid;
   token_t            tokens [STAGES];
@@ -567,6 +653,10 @@ module atr_slice
   offset_operand_t   token_offset_x;
   offset_operand_t   token_offset_y;
   logic              token_clk;
+  logic [1:0]        read_bank;
+  offset_operand_t   read_offset_x;
+  offset_operand_t   read_offset_y;
+  logic              read_clk;
 
   assign granted.wave    = head.wave;
   assign granted.address = head.base + {4'd0, pair};
@@ -601,6 +691,20 @@ module atr_slice
     token_offset_y <= head.offset_y;
   end
 
+  // Held for the cycle in which the read data leaves the banks
+  atr_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (token_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_bank     <= token_bank;
+    read_offset_x <= token_offset_x;
+    read_offset_y <= token_offset_y;
+  end
+
   // Components 2j and 2j+1 of the pair
   logic [31:0] lower_values [4];
   logic [31:0] upper_values [4];
@@ -608,20 +712,20 @@ module atr_slice
   atr_slice_component u_lower (
     .clk          (clk),
     .scan_en      (scan_en),
-    .stage_valid  (token_valid[10:0]),
-    .coefficients (bank_data[token_bank][95:0]),
-    .offset_x     (token_offset_x),
-    .offset_y     (token_offset_y),
+    .stage_valid  (token_valid[11:1]),
+    .coefficients (bank_data[read_bank][95:0]),
+    .offset_x     (read_offset_x),
+    .offset_y     (read_offset_y),
     .pixel_values (lower_values)
   );
 
   atr_slice_component u_upper (
     .clk          (clk),
     .scan_en      (scan_en),
-    .stage_valid  (token_valid[10:0]),
-    .coefficients (bank_data[token_bank + 2'd1][95:0]),
-    .offset_x     (token_offset_x),
-    .offset_y     (token_offset_y),
+    .stage_valid  (token_valid[11:1]),
+    .coefficients (bank_data[read_bank + 2'd1][95:0]),
+    .offset_x     (read_offset_x),
+    .offset_y     (read_offset_y),
     .pixel_values (upper_values)
   );
 
@@ -863,11 +967,13 @@ module atr_slice
       end
     end
 
+`ifndef SYNTHESIS
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_on && rst_n) begin
         assert (!(writing && buffer_read[buffer]));
       end
     end
+`endif
   end
 
   // ==========================================================================
@@ -934,6 +1040,7 @@ module atr_slice
   // Window check
   // ==========================================================================
 
+`ifndef SYNTHESIS
   // Every accepted twelve-component quad must have its last buffer write issued
   // within QUAD_WINDOW cycles of its acceptance at the port.
   logic        port_twelve;
@@ -967,12 +1074,13 @@ module atr_slice
       end
       for (int wave = 0; wave < 4; wave++) begin
         for (int lane = 0; lane < 8; lane++) begin
-          if (tracked[wave][lane]) begin
+          if (checks_on && tracked[wave][lane]) begin
             assert (cycle - accepted_at[wave][lane] < QUAD_WINDOW);
           end
         end
       end
     end
   end
+`endif
 
 endmodule

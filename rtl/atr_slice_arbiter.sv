@@ -8,14 +8,17 @@ module atr_slice_arbiter (
 
   // Head quad
   input  logic        head_valid,
-  input  logic [6:0]  head_slot,
-  input  logic [2:0]  head_pairs,
+  input  logic        head_reads,
+  input  logic [1:0]  head_last,
   input  logic        head_odd,
+  input  logic [6:0]  head_slot,
+  input  logic [3:0]  head_banks,
+  input  logic [3:0]  head_last_banks,
   input  logic        head_writable,
 
   // Head coefficient write
   input  logic        write_valid,
-  input  logic [1:0]  write_bank,
+  input  logic [3:0]  write_banks,
   input  logic [7:0]  write_address,
   input  logic        write_force,
 
@@ -27,34 +30,38 @@ module atr_slice_arbiter (
   output logic        pair_upper,
   output logic [1:0]  lower_bank,
 
-  // Bank controls
+  // Bank controls, registered outside before they reach the banks
   output logic [3:0]  bank_enable,
   output logic [3:0]  bank_write,
   output logic [7:0]  bank_address [4]
 );
 
   // Banks of the current pair
+  // Even pairs read the head's own two banks and odd pairs the other two. The
+  // queue works out both masks when the quad arrives, so only a select is left.
   logic       last_pair;
-  logic [1:0] upper_bank;
   logic [3:0] read_banks;
-  logic [3:0] write_banks;
 
-  assign last_pair   = ({1'b0, pair} == head_pairs - 3'd1);
-  assign pair_upper  = !(last_pair && head_odd);
-  assign lower_bank  = {head_slot[1] ^ pair[0], head_slot[0]};
-  assign upper_bank  = lower_bank + 2'd1;
-  assign read_banks  = (4'b0001 << lower_bank) | ({3'b000, pair_upper} << upper_bank);
-  assign write_banks = 4'b0001 << write_bank;
+  assign last_pair  = (pair == head_last);
+  assign pair_upper = !(last_pair && head_odd);
+  assign lower_bank = {head_slot[1] ^ pair[0], head_slot[0]};
+  assign read_banks = last_pair ? head_last_banks
+                    : pair[0]   ? {head_banks[1:0], head_banks[3:2]}
+                    :             head_banks;
 
   // Grants
   logic read_request;
   logic conflict;
 
-  assign read_request = head_valid && (head_pairs != 3'd0) && head_writable;
+  assign read_request = head_valid && head_reads && head_writable;
   assign conflict     = read_request && write_valid && ((read_banks & write_banks) != 4'd0);
-  assign read_grant   = read_request && !(conflict && write_force);
-  assign write_grant  = write_valid && (!conflict || write_force);
-  assign pop          = (read_grant && last_pair) || (head_valid && (head_pairs == 3'd0));
+
+  // write_force is tied low in A0. The A1 change drives it from spare cells and
+  // adds two gate levels here on read_grant and pop, so both are kept a few
+  // gates from registers and drive no macro pin.
+  assign read_grant  = read_request && !(conflict && write_force);
+  assign write_grant = write_valid && (!conflict || write_force);
+  assign pop         = (read_grant && last_pair) || (head_valid && !head_reads);
 
   // Pair counter
   always_ff @(posedge clk) begin
@@ -66,6 +73,8 @@ module atr_slice_arbiter (
   end
 
   // Bank controls
+  // The address is selected on the read side, which does not wait for the
+  // conflict check. A bank that neither reads nor writes ignores it.
   logic [7:0] read_address;
 
   assign read_address = {head_slot, pair[1]};
@@ -74,7 +83,7 @@ module atr_slice_arbiter (
     for (int bank = 0; bank < 4; bank++) begin
       bank_write[bank]   = write_grant && write_banks[bank];
       bank_enable[bank]  = bank_write[bank] || (read_grant && read_banks[bank]);
-      bank_address[bank] = bank_write[bank] ? write_address : read_address;
+      bank_address[bank] = (read_grant && read_banks[bank]) ? read_address : write_address;
     end
   end
 

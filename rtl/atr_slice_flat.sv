@@ -170,11 +170,25 @@ module atr_slice_flat (
 
   // The admission rule keeps one read job at a time, and a miss only takes a set
   // whose earlier users have all written their flat entries.
+`ifndef SYNTHESIS
+  // Checks start after the first edge at which rst_n is sampled low. Before it
+  // the state and rst_n itself are random in a simulation from random state.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && decide_miss) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && decide_miss) begin
       assert (!busy);
       assert (users[!current_set] == 4'd0);
     end
   end
+`endif
 
 endmodule

@@ -105,6 +105,7 @@ for seed in $seeds; do
   scenario verilator mixed $seed mixed$seed-a1 +a1=1 +stream=1
   scenario verilator mixed $seed mixed$seed-a1worst +a1=2 +stream=1
   scenario verilator steady $seed steady$seed-a1worst +a1=2 +stream=1
+  scenario verilator mixed $seed mixed$seed-late +late_reset=1 +verilator+rand+reset+2 +verilator+seed+$seed
 done
 
 scenario icarus steady 1 steady1

@@ -88,12 +88,22 @@ module slice_bench;
   int    gap_mode;
   int    flat_latency;
   int    stream;
+  int    late_reset;
   int    log_file;
   int    cycle;
   int    errors;
 
   initial cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
+
+  // With +late_reset the slice runs from its random initial state for a few
+  // edges before reset, so nothing is checked until reset has been sampled.
+  logic reset_seen;
+  logic live;
+
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  assign live = rst_n && reset_seen;
 
   // ==========================================================================
   // Scenario
@@ -170,7 +180,7 @@ module slice_bench;
 
   always @(posedge clk) begin
     flat_rsp_valid <= 1'b0;
-    if (!rst_n) begin
+    if (!live) begin
       flat_countdown <= 0;
     end else begin
       if (flat_countdown == 1) begin
@@ -207,7 +217,7 @@ module slice_bench;
   assign a1_force = (a1_mode != 0) && (lost_run >= 3);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!live) begin
       lost_run    <= 0;
       longest_run <= 0;
       forced      <= 0;
@@ -240,20 +250,40 @@ module slice_bench;
   int slot_owed [128];
 
   always @(posedge clk) begin
-    if (rst_n && retire_valid) begin
+    if (live && retire_valid) begin
       retired[retire_slot] = retired[retire_slot] + 1;
       $fdisplay(log_file, "R %0d", retire_slot);
     end
-    if (rst_n && shd_valid && shd_ready) begin
+    if (live && shd_valid && shd_ready) begin
       $fdisplay(log_file, "B %0d %064h %08h %02h %0d %0d", cycle, shd_data, shd_mask, shd_layout,
                 shd_first, shd_last);
     end
-    if (rst_n && quad_valid[0] && quad_ready[0]) begin
+    if (live && quad_valid[0] && quad_ready[0]) begin
       $fdisplay(log_file, "A %0d", cycle);
     end
-    if (rst_n && (quad_ready[1] !== 1'b0)) begin
+    if (live && (quad_ready[1] !== 1'b0)) begin
       $display("FAIL quad_ready[1] raised at cycle %0d", cycle);
       errors = errors + 1;
+    end
+  end
+
+  // Cycles from the port register to the last buffer write of each
+  // twelve-component quad, counted as the slice's window check counts them
+  int window_first;
+  int window_max;
+  int window_latency;
+
+  initial begin
+    window_first = -1;
+    window_max   = 0;
+  end
+
+  always @(posedge clk) begin
+    if (live && dut.write_valid && dut.tracked[dut.write_wave][dut.write_lane]
+        && (dut.writes_left[dut.write_wave][dut.write_lane] == 3'd1)) begin
+      window_latency = int'(dut.cycle - dut.accepted_at[dut.write_wave][dut.write_lane]);
+      if (window_first < 0) window_first = window_latency;
+      if (window_latency > window_max) window_max = window_latency;
     end
   end
 
@@ -399,6 +429,7 @@ module slice_bench;
     if (!$value$plusargs("gap=%d", gap_mode)) gap_mode = 0;
     if (!$value$plusargs("flat_latency=%d", flat_latency)) flat_latency = 6;
     if (!$value$plusargs("stream=%d", stream)) stream = 0;
+    if (!$value$plusargs("late_reset=%d", late_reset)) late_reset = 0;
     if (flat_latency != 0 && (flat_latency < 3 || flat_latency > 6)) begin
       $fatal(1, "FAIL flat_latency %0d outside 3 to 6", flat_latency);
     end
@@ -413,6 +444,12 @@ module slice_bench;
     end
     if (a1_mode != 0) begin
       force dut.u_arbiter.write_force = a1_force;
+    end
+    if (late_reset != 0) begin
+      rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
     end
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -430,6 +467,9 @@ module slice_bench;
         $display("FAIL A1 mode 2 forced no write against a read");
         errors = errors + 1;
       end
+    end
+    if (window_first >= 0) begin
+      $display("FIGURE window first %0d max %0d", window_first, window_max);
     end
     if (errors != 0) $fatal(1, "FAIL %0d bench errors", errors);
     $display("DONE %0d quads at cycle %0d", quad_total, cycle);
