@@ -377,7 +377,7 @@ the quad on port 0 is accepted. ``quad_ready`` is registered. A slice raises
 ``quad_ready[0]`` only when a quad of the largest layout, if accepted in that
 cycle, would complete in the wave buffer within 20 cycles, and
 ``quad_ready[1]`` only when two such quads would. With one buffer write a
-cycle and about 14 cycles from acceptance to the first interpolated write, two
+cycle and about 15 cycles from acceptance to the first interpolated write, two
 quads of the largest layout never both fit in the window at 8 lanes, so
 ``quad_ready[1]`` stays low and port 1 is held in reserve for a wider buffer
 write path. The top presents a quad only when its slot is ready, so every
