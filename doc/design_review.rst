@@ -21,9 +21,10 @@ to the architecture is reviewed in the same way and added here.
 2. Findings
 ===========
 
-The findings are listed in the following table. The tests named in the last
-column are described by what they do, and their run names will be listed in
-``tb/README.rst``.
+The findings are listed in the following table. The last column names the
+runs of the *Calistoga-ATR Testbench* (section Runs), the slice unit tests
+and the implementation runs that cover each finding, and says which covers
+have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +44,7 @@ column are described by what they do, and their run names will be listed in
      - High
      - The count rises when the top accepts a quad at its own ``quad_`` port,
        the event on which the ``quad_last`` rule rests.
-     - Run that holds one shader quarter back while the last quads of
-       primitives go to other slices, with the ring full.
+     - Testbench run holdback.
    * - R2
      - Ni = 8, Nf = 4, one primitive covering all four slices. Both flat words
        of a slot were in one bank and every quad read them. One single-read
@@ -53,8 +53,7 @@ column are described by what they do, and their run names will be listed in
      - High
      - Word w of slot s is in bank (s + w) mod 4. Each slice keeps the flat
        words of its last slot and reads again only when the slot changes.
-     - Sustained workload run with large primitives on all four slices,
-       reporting the wave period.
+     - Testbench run workload (``FIGURE wave_cycles`` 48 on every slice).
    * - R3
      - Two twelve-component quads accepted in one cycle and two more in the
        next. The fourth is granted in cycles 14 to 17 and its flat entries
@@ -63,8 +62,9 @@ column are described by what they do, and their run names will be listed in
      - A slice accepts a quad only when the writes already scheduled let it
        finish within 20 cycles, which is one quad every 6 cycles in steady
        twelve-component traffic.
-     - Window assertion in the slice RTL, active in every simulation, and a
-       run offering two quads per cycle with Ni = 8, Nf = 4.
+     - Window assertion in the slice RTL, active in every simulation, and
+       testbench run workload, which offers two quads a cycle with Ni = 8,
+       Nf = 4.
    * - R4
      - With Ni = 0 no commit was sent and the queue popped only on a granted
        coefficient read, and such quads never left. After 128 such primitives
@@ -73,23 +73,22 @@ column are described by what they do, and their run names will be listed in
      - Medium
      - A commit alone for Ni = 0, a pop rule for quads without reads, and one
        zero beat for a wave with Ni = Nf = 0.
-     - Runs with Ni = 0, with Ni = Nf = 0, with odd Ni and Nf, and with end
-       markers.
+     - Testbench run layouts.
    * - R5
      - Slice 0 waits at bank 1 for slot 5 and at bank 2 for slot 6. Both banks
        grant it in one cycle, and one word is lost on its single return port.
      - Medium
      - One request outstanding per slice, at most one grant per slice in a
        cycle, returns in request order.
-     - Crossbar stress run with one-quad flat-only primitives on all four
-       slices.
+     - Testbench run ring, whose one-quad flat-only primitives reach all
+       four slices.
    * - R6
      - One-quad primitives with Ni = 8 reach ingest every 9 cycles, and each
        slice sees a quad about every 36 cycles. A 32-cycle timeout closed
        every wave with 4 of its 32 lanes.
      - Low
      - ``WAVE_TIMEOUT`` of 128 cycles.
-     - Small-primitive run reporting the average lanes per wave.
+     - Testbench run small (``FIGURE lanes_per_wave``).
    * - R7
      - Slots are freed out of order, so "next slot held" is not "all slots
        held". The A1 flag needed a 128-input reduction of about 255 gates,
@@ -99,8 +98,8 @@ column are described by what they do, and their run names will be listed in
      - A0 keeps a held-slot count, reported in the status word, so all slots
        are held when the count is 128. The reserved bit keeps a register whose
        input is on a tie cell.
-     - Run that fills the ring and reads status, and sign-off of the A1 top
-       change.
+     - A0: testbench run ring, which fills the ring and reads ``held`` =
+       127. A1: the top ECO and its sign-off, not run yet.
    * - R8
      - A spare flop on the nearest leaf in the slice centre sits behind the
        clock gate of a register group. The A1 counter would be clocked only
@@ -109,8 +108,9 @@ column are described by what they do, and their run names will be listed in
      - High
      - Spare flops on ungated leaves only, with three groups within 10 um of
        each slice's arbiter and of the top's slot table and status register.
-     - Spare placement check of leaf, chain and distance, and sign-off of
-       both A1 changes.
+     - Plan check of slice run r3 (chains, distance, six groups within
+       10 um of the arbiter). The clock leaf needs the clock tree, and the
+       A1 ECOs and their sign-off are not run yet.
    * - R9
      - Ready registers driven from the registered reset fall one edge after
        the state is reset. A beat accepted in between is lost, and the setup
@@ -119,16 +119,18 @@ column are described by what they do, and their run names will be listed in
      - The ready and valid registers of every top port take ``rst_n``
        directly, a transfer on the reset edge is void at both ends, and setup
        and rasterizer are reset with the router.
-     - Reset in mid-traffic, and a transfer in the first cycle after reset.
+     - Testbench run reset.
    * - R10
      - Two bank columns, two wave buffers side by side and their halos left an
        11 um channel in a 131 um slice for about 1,040 buffer pins and the
        packing logic.
      - High
-     - Banks in one row along the north edge with two 32 um pin channels, and
-       wave buffers in the south corners facing the centre.
-     - Slice placement and global route with no overflow, with the layout
-       picture and congestion map kept.
+     - Banks in one row along the north edge with two pin channels (44.56 um
+       each on the 156 um core), and wave buffers in the south corners facing
+       the centre.
+     - Slice run r3 placed the design with 10 um halos and both channel
+       blockages, with its layout picture kept. Global routing with no
+       overflow and the congestion map are not run yet.
    * - R11
      - The top ratio was read as width to height (1.6) and the slice ratio as
        height to width (1.5), so one outline missed its ratio under either
@@ -137,14 +139,17 @@ column are described by what they do, and their run names will be listed in
      - Both ratios are long side to short side. The slice is 1.5:1 with its
        long side north to south, and the top 1.6:1 with its long side east to
        west.
-     - Floorplan script reporting each outline's ratio in that form.
+     - Plan check of slice run r3 (1.494, long side north to south) and top
+       run r1 (1.600, long side east to west).
    * - R12
      - At ``LANES`` = 4 a twelve-component quad needs eight read cycles, and
        with 10 cycles from read to write it completes at cycle 21.
      - High
      - The interpolation pipeline has at most 16 - 32/``LANES`` stages, and
        ``LANES`` goes below 8 only where the window still holds.
-     - Window assertion at the chosen ``LANES``.
+     - Window assertion in every simulation at ``LANES`` = 8. At 4 lanes the
+       limit is 8 stages against the 12 of the pipeline, so ``LANES`` stays
+       at 8.
    * - R13
      - A1 gates both read grants and the pop with the forced write, adding two
        gate levels from spares up to 25 um away (120 to 200 ps at SS) on paths
@@ -152,8 +157,9 @@ column are described by what they do, and their run names will be listed in
      - Medium
      - A0 keeps 200 ps of setup slack at SS on the arbiter's grant and pop
        paths, keeps those nets single, and places spare groups within 10 um.
-     - A0 timing report listing those paths, and sign-off of the A1 slice
-       change.
+     - Not run yet. Slice run r3 measured -100.8 ps on the arbiter's path
+       to the far bank, before the bank control registers were added. The
+       A0 slack after that change and the A1 slice ECO need later runs.
    * - R14
      - A single-beat primitive is accepted before ingest finds its slot still
        held. The rasterizer then presents the new primitive's quad, which is
@@ -162,7 +168,7 @@ column are described by what they do, and their run names will be listed in
      - The first beat of any packet is accepted only when the next ring slot
        is free, so a primitive's last beat is accepted only after its slot is
        allocated (Interface Specification, Stream Flow Control and Slot Ring).
-     - Run with the ring full and single-beat primitives.
+     - Testbench run ring.
    * - R15
      - A slice keeps the flat words of the last slot it read. When that slot
        is reallocated and the new primitive's first quad on the slice follows,
@@ -170,7 +176,7 @@ column are described by what they do, and their run names will be listed in
      - High
      - A commit for a slot drops the words that a slice keeps for that slot
        (Interface Specification, Coefficient Port and Flat Port).
-     - Run that reallocates a slot whose flat words a slice still keeps.
+     - Testbench run ring.
    * - R16
      - The order of lanes between a slice's two quad ports was undefined, so
        RTL, model and testbench could each pick a different order.
@@ -178,16 +184,17 @@ column are described by what they do, and their run names will be listed in
      - Lanes fill in the order in which the top accepts quads, the even port
        first within a cycle, end markers skipped, and the order is kept
        through top and slice (Interface Specification, Lane Order).
-     - Lane-order run.
+     - Testbench run order.
    * - R17
      - With ``shd_ready`` low, the buffer being read out cannot be freed. A
        quad already accepted for the next wave then misses its 20 cycles, or
        the slice stops taking quads early and loses the 48-cycle wave.
      - High
-     - An output FIFO of about 12 beats behind the wave buffers. The first
-       quad of a wave is accepted only when the beats left in its buffer fit
-       in the FIFO.
-     - Shader back-pressure run, with the window assertion.
+     - An output FIFO of 18 beats behind the wave buffers. The first quad of
+       a wave is accepted only when the beats left in its buffer fit in the
+       FIFO's free space.
+     - Testbench runs holdback, layouts and starve, with the window
+       assertion.
    * - R18
      - The A1 forced write withholds quad reads, which the A0 admission rule
        assumed never lose a bank. A quad accepted just before a withheld read
@@ -195,5 +202,5 @@ column are described by what they do, and their run names will be listed in
      - Medium
      - Buffer writes are timed from granted reads, and the A0 admission rule
        allows one withheld read cycle in every four.
-     - Slice unit test that withholds read grants in the A1 pattern, with the
-       window assertion.
+     - Slice unit tests in the A1 and A1 worst-case patterns (one withheld
+       read in four read cycles), with the window assertion.

@@ -11,8 +11,8 @@ Calistoga-ATR Chip Integration Notes
 
 Calistoga-ATR is the pixel attribute router of one shader engine, and the chip
 holds eight copies, one per engine. Each copy is the hard block ``atr_top``, a
-590 um by 368 um outline with four copies of the hardened slice ``atr_slice``
-along its north edge. It takes primitive setup data on one 256-bit stream and
+675.648 um by 422.28 um outline (1.6:1) with four copies of the hardened slice
+``atr_slice``, each 158.166 um by 236.25 um, along its north edge. It takes primitive setup data on one 256-bit stream and
 quads from the rasterizer, and sends 32-lane attribute waves to the four
 quarters of its shader array. Every pin is on the south edge, and the block is
 placed with that edge toward setup, the rasterizer and the shader array.
@@ -119,13 +119,16 @@ Every flop in the block is a scan flop, and clock gates take ``scan_en`` as
 their test enable. The block has four chains. Chain i runs from ``scan_in[i]``
 through the top's own flops and then through chain i of ``u_slice0`` to
 ``u_slice3`` to ``scan_out[i]``. ``scan_en`` must be low in ``func`` mode.
-Shift runs at 100 MHz with the budgets of section 2.4. Chain lengths will be
-reported by scan insertion.
+Shift runs at 100 MHz with the budgets of section 2.4. Each slice holds
+11,964 scan flops on its four chains (slice run r3). The top's own segment
+was about 1,966 flops a chain in top run r1, on RTL that has changed since,
+so the final chain lengths are not known yet.
 
 5. Pins
 =======
 
-All pins lie on the south edge, on M5 and M7. Under each slice the die edge
+All 1,835 signal pins lie on the south edge, on M5 and M7, at an average
+pitch of 0.37 um along the 673.5 um core edge. Under each slice the die edge
 carries that slice's two quad ports and its shader port, in slice order from
 west to east. The setup, status, clock, reset and scan pins are placed in the
 middle. The order follows the bit order of the rasterizer and the shader array.
@@ -155,8 +158,8 @@ fakeregfile_128x64  2.5          2         5
 fakeregfile_64x64   2            4         8
 =================== ============ ========= ==================
 
-Cell power will come from the activity of the testbench's sustained workload
-run.
+Cell power will come from the activity of the testbench's workload run. No
+power or IR-drop analysis has been run yet.
 
 7. Hand-off Views
 =================
@@ -185,13 +188,21 @@ views.
 
 The following items are open at the time of writing.
 
-* Sign-off has not been run at either level, for either stepping. No timing,
-  area, power or IR figure has been measured, and the results table in the
-  README will carry the measured figures and the runs that made them.
-* ``atr_pkg::LANES`` is planned at 8 and is fixed after the first synthesis.
+* Both levels have been placed but not routed. The slice was placed on its
+  current outline (slice run r3), and the top on the earlier 590 x 368.8 um
+  outline (top run r1). Clock tree, routing, extraction and sign-off have not
+  been run at either level, for either stepping, and the README's results
+  table carries the figures measured so far with their runs.
+* The outline above is derived from the slice outline and has not been
+  placed yet. A later slice outline would change it.
+* Top run r1 measured -156.7 ps of setup slack from the ``rst_n`` pin to the
+  port registers under the far slices. The fix is either a balanced local
+  reset for each slice's port registers or a shorter ``rst_n`` budget than
+  the 470 ps of section 2.4, which would then be asked of the chip.
+* ``atr_pkg::LANES`` is fixed at 8.
 * The pin-order files are drafts until RTL freeze.
 * The SRAM macros have typical timing views only. Every timing figure that
-  rests on them will be an estimate.
+  rests on them is an estimate.
 * The A1 stepping has not been built.
 * The bump pitch and positions over the block, which the top's IR analysis
   needs, are still to be agreed with chip integration.

@@ -20,27 +20,38 @@ The block is built in ASAP7 at 1.06 GHz as two levels. The top, ``atr_top``,
 holds ingest, slot management, coefficient staging and broadcast, the flat
 attribute store and the port pipelines. Four copies of the hardened partition
 ``atr_slice`` interpolate and pack waves, one for each quarter of the shader
-array. The planned size of each level is given in the following table.
+array. The size of each level is given in the following table, planned
+against placed.
 
-=========== ====== ============== ===============================================
-Level       Copies Cells, planned Macros per copy
-=========== ====== ============== ===============================================
-atr_slice   4      30,000         4 x fakeram_256x128, 2 x fakeram7_64x256
-atr_top     1      18,000         2 x fakeregfile_128x64, 4 x fakeregfile_64x64
-Total              138,000        30 macros
-=========== ====== ============== ===============================================
+=========== ====== ======= ===================== =============================================
+Level       Copies Cells,  Cells, placed         Macros per copy
+                   planned
+=========== ====== ======= ===================== =============================================
+atr_slice   4      30,000  63,350 (slice run r3) 4 x fakeram_256x128, 2 x fakeram7_64x256
+atr_top     1      18,000  50,324 (top run r1)   2 x fakeregfile_128x64, 4 x fakeregfile_64x64
+Total              138,000 303,724               30 macros
+=========== ====== ======= ===================== =============================================
+
+The planned counts are far exceeded, and no cell was added to reach a size.
+Synthesis maps about 44,900 cells of slice logic and 37,700 of the top's own
+logic before scan insertion, buffering and repair. Most of the slice is in
+the output FIFO of 18 beats (about 9,900 cells, 5,300 of them flops) and in
+the interpolator pipeline. Most of the top is in the slot table, with an 8-bit
+quad count for every slot, up to eight count events a cycle and the layout
+lookups, and in the skid buffers of the shader ports.
 
 The slice parameter ``atr_pkg::LANES`` sets the pixel-components evaluated per
-cycle, as four pixels by ``LANES``/4 components. The accepted values are 4
-and 8, and the plan is 8. Throughput scales with ``LANES``, and so does most
-of the slice's area. ``LANES`` is fixed after the first synthesis at the value
-whose cell count comes nearest the planned size, provided that the latency
-window of section 4.6 holds at that value.
+cycle, as four pixels by ``LANES``/4 components. It is fixed at 8. A 4-lane
+slice would have about half the interpolator, but it would allow at most 8
+pipeline stages from read data to buffer write (section 4.6), and the
+floating-point pipeline needs 12. The latency window therefore fails at
+4 lanes.
 
-Every figure in this specification is derived from the macro sizes in the
-kit's LEF files, the planned cell counts and the Interface Specification.
-None of them is a measurement. Measured results are recorded in ``runs/``
-under the name of the run that produced them.
+Sizes in this specification are derived from the macro sizes in the kit's
+LEF files and from the Interface Specification, and are called planned where
+they rest on a plan. A measured figure names the run that produced it, and
+the record of that run is kept in ``runs/``. Figures that rest on the
+typical-only SRAM views are estimates.
 
 2. Names
 ========
@@ -95,11 +106,11 @@ Total                      1,835         590
 
 At the top, each slice's two quad ports and its shader port (375 pins) are
 placed under that slice in slice order, and the setup, status, clock, reset
-and scan pins (335) are placed in the middle. The 1,835 pins on 590 um give an
-average pitch of 0.32 um, about seven M5 tracks of 0.048 um, with M7 as a
-second pin layer. The slice places 590 pins on its 131 um edge, an average of
-0.22 um or about four and a half M5 tracks, with M3 used between the wave
-buffers.
+and scan pins (335) are placed in the middle. The 1,835 pins on the 673.5 um
+core edge give an average pitch of 0.37 um, about seven and a half M5 tracks
+of 0.048 um, with M7 as a second pin layer. The slice places 590 pins on its
+156 um edge, an average of 0.26 um or about five and a half M5 tracks, with
+M3 used between the wave buffers.
 
 3.2 Port Budgets
 ----------------
@@ -180,8 +191,9 @@ Nf above zero. It reads the store again only when that slot changes or a
 commit for the slot has arrived. A large primitive costs one read of each
 word in each slice. The four slices reach the four store banks through a 4 by
 4 crossbar with a round-robin arbiter on each bank. A slice has one request
-outstanding and is granted at most one bank in a cycle, and every return comes
-back a fixed number of cycles after its grant, without back-pressure.
+outstanding and is granted at most one bank in a cycle. A request returns
+3 cycles after it is sent when it wins its bank at once, and 6 cycles after
+at most, without back-pressure (Interface Specification, Flat Port).
 
 4.4 Interpolation
 -----------------
@@ -198,6 +210,11 @@ A quad with no coefficient read (Ni = 0, or an end marker) is popped once its
 flat request has been sent, or at once when it needs none. In stepping A0 quad
 reads always win a bank, and a write waits while reads hold its bank.
 
+Grants end at the bank control registers, one set for each bank, so only
+registers drive the bank pins and a bank is accessed one cycle after its
+grant. The grant and pop logic is kept a few gates from registers for the A1
+change (section 8.2).
+
 4.5 Waves and Output
 --------------------
 
@@ -208,8 +225,9 @@ entry per cycle while the other is read out at one beat per cycle, and the
 swap costs no idle cycle. The closing rules and the beat format are specified
 in the section Shader Output of the Interface Specification.
 
-The read side of the wave buffers feeds an output FIFO of about 12 beats, and
-the FIFO drives the ``shd_`` port. Section 4.6 derives its size.
+The read side of the wave buffers feeds an output FIFO of 18 beats, and the
+FIFO feeds the ``shd_`` output register. Section 4.6 gives the reason for
+its depth.
 
 4.6 Latency Window and Throughput
 ---------------------------------
@@ -219,64 +237,73 @@ wave buffer within 20 cycles, because the top sizes flat returns and wave slots
 to that window. With the cycle in which the quad enters the port register
 counted as cycle 0, its last entry is written by cycle 19. An assertion in the
 slice RTL checks the window for every accepted quad in every simulation. The
-nominal schedule of an isolated quad at ``LANES`` = 8 is given in the
+schedule of an isolated twelve-component quad at ``LANES`` = 8 is given in the
 following table.
 
-============ ======================================================
+============ ==========================================================
 Cycle        Step
-============ ======================================================
+============ ==========================================================
 0            Slice port register
-1            Quad queue, first flat request sent
-2 to 5       Bank grants, two components per cycle
-3 to 6       Bank reads
-7 onward     Interpolation pipeline
-by 8         Flat words returned
-by 16        Last entry written
-============ ======================================================
+1            Head of the quad queue, first bank grant
+1 to 4       Bank grants, two components per cycle
+2 to 5       Bank control registers drive the bank pins, banks read
+3 to 6       Read data captured
+3 to 17      Interpolation pipeline, 12 stages from read data to write
+15 to 18     Interpolated entries written
+free cycles  Flat entries written, once the flat words have returned
+by 19        Last entry written, also with one read withheld in A1
+============ ==========================================================
 
 **Pipeline depth.** Eight interpolated components at ``LANES``/4 components
-per cycle take 32/``LANES`` grant cycles, so the last grant falls in cycle
-1 + 32/``LANES`` and the last bank read one cycle later. With P interpolation
-stages the last entry is written in cycle 3 + 32/``LANES`` + P. Keeping that
-within cycle 19 gives at most 16 - 32/``LANES`` stages, which is 12 stages at
-8 lanes and 8 at 4 lanes. The nominal schedule above corresponds to 9 stages.
+per cycle take 32/``LANES`` grant cycles, from cycle 1 to cycle 32/``LANES``.
+The bank control registers follow each grant by one cycle and the read data
+is captured one cycle later, so the last read data arrives in cycle
+2 + 32/``LANES``. With P stages from read data to buffer write, the last
+interpolated entry is written in cycle 2 + 32/``LANES`` + P. One cycle of the
+window is kept for a read that the A1 stepping withholds, so that write must
+fall by cycle 18. The pipeline may therefore have at most 16 - 32/``LANES``
+stages, which is 12 at 8 lanes and 8 at 4 lanes. The slice has 12, and its
+interpolated entries are written in cycles 15 to 18.
 
-**Admission.** A slice raises ``quad_ready`` only when a quad of the largest
-layout, accepted in that cycle, would finish within the window behind the
-buffer writes already scheduled. A twelve-component quad needs six buffer
+**Admission.** A slice raises ``quad_ready[0]`` only when a quad of the
+largest layout, accepted in that cycle, would finish within the window behind
+the buffer writes already scheduled. A twelve-component quad needs six buffer
 writes (four interpolated and two flat entries) at one write per cycle, so in
 steady twelve-component traffic the slice accepts one quad every 6 cycles. Its
-four read cycles fit within those 6.
+four read cycles fit within those 6. Two quads of the largest layout accepted
+together need eight read cycles, so the second one's last interpolated entry
+would be written in cycle 22. No cycle can admit a pair at 8 lanes, and
+``quad_ready[1]`` stays low (Interface Specification, Quad Ports).
 
 **Wave period.** A twelve-component wave holds 8 quads x 4 pixels x 12
 components = 384 pixel-components. At ``LANES`` pixel-components per cycle it
-takes at most 384/``LANES`` cycles, which is 48 at 8 lanes and 96 at 4 lanes.
-At 8 lanes this equals the wave's 48 buffer writes and its 48 output beats, so
-a wave leaves every 48 cycles as long as no coefficient write takes a bank and
-no flat read waits in the crossbar.
-The sustained workload run of the testbench is planned to measure this period.
+takes at most 384/``LANES`` cycles, which is 48 at 8 lanes. This equals the
+wave's 48 buffer writes and its 48 output beats, so a wave leaves every 48
+cycles as long as no coefficient write takes a bank and no flat read waits in
+the crossbar. The workload run of the testbench measures exactly 48 cycles a
+wave on every slice (``FIGURE wave_cycles 48``).
 
 **Output FIFO.** Shader back-pressure must not break the window. With
 ``shd_ready`` low, the buffer being read out cannot be freed, and a quad
 already accepted for the next wave would wait for it. The first quad of a wave
 is therefore accepted only when the beats still to be read from its buffer fit
-in the free part of the output FIFO. Those beats move to the FIFO at one per
-cycle whatever ``shd_ready`` does, which frees the buffer for the new wave.
-The window sets the size. Of its 20 cycles the port register and the queue take
-two and the quad's six entry writes take six, which leaves 12 cycles in which
-the single-port buffer can be read out into the FIFO. With ``shd_ready`` high
-the beats pass straight through, and the wave period is unchanged.
+in the free space of the output FIFO. Those beats move to the FIFO at one per
+cycle whatever ``shd_ready`` does, which frees the buffer before the quad's
+first interpolated write about 15 cycles later. The FIFO holds 18 beats ahead
+of the output register. With 12 to 16 beats, the first quad of every wave
+after the first was accepted a cycle late in steady traffic, and the 48-cycle
+period was lost. With ``shd_ready`` high the beats pass straight through.
 
 **Read-withhold allowance.** In stepping A1 a coefficient write that has lost
 its bank to quad reads three cycles running wins the next cycle (section 8.2),
 so a quad read can be withheld in at most one cycle in every four. Stepping A0
 already allows for this. Buffer writes are timed from granted reads, not from
 acceptance, and the admission rule counts one withheld cycle for every four
-read cycles. A twelve-component quad then needs 5 read cycles at 8 lanes and
-10 at 4 lanes. In steady traffic the 5 cycles still fit in the 6-cycle
-admission interval. For an isolated quad the withheld cycles move the last
-write later by the same amount, so with the allowance the pipeline may have at
-most 16 - 40/``LANES`` stages, which is 11 at 8 lanes and 6 at 4 lanes.
+read cycles. A twelve-component quad then needs 5 read cycles, which still fit
+in the 6-cycle admission interval. For an isolated quad the withheld cycle
+moves the last interpolated write from cycle 18 to cycle 19, inside the
+window. The slice unit tests withhold read grants in the A1 pattern with the
+window assertion active.
 
 5. Memories
 ===========
@@ -359,13 +386,20 @@ Inside the block, reset clears slot state, credits, queues and the valid
 state of the wave buffers, and it leaves the contents of every macro as they
 are.
 
+Top run r1 measured -156.7 ps of setup slack from ``rst_n`` to the port
+registers of the far slices, because ``rst_n`` crosses the die through about
+nine buffers after its 470 ps budget. Either each slice's port registers take
+a local copy of the pin's reset through a balanced tree, or the ``rst_n``
+budget is shortened. Neither has been chosen yet.
+
 Because the slices take the registered copy, a slice leaves reset at least one
 cycle after the top's ports do. A transfer presented to the top in the first
 cycle after reset must complete without loss. The top must therefore send no
 coefficient transfer or quad to a slice until the slice is out of reset. Every
 such transfer follows an accepted setup beat through ingest and broadcast. The
-testbench's reset tests, which are planned, include an access in the first
-cycle after reset.
+reset run of the testbench asserts reset in mid-traffic and presents a setup
+beat from the first reset edge on, so that it is taken in the first cycle
+after reset.
 
 6.3 Scan
 --------
@@ -375,7 +409,8 @@ chains. Top chain i runs from ``scan_in[i]`` through the top's own segment and
 then through chain i of ``u_slice0``, ``u_slice1``, ``u_slice2`` and
 ``u_slice3`` to ``scan_out[i]``. The scan ports are declared in the RTL of both
 levels, with outputs tied low until scan insertion. Shift runs at 100 MHz with
-the port budgets of section 3.2.
+the port budgets of section 3.2. Slice run r3 stitched four complete chains
+holding all 11,964 of the slice's scan flops.
 
 6.4 Clock Gating
 ----------------
@@ -393,23 +428,28 @@ Outline ratios are given as long side to short side.
 7.1 Slice
 ---------
 
-The slice outline follows from its macro and cell area at 50% utilization, as
-the following table shows.
+The slice outline follows from its macro and cell area at 50% utilization.
+The plan sized the core for 4,100 um2 of cells, and the full-size slice
+places about 9,380 um2 (63,350 cells with 11,964 scan flops, slice run r3).
+The following table derives both cores.
 
-============================================ ============
-Item                                           Area (um2)
-============================================ ============
-4 x fakeram_256x128, 16.72 x 84.00 um             5,617.9
-2 x fakeram7_64x256, 33.25 x 46.80 um             3,112.2
-Cells after scan, tree and repair, planned        4,100
-Core at 50%, (8,730 + 4,100) / 0.5               25,660
-Chosen core, 131 x 196 um                        25,676
-============================================ ============
+============================================ ============ ============
+Item                                         Planned      Current
+                                             (um2)        (um2)
+============================================ ============ ============
+4 x fakeram_256x128, 16.72 x 84.00 um            5,617.9      5,617.9
+2 x fakeram7_64x256, 33.25 x 46.80 um            3,112.2      3,112.2
+Cells after scan, tree and repair                4,100        9,380
+Core at 50%, (macros + cells) / 0.5             25,660       36,220
+Chosen core, 131 x 196 um and 156 x 234 um      25,676       36,519
+============================================ ============ ============
 
-The chosen core gives 49.97% utilization and a ratio of 196 / 131 = 1.50,
-with the long side north to south. The 4,100 um2 of cells fill about a quarter
-of the 16,946 um2 left beside the macros, which leaves room for halos and
-channel blockages.
+The current core grows at 1.5:1 from the planned one. It is 156.006 um wide
+by 234.09 um high (2,889 sites by 867 rows), with the long side north to
+south and a ratio of 1.50. A margin of 1.08 um on every side makes the die
+158.166 x 236.25 um. Slice run r3 placed it at 49.6% utilization with 10 um
+halos and soft blockages in both bank channels. The cells fill about a third
+of the 27,790 um2 left beside the macros.
 
 Every macro pin is on the macro's west edge on M4, and macros are placed in R0
 or MY only. The macro placement is given in the following table.
@@ -425,11 +465,12 @@ West wave buffer          south-west corner               MY
 East wave buffer          south-east corner               R0
 ========================= =============================== ===========
 
-The four banks take 4 x 16.72 = 66.9 um of the 131 um width. The inner two
-stand back to back in the middle, so the remaining 64.1 um forms two channels
-of about 32 um, each taking the pins of two banks. The bank row is 84 um high.
-The wave buffers, with pins facing the centre, leave 131 - 2 x 33.25 = 64.5 um
-between them and a band of 196 - 84 - 46.8 = 65.2 um up to the bank row.
+The four banks take 4 x 16.72 = 66.88 um of the 156.006 um width. The inner
+two stand back to back in the middle, so the remaining width forms two
+channels of (156.006 - 66.88) / 2 = 44.56 um, each taking the pins of two
+banks. The bank row is 84 um high. The wave buffers, with pins facing the
+centre, leave 156.006 - 2 x 33.25 = 89.5 um between them and a band of
+234.09 - 84 - 46.8 = 103.3 um up to the bank row.
 
 The port registers, quad queue, arbiter, flat path and output stage fill the
 south centre between the wave buffers. The interpolator lanes fill the band
@@ -448,20 +489,21 @@ from that row and the 1.6:1 ratio, as the following table shows.
 =========================================== =====================
 Item                                        Value
 =========================================== =====================
-Slice row, 4 x 131 + 3 x 10                 554 um
-Die width                                   590 um
-Die height, 590 / 1.6 = 368.75              368 um
-Ratio, 590 / 368                            1.60
-Band for top logic                          160 um high
-Slice height and band, 196 + 160            356 um
+Slice row, 4 x 158.166 + 3 x 10             662.664 um
+Core width, 5.4 um beside the row           673.488 um
+Die width, 1.08 um margins                  675.648 um
+Die height, 675.648 / 1.6                   422.28 um
+Ratio, 675.648 / 422.28                     1.60
+Band for top logic, under the slices        183.9 um high
 =========================================== =====================
 
-The width leaves 36 um beside the slice row and the height leaves 12 um for
-edge margins. The top's own content is 1,498 um2 of macros (2 x 280.9 um2 of
-staging and 4 x 234.1 um2 of flat store) and about 2,460 um2 of cells, taking
-18,000 cells at the slice's ratio of 4,100 um2 per 30,000 cells. That fills
-only 4.2% of the 94,400 um2 band, because the slice row and the ratio set the
-outline. Counting the slices as blocks, the die is 49% utilized.
+The core is 673.488 x 420.12 um (12,472 sites by 1,556 rows). The plan's die
+of 590 x 368 um was derived from a 131 um slice and no longer holds the row.
+The top's own content is 1,498 um2 of macros (2 x 280.9 um2 of staging and
+4 x 234.1 um2 of flat store) and 7,217 um2 of cells (top run r1, on the
+earlier outline). That fills 7.0% of the 123,800 um2 band, because the slice
+row and the ratio set the outline. Counting the slices as blocks, the core is
+about 56% utilized.
 
 The slices' south edges face the band. Ingest, the slot table, the staging
 buffer and the flat store are placed in the middle of the band, and each
@@ -498,8 +540,9 @@ fakeregfile_64x64   2          0       4       8
 =================== ========== ======= ======= ===================
 
 Each slice's macros draw 34 mW and the top's own macros 13 mW. The mesh
-carries 149 mW of macro power in all. Cell power comes from the activity of the
-sustained workload run, which is planned.
+carries 149 mW of macro power in all. Cell power will come from the activity
+of the workload run of the testbench. No power or IR-drop analysis has been
+run yet.
 
 8. Spares and the A1 Stepping
 =============================
@@ -516,22 +559,28 @@ flop is placed behind one.
 
 Groups make up at least 2% of instances at each level, and every standard cell
 lies within 25 um of a group. A square grid of 35 um pitch keeps every point
-within 35 / 1.414 = 24.7 um of a group. The following table derives the group
-count of each level from both rules.
+within 35 / 1.414 = 24.7 um of a group. The following table derives the
+least group count of each level from both rules at the placed cell counts,
+and gives what placement reached.
 
-========== =========== ============= ================== ===================
-Level      Cells       Groups by 2%  Groups by distance Groups, at least
-========== =========== ============= ================== ===================
-atr_slice  30,000      62            4 x 6 = 24         62
-atr_top    18,000      37            17 x 5 = 85        85
-========== =========== ============= ================== ===================
+========== ======== ============ ================ ======================================
+Level      Cells    Groups by 2% Groups by        Placed
+                                 distance
+========== ======== ============ ================ ======================================
+atr_slice  63,350   130          5 x 7 = 35       226 groups, 3.36%, farthest cell
+                                                  10.4 um (slice run r3)
+atr_top    50,324   103          20 x 6 = 120     3.84%, farthest cell 14.7 um (top run
+                                                  r1, earlier outline)
+========== ======== ============ ================ ======================================
 
-The 2% rule needs 30,000 / 49 = 613 spare cells in a slice and 368 at the top,
-rounded up to whole groups. The distance rule covers the 131 x 196 um slice and
-the 590 x 160 um band of the top. It decides the top's count because the top's
-cells are spread thinly over the band. At least three groups lie within 10 um
-of each slice's bank arbiter, and three within 10 um of the top's slot table
-and status register.
+The 2% rule needs about 1,290 spare cells in a slice and 1,030 at the top,
+rounded up to whole groups of ten. The distance rule covers the 156 x 234 um
+slice and the 673.5 x 183.9 um band of the top, and it decides the top's count
+because the top's cells are spread thinly over the band. The flow asks for 3%
+of instances, which places groups far closer than 25 um apart. At least three
+groups lie within 10 um of each slice's bank arbiter, and three within 10 um
+of the top's held-slot count and reserved status register. Slice run r3 placed
+six groups within 10 um of the arbiter.
 
 8.2 A1 Slice Change
 -------------------
@@ -541,11 +590,19 @@ cycles running wins the next cycle. The change takes a two-bit counter and
 about 20 gates, and it gates the read grants and the queue pop. A0 keeps the
 following for it:
 
+* An arbiter input ``write_force``, tied low in A0, at the point where the two
+  added gate levels of A1 go.
+* Grant and pop logic a few gates from registers, ending at the bank control
+  registers, so that no grant or pop net drives a macro pin.
 * 200 ps of setup slack at SS on the arbiter's grant and pop paths, so that two
   added gate levels from spares fit.
 * Those nets as single nets, not duplicated by synthesis or repair.
 * The admission rule's allowance of one withheld read cycle in every four
   (section 4.6).
+
+Slice run r3 measured -100.8 ps from the arbiter's pair counter to the far
+west bank, before the bank control registers were added. The slack of these
+paths with the registers in place has not been measured yet.
 
 8.3 A1 Top Change
 -----------------
@@ -571,7 +628,10 @@ signed off again with its own configuration and the same limits.
 9. Status
 =========
 
-This specification has been written ahead of synthesis. No synthesis,
-placement, routing or sign-off run has been made against it, and every size,
-margin and power above is derived or planned. Measured figures will be
-recorded with their runs in ``runs/``.
+The slice has been synthesized and placed at full size on its current
+outline (slice run r3), and the top on the plan's 590 x 368.8 um outline with
+the abstract of a slice without a clock tree (top run r1). The RTL has changed
+since both runs, in the slice's bank control registers and grant logic among
+others. No clock tree, routing, extraction, power, IR-drop or full sign-off
+run has been made at either level, and the A1 stepping has not been built.
+Sizes and margins above that name no run are derived or planned.
