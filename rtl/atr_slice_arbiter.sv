@@ -73,8 +73,10 @@ module atr_slice_arbiter (
   end
 
   // Bank controls
-  // The address is selected on the read side, which does not wait for the
-  // conflict check. A bank that neither reads nor writes ignores it.
+  // Enable and address come from the requests, not the grants, so neither
+  // waits for the conflict check. A bank whose read is withheld for a write
+  // in stepping A1 still writes, and one that only lost its read reads data
+  // that nothing takes.
   logic [7:0] read_address;
 
   assign read_address = {head_slot, pair[1]};
@@ -82,7 +84,7 @@ module atr_slice_arbiter (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_write[bank]   = write_grant && write_banks[bank];
-      bank_enable[bank]  = bank_write[bank] || (read_grant && read_banks[bank]);
+      bank_enable[bank]  = (read_request && read_banks[bank]) || (write_valid && write_banks[bank]);
       bank_address[bank] = (read_grant && read_banks[bank]) ? read_address : write_address;
     end
   end
