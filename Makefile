@@ -3,7 +3,6 @@
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-PYTHON_EXE ?= python3
 
 # Every run has its own folder, build/LEVEL/RUN, and a fixed thread count so
 # that it repeats.
@@ -29,16 +28,16 @@ TOP_RESULTS   = build/atr_top/$(RUN)/results/asap7/atr_top/base
 
 .PHONY: help
 help:
-	@echo "make slice-synth | slice-floorplan | slice-place | slice-abstract   [RUN=name THREADS=4|8]"
+	@echo "make slice-synth | slice-floorplan | slice-place | slice-cts | slice-abstract [RUN=name THREADS=4|8 STAGE=4_cts]"
 	@echo "make top-synth   | top-floorplan   | top-place                      [RUN=name SLICE_RUN=name]"
-	@echo "make ci          slice through global placement, plan check and early sign-off"
+	@echo "make ci          slice through placement, plan check, top synthesis, early sign-off"
 	@echo "make early       signoff --early on every level of RUN"
 	@echo "make check-plan  placed design against the floorplan and scan plan"
 
 # ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
-.PHONY: slice-synth slice-floorplan slice-place slice-global-place slice-abstract slice-report
+.PHONY: slice-synth slice-floorplan slice-place slice-global-place slice-cts slice-abstract slice-report
 slice-synth:
 	$(call orfs,atr_slice,$(RUN)) synth
 
@@ -50,6 +49,11 @@ slice-global-place:
 
 slice-place:
 	$(call orfs,atr_slice,$(RUN)) place
+
+# The clock tree gives the abstract a real clock insertion delay, which a
+# placed database cannot (its clock is one unbuffered net).
+slice-cts:
+	$(call orfs,atr_slice,$(RUN)) cts
 
 # The top reads the slice as a LEF abstract and one Liberty view a corner.
 # Each view is written in a session with that corner alone, because with
@@ -105,16 +109,18 @@ check-plan:
 early:
 	signoff run signoff/atr_slice.toml --early $(SLICE_RESULTS)/$(STAGE).odb -D run=$(RUN)
 	signoff run signoff/atr_top.toml --early \
-	  $(if $(wildcard $(TOP_RESULTS)/$(STAGE).odb),$(TOP_RESULTS)/$(STAGE).odb,$(TOP_RESULTS)/1_2_yosys.v) -D run=$(RUN)
+	  $(if $(wildcard $(TOP_RESULTS)/$(STAGE).odb),$(TOP_RESULTS)/$(STAGE).odb,$(TOP_RESULTS)/1_2_yosys.v) \
+	  -D run=$(RUN) -D slice_run=$(SLICE_RUN)
 
-# CI: the slice through global placement, its plan check, then the top's
-# synthesis on that slice's abstract, and the early sign-off of both levels.
-# Any unconstrained endpoint, unmatched constraint, illegal macro or
-# unconnected supply fails one of these steps. Global placement runs without
-# its timing and routability passes here, to stay within CI's time.
+# CI: the slice through placement, its plan check, then the top's synthesis
+# on that slice's abstract, and the early sign-off of both levels. Any
+# unconstrained endpoint, unmatched constraint, illegal macro or unconnected
+# supply fails one of these steps. Global placement runs without its timing
+# and routability passes here, to stay within CI's time, and the plan check
+# needs the legalized database, since halos and rails are judged on it.
 ci:
-	$(MAKE) slice-global-place RUN=ci THREADS=4 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
-	$(MAKE) check-plan RUN=ci STAGE=3_3_place_gp
-	$(MAKE) slice-abstract RUN=ci STAGE=3_3_place_gp
+	$(MAKE) slice-place RUN=ci THREADS=4 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) check-plan RUN=ci
+	$(MAKE) slice-abstract RUN=ci
 	$(MAKE) top-synth RUN=ci SLICE_RUN=ci THREADS=4
-	$(MAKE) early RUN=ci STAGE=3_3_place_gp
+	$(MAKE) early RUN=ci

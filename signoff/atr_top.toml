@@ -6,7 +6,8 @@ include = "signoff/atr_top.limits.toml"
 design  = "design.json"
 
 [vars]
-run = "main"
+run       = "main"
+slice_run = "main"
 
 [files]
 synth = "build/atr_top/$run/results/asap7/atr_top/base/1_2_yosys.v"
@@ -29,9 +30,9 @@ sdc  = ["constraints/atr_top/shift.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "atr_slice"
-lef   = "build/atr_slice/$run/results/asap7/atr_slice/base/atr_slice.lef"
-gds   = "build/atr_slice/$run/results/asap7/atr_slice/base/6_final.gds"
-lib   = { slow    = "build/atr_slice/$run/results/asap7/atr_slice/base/atr_slice_slow.lib", typical = "build/atr_slice/$run/results/asap7/atr_slice/base/atr_slice_typ.lib", fast    = "build/atr_slice/$run/results/asap7/atr_slice/base/atr_slice_fast.lib" }
+lef   = "build/atr_slice/$slice_run/results/asap7/atr_slice/base/atr_slice.lef"
+gds   = "build/atr_slice/$slice_run/results/asap7/atr_slice/base/6_final.gds"
+lib   = { slow    = "build/atr_slice/$slice_run/results/asap7/atr_slice/base/atr_slice_slow.lib", typical = "build/atr_slice/$slice_run/results/asap7/atr_slice/base/atr_slice_typ.lib", fast    = "build/atr_slice/$slice_run/results/asap7/atr_slice/base/atr_slice_fast.lib" }
 
 # The kit's models are missing or have other ports, so the project's own
 # behavioural models stand in.

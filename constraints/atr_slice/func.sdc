@@ -12,9 +12,12 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # Scan enable is held low in this mode. The flow reads this file with
 # FLOW_SCAN_FREE set and leaves scan_en free, so that scan shift paths get
-# hold repair as well.
+# hold repair as well. Setup from scan_en then belongs to shift mode, whose
+# SDC budgets it at 40% of 10 ns, so the flow leaves it out here.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

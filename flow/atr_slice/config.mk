@@ -52,7 +52,7 @@ export MAX_ROUTING_LAYER = M6
 # Scan, placement and clock hooks
 # ----------------------------------------------------------------------------
 export SCAN_CHAINS           = 4
-export SPARE_ANCHORS        ?= *arbiter*
+export SPARE_ANCHORS        ?= u_arbiter.*
 export POST_SYNTH_TCL        = $(LEVEL_DIR)/setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/supplies.tcl

@@ -21,3 +21,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set flops [scan_stitch $chain [list [list flops [lindex $order $chain]]]]
   utl::info FLW 951 "Scan chain $chain: $flops flops."
 }
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+source $::env(PROJECT)/flow/common/supplies.tcl

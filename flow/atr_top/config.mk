@@ -45,10 +45,14 @@ export LEVEL_SDC       = $(SDC_FILE)
 export FLOW_SCAN_FREE  = 1
 
 # ----------------------------------------------------------------------------
-# Floorplan: 587.8 x 366.7 um core, 1.08 um margin (four rows)
+# Floorplan: 673.5 x 420.1 um core, 1.08 um margin (four rows)
 # ----------------------------------------------------------------------------
-export CORE_AREA = 1.08 1.08 588.924 367.740
-export DIE_AREA  = 0 0 590.004 368.820
+# The slice row is 4 x 158.166 + 3 x 10 = 662.664 um, and 5.4 um on either
+# side gives 673.488 um (12,472 sites). The die is then 675.648 um wide, and
+# 1.6:1 makes it 422.28 um high (1,556 rows), which leaves a band of 183.9 um
+# under the 236.25 um slices.
+export CORE_AREA = 1.08 1.08 674.568 421.200
+export DIE_AREA  = 0 0 675.648 422.280
 
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
@@ -67,7 +71,7 @@ export MAX_ROUTING_LAYER = M7
 # Scan, placement and clock hooks
 # ----------------------------------------------------------------------------
 export SCAN_CHAINS           = 4
-export SPARE_ANCHORS        ?= u_slot_table.* u_ingest.stat_data_q*
+export SPARE_ANCHORS        ?= u_slot_table.held_count* u_slot_table.slot_exhausted*
 export POST_SYNTH_TCL        = $(LEVEL_DIR)/setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/supplies.tcl

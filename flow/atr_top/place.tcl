@@ -10,7 +10,8 @@ source $::env(PROJECT)/flow/common/spares.tcl
 # Spare groups
 # ----------------------------------------------------------------------------
 # 3% of instances, no cell beyond 20 um of a group (25 after legalization),
-# and three groups each at the slot table and at the status register
+# and three groups each at the held-slot count and at the reserved status
+# register
 spare_place 0.03 20.0 $::env(MACRO_HALO) $::env(SPARE_ANCHORS) clk scan_en
 
 # ----------------------------------------------------------------------------
@@ -29,3 +30,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set flops [scan_stitch $chain $segments]
   utl::info FLW 971 "Scan chain $chain: $flops top flops, then [llength $slices] slices."
 }
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+source $::env(PROJECT)/flow/common/supplies.tcl

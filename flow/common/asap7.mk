@@ -52,5 +52,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export TNS_END_PERCENT        = 100
 
+# Global placement can leave a port flop over a corner macro and its halo,
+# further from a free site than the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 200}
+
 # Clock tree: the SDC is read again once the tree exists (clock file)
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -211,24 +211,33 @@ measured "supply pin layers" [join $supply_layers ","] [dict get $plan supply_la
 # ----------------------------------------------------------------------------
 # Each chain is followed from its input port through buffers, scan flops (SI
 # to QN) and hardened blocks (scan_in[i] to scan_out[i]) to its output port.
+# Repair buffers can split a chain net, so every buffered branch is searched.
 proc next_link {net chain} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match "SDFH*" $master] && $pin eq "SI"} {
-      return [list flop $inst [[$inst findITerm QN] getNet]]
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match "SDFH*" $master] && $pin eq "SI"} {
+        return [list flop $inst [[$inst findITerm QN] getNet]]
+      }
+      if {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$chain\]"} {
+        return [list block $inst [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+      }
+      if {[string match "BUF*" $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
     }
-    if {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$chain\]"} {
-      return [list block $inst [[$inst findITerm "scan_out\[$chain\]"] getNet]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match "BUF*" [[$inst getMaster] getName]]} {
-      return [list buffer $inst [[$inst findITerm Y] getNet]]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        return [list port $bterm $current]
+      }
     }
   }
   return {}
@@ -254,6 +263,10 @@ for {set chain 0} {$chain < [dict get $plan chains]} {incr chain} {
     set link [next_link $net $chain]
     if {![llength $link]} break
     lassign $link kind inst net
+    if {$kind eq "port"} {
+      set ended 1
+      break
+    }
     if {$kind eq "flop"} { incr flops }
     if {$kind eq "block"} { incr blocks }
   }
@@ -318,28 +331,23 @@ measured "farthest cell from spares" [format "%.1f um" $farthest] "at most 25 um
 # a pattern of SPARE_ANCHORS (the slice's arbiter, the top's slot table and
 # status register)
 foreach pattern [flow_setting $level SPARE_ANCHORS] {
-  set sum_x 0
-  set sum_y 0
-  set count 0
+  set anchor_cells {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+      lappend anchor_cells [$inst getLocation]
     }
   }
   set near 0
-  if {$count} {
-    set anchor_x [expr {$sum_x / $count}]
-    set anchor_y [expr {$sum_y / $count}]
-    foreach centre $centres {
-      if {[um [expr {hypot([lindex $centre 0] - $anchor_x, [lindex $centre 1] - $anchor_y)}]] <= 10.0} {
+  foreach centre $centres {
+    foreach place $anchor_cells {
+      if {[um [expr {hypot([lindex $centre 0] - [lindex $place 0], [lindex $centre 1] - [lindex $place 1])}]] <= 10.0} {
         incr near
+        break
       }
     }
   }
-  measured "spares near $pattern" "$near groups ($count registers)" "at least 3 within 10 um" [expr {$count > 0 && $near >= 3}]
+  measured "spares near $pattern" "$near groups ([llength $anchor_cells] registers)" "at least 3 within 10 um" \
+    [expr {[llength $anchor_cells] > 0 && $near >= 3}]
 }
 
 # ----------------------------------------------------------------------------

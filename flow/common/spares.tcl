@@ -134,27 +134,42 @@ proc spare_place {share reach_um halo_um anchors clock_port enable_port} {
   }
   utl::info FLW 914 "Spare grid pitch [format %.1f $pitch] um, [llength $points] points."
 
+  # Anchor groups go onto the anchor's own cells nearest its centre, at least
+  # 3 um apart, because the centre itself can fall in a macro's keep-out.
   foreach pattern $anchors {
+    set members {}
     set sum_x 0
     set sum_y 0
-    set count 0
     foreach inst $cells {
       if {[string match $pattern [$inst getName]]} {
         lassign [$inst getLocation] x y
+        lappend members [list $x $y]
         incr sum_x $x
         incr sum_y $y
-        incr count
       }
     }
-    if {$count == 0} {
+    if {![llength $members]} {
       utl::error FLW 911 "Spare anchor $pattern matches no cell."
     }
-    set centre_x [expr {$sum_x / $count}]
-    set centre_y [expr {$sum_y / $count}]
-    foreach {dx dy} {-3000 -2000 3000 -2000 0 2500} {
-      lappend points [list [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]]
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set ranked {}
+    foreach member $members {
+      lassign $member x y
+      lappend ranked [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $x $y]
     }
-    utl::info FLW 912 "Spare anchor $pattern: $count cells around ([expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}]) um."
+    set chosen {}
+    foreach entry [lsort -real -index 0 $ranked] {
+      lassign $entry distance x y
+      set apart 1
+      foreach point $chosen {
+        if {hypot($x - [lindex $point 0], $y - [lindex $point 1]) < 3000} { set apart 0 }
+      }
+      if {$apart} { lappend chosen [list $x $y] }
+      if {[llength $chosen] == 3} break
+    }
+    lappend points {*}$chosen
+    utl::info FLW 912 "Spare anchor $pattern: [llength $members] cells around ([expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}]) um."
   }
 
   set reach [expr {round($reach_um * 1000)}]

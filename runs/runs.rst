@@ -1,0 +1,38 @@
+.. ===========================================================================
+.. runs.rst : table of implementation runs
+.. ===========================================================================
+
+==================
+Calistoga-ATR Runs
+==================
+
+1. Runs
+=======
+
+Every run has its own folder, build/LEVEL/RUN, and a fixed thread count. The
+table below gives one row for each run of the design. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates (10% on
+the typical-only macros), 30 ps setup and 8 ps hold uncertainty and ideal
+clocks, from ``make slice-report`` or ``make top-report``. Figures resting on
+the typical-only SRAM views are estimates. Overflow and DRC counts need
+global and detailed routing, which no run has reached yet.
+
+=========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
+Level       Run    Stage reached        WNS (ps)  TNS (ns)   Hold (ps)    Overflow   DRC    Area (um2) Cells    Record
+=========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
+atr_slice   r1     floorplan (failed)   n/a       n/a        n/a          n/a        n/a    17,655     60,358   atr_slice_r1.rst
+atr_slice   r2     detailed placement   -36.3     -0.69      13.5 / -9.0  not run    n/a    9,209      63,004   atr_slice_r2.rst
+atr_slice   r3     detailed placement   -100.8    -3.77      14.0 / -12.3 not run    n/a    n/a        63,350   atr_slice_r3.rst
+atr_slice   r4     clock tree           -29.6     -0.057     17.6 / -11.9 not run    n/a    9,388      63,874   atr_slice_r4.rst
+atr_top     s1     synthesis            n/a       n/a        n/a          n/a        n/a    6,967      56,844   atr_top_s1.rst
+atr_top     r1     detailed placement   -156.7    n/a        n/a          not run    n/a    7,217      50,324   atr_top_r1.rst
+atr_top     r2     detailed placement   -324.7    -0.87      11.5 / -44.9 not run    n/a    7,049      49,136   atr_top_r2.rst
+atr_slice   ci     detailed placement   not run   not run    not run      not run    n/a    n/a        n/a      ci.rst
+=========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
+
+Area is the standard-cell area, except for atr_slice r1, whose figure is the
+floorplan's design area with macros. Cells are standard cells, macros
+excluded. Hold is given at the slow and the fast corner, before the clock
+tree and hold repair. The figures of atr_slice r4 are those of its placed
+database, and its record gives the clock tree's. The WNS of atr_top r1 is that of the top's own paths
+(inputs and top registers), because its slice abstract had no clock tree.
