@@ -92,7 +92,7 @@ top-report:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: check-plan early ci pictures
+.PHONY: check-plan early ci ci-flow pictures
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=runs/$(RUN)_atr_slice_placed.png \
 	  PICTURE_RESOLUTION=0.25 openroad -no_init -exit flow/common/picture.tcl
@@ -112,13 +112,17 @@ early:
 	  $(if $(wildcard $(TOP_RESULTS)/$(STAGE).odb),$(TOP_RESULTS)/$(STAGE).odb,$(TOP_RESULTS)/1_2_yosys.v) \
 	  -D run=$(RUN) -D slice_run=$(SLICE_RUN)
 
-# CI: the slice through placement, its plan check, then the top's synthesis
+# CI: the function checks of both levels beside the flow below
+ci:
+	bash .ci/checks
+
+# The slice through placement, its plan check, then the top's synthesis
 # on that slice's abstract, and the early sign-off of both levels. Any
 # unconstrained endpoint, unmatched constraint, illegal macro or unconnected
 # supply fails one of these steps. Global placement runs without its timing
 # and routability passes here, to stay within CI's time, and the plan check
 # needs the legalized database, since halos and rails are judged on it.
-ci:
+ci-flow:
 	$(MAKE) slice-place RUN=ci THREADS=4 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 	$(MAKE) check-plan RUN=ci
 	$(MAKE) slice-abstract RUN=ci
