@@ -74,3 +74,24 @@ takes the enable straight from the requests (section 4).
 Commit f2dd1ce makes each bank's enable the OR of its read and write
 requests, which is the same function in A0, and run r6 places it. Hold at the
 fast corner is before the clock tree and hold repair.
+
+5. Run r6
+=========
+
+Run r6 places commit f2dd1ce with the same commands.
+
+.. code-block:: text
+
+   slow  setup WNS      8.0 ps  TNS        0.0 ps  hold WNS     13.2 ps
+   fast  setup WNS    215.8 ps  TNS        0.0 ps  hold WNS    -12.9 ps
+   cells 63570  cell area 9370 um2  SLVT 7.7%  instances 67500
+
+Setup is met at the slow corner before the clock tree. The worst endpoints are
+the readout counters (8.0 ps, from the ``shd_ready`` input) and the
+interpolator's alignment stages (21 ps). The plan check passed every item, at
+49.9% utilization, 7.7% SLVT and 11.5 um from the farthest cell to a spare
+group. The worst slack from the arbiter's registers is 66.6 ps and to them
+157.9 ps, so the 200 ps that the plan keeps on the grant and pop paths for
+stepping A1 (design review R13) is not there yet: those paths now end at the
+bank control registers beside the banks, and the wire to them counts. Hold at
+the fast corner is before hold repair.

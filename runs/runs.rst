@@ -24,6 +24,9 @@ atr_slice   r1     floorplan (failed)   n/a       n/a        n/a          n/a   
 atr_slice   r2     detailed placement   -36.3     -0.69      13.5 / -9.0  not run    n/a    9,209      63,004   atr_slice_r2.rst
 atr_slice   r3     detailed placement   -100.8    -3.77      14.0 / -12.3 not run    n/a    n/a        63,350   atr_slice_r3.rst
 atr_slice   r4     clock tree           -29.6     -0.057     17.6 / -11.9 not run    n/a    9,388      63,874   atr_slice_r4.rst
+atr_slice   t1     resizing             -30.5     -0.075     14.6 / -12.0 not run    n/a    9,305      63,008   atr_slice_r5.rst
+atr_slice   r5     detailed placement   -48.7     -0.049     12.6 / -12.1 not run    n/a    9,330      63,189   atr_slice_r5.rst
+atr_slice   r6     detailed placement   8.0       0.0        13.2 / -12.9 not run    n/a    9,370      63,570   atr_slice_r5.rst
 atr_top     s1     synthesis            n/a       n/a        n/a          n/a        n/a    6,967      56,844   atr_top_s1.rst
 atr_top     r1     detailed placement   -156.7    n/a        n/a          not run    n/a    7,217      50,324   atr_top_r1.rst
 atr_top     r2     detailed placement   -324.7    -0.87      11.5 / -44.9 not run    n/a    7,049      49,136   atr_top_r2.rst
