@@ -306,27 +306,35 @@ module atr_top_quad_queue
     slot_ready = {1'b0, distance} >= loading;
   endfunction
 
-  // Each candidate for the next two heads is judged before the shift mux
+  // Each candidate for the next two heads is judged for every pop count
+  // from registers alone, and the slice's ready only selects the result at
+  // the end. The slice's ready arrives late from the far end of the band.
   logic                 arrival_ready;
-  logic [1:0]           next_ready;
+  logic [COUNT_W-1:0]   count_after [3];
+  logic [1:0]           next_ready [3];
+  logic [1:0]           present_after [3];
   logic                 present_head;
   logic                 present_second;
 
   assign arrival_ready = slot_ready(arrival_q.slot, ready_pointer, loading_count);
 
   always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      next_ready[port] = arrival_ready;
-      for (int shift = 0; shift < 3; shift++) begin
-        if (int'(pop_count) == shift && port + shift < int'(count_q)) begin
-          next_ready[port] = entry_ready[port + shift];
+    for (int shift = 0; shift < 3; shift++) begin
+      count_after[shift] = count_q - COUNT_W'(shift) + COUNT_W'(arrival_valid_q);
+      for (int port = 0; port < 2; port++) begin
+        next_ready[shift][port] = arrival_ready;
+        if (port + shift < int'(count_q)) begin
+          next_ready[shift][port] = entry_ready[port + shift];
         end
       end
+      present_after[shift][0] = count_after[shift] != '0 && next_ready[shift][0];
+      present_after[shift][1] = present_after[shift][0] && count_after[shift] >= COUNT_W'(2) &&
+                                next_ready[shift][1];
     end
   end
 
-  assign present_head   = count_next != '0 && next_ready[0];
-  assign present_second = present_head && count_next >= COUNT_W'(2) && next_ready[1];
+  assign present_head   = present_after[pop_count][0];
+  assign present_second = present_after[pop_count][1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
