@@ -56,3 +56,25 @@ After the fixes, the plan check passed every item on the placed slice
 judged check passed at both levels: lock, placement (taps), exceptions,
 constrained (19 items) and sdc (20 items) on the slice, and the same but
 placement on the top's synthesized netlist.
+
+4. Whole CI Run on a Fresh Clone
+================================
+
+``bash .ci/run`` ran once on a fresh clone of commit f7da07a, in a folder
+beside a read-only copy of the locked limits, with an empty HOME and
+``CI=true``, while another placement shared the machine. It started at 19:38
+and ended at 20:08, about 30 minutes, and closed with the following lines.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 698 s      (atr_top)
+   PASS  mutants      2 of 2 items passed, 408 s      (atr_slice)
+   PLAN CHECK PASS (atr_slice)
+   SIGNOFF PARTIAL atr_top (not signed off): 4 passed; not applicable: placement; ...
+   ci: 3 passed, 0 failed
+
+The function checks of the top (lock, design, bench, coverage, mutants) took
+about 12 minutes and those of the slice about 7, beside the flow, which took
+the whole 30 minutes. Mutants: the top caught 28 of 30 in the general draw
+and 18 of 20 in control logic, the slice 26 of 30 and 19 of 20. Their
+survivors are listed in ``tb/README.rst``.
