@@ -27,16 +27,17 @@ against placed.
 Level       Copies Cells,  Cells, placed         Macros per copy
                    planned
 =========== ====== ======= ===================== =============================================
-atr_slice   4      30,000  63,350 (slice run r3) 4 x fakeram_256x128, 2 x fakeram7_64x256
-atr_top     1      18,000  50,324 (top run r1)   2 x fakeregfile_128x64, 4 x fakeregfile_64x64
-Total              138,000 303,724               30 macros
+atr_slice   4      30,000  63,570 (slice run r6) 4 x fakeram_256x128, 2 x fakeram7_64x256
+atr_top     1      18,000  49,538 (top run r4)   2 x fakeregfile_128x64, 4 x fakeregfile_64x64
+Total              138,000 303,818               30 macros
 =========== ====== ======= ===================== =============================================
 
 The planned counts are far exceeded, and no cell was added to reach a size.
-Synthesis maps about 44,900 cells of slice logic and 37,700 of the top's own
-logic before scan insertion, buffering and repair. Most of the slice is in
-the output FIFO of 18 beats (about 9,900 cells, 5,300 of them flops) and in
-the interpolator pipeline. Most of the top is in the slot table, with an 8-bit
+The first full syntheses gave 60,632 slice cells (slice run r1) and 56,844
+top cells (top run s1), and the top's later RTL synthesizes to 42,852 (top
+run r2). The slice has 11,964 scan flops (slice run r3), about 5,300 of them
+in the output FIFO of 18 beats, and most of the rest in the interpolator
+pipeline. Most of the top is in the slot table, with an 8-bit
 quad count for every slot, up to eight count events a cycle and the layout
 lookups, and in the skid buffers of the shader ports.
 
