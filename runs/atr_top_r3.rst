@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================================
-Runs atr_top r3 and r4: Scan Pins and Quad Queue
+Runs atr_top r3 to r5: Scan Pins and Quad Queue
 ==================================================
 
 1. Run r3
@@ -105,3 +105,30 @@ the pin order put ``scan_out`` at the east end of the die, while slice 3's
 scan pins are in the middle of its own south edge. The pin order now puts
 ``scan_out`` under them, between slice 3's ``shd_mask`` and ``shd_data``,
 and run r5 places it.
+
+4. Run r5
+=========
+
+Run r5 places commit 1188316, with ``scan_out`` under slice 3's scan pins.
+
+.. code-block:: text
+
+   make top-place RUN=r5 SLICE_RUN=r4 THREADS=8
+   make top-report RUN=r5 SLICE_RUN=r4 STAGE=3_place THREADS=4
+
+   slow  setup WNS    -74.7 ps  TNS     -117.7 ps  hold WNS     11.5 ps
+   fast  setup WNS    157.9 ps  TNS        0.0 ps  hold WNS    -44.6 ps
+   cells 49470  cell area 7089 um2  SLVT 6.0%  instances 59647
+
+   scan_out[3] (output)                  443.00  517.67  -74.67 (VIOLATED)
+   u_ingest.setup_ready$_SDFF_PN0_/D      889.52  931.94  -42.42 (VIOLATED)
+   g_slice_path[3].u_shd_buffer.shd_valid$_SDFF_PP0_/D  884.47  885.12  -0.65 (VIOLATED)
+
+The wire on ``scan_out[3]`` fell from four buffers to three, and the path
+from -129.3 to -74.7 ps. Of its 517.7 ps of arrival, 330.4 ps is slice 3's
+arc from its clock pin, which the top's tree absorbs. Every register path is
+within the placement target, the worst being ``setup_ready`` at -42.4 ps. The
+top's placed WNS is therefore -74.7 ps against the -47 ps target, on that one
+port path, and the clock tree is the step that settles it. The layout picture
+``runs/r5_atr_top_placed.png`` shows the four slices in one row along the
+north edge and the band with the register files in its middle.

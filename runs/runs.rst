@@ -32,6 +32,7 @@ atr_top     r1     detailed placement   -156.7    n/a        n/a          not ru
 atr_top     r2     detailed placement   -324.7    -0.87      11.5 / -44.9 not run    n/a    7,049      49,136   atr_top_r2.rst
 atr_top     r3     detailed placement   -129.3    -1.85      11.6 / -46.9 not run    n/a    7,054      49,215   atr_top_r3.rst
 atr_top     r4     detailed placement   -129.3    -0.28      11.6 / -45.4 not run    n/a    7,094      49,538   atr_top_r3.rst
+atr_top     r5     detailed placement   -74.7     -0.12      11.5 / -44.6 not run    n/a    7,089      49,470   atr_top_r3.rst
 atr_slice   ci     detailed placement   not run   not run    not run      not run    n/a    n/a        n/a      ci.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
