@@ -41,7 +41,7 @@ measured result.
 | Spare groups | at least 2%, every cell within 25 um | slice 3.3%, 11.5 um; top 3.22%, 18.4 um | slice r6, top r2 | met at placement; the ungated-leaf rule is not checked |
 | Static IR drop | 3% (0.8% slice, 2.2% top) | not run | | open |
 | Cell count | 30,000 a slice, 18,000 top, planned | 63,570 a slice, 49,470 top, placed | slice r6, top r5 | far over the plan |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; top 28 and 18, slice 26 and 19 | CI run of commit f7da07a (`runs/ci.rst`) | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; top 27 and 18 (commit 07ad13b), slice 26 and 19 (CI run of f7da07a, `runs/ci.rst`) | | met |
 | DRC, LVS, GDS | clean | not run | | open |
 | A1 stepping | metal-only, equivalent, signed off | not started | | open |
 
