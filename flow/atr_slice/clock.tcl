@@ -11,6 +11,30 @@ global_connect
 # known only now, so the SDC is read again with the tree in place.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
+
+# A1 gates the arbiter's read grants and pop through spare gates, up to
+# 200 ps at SS (design review R13), so the flow keeps that much in hand on
+# every path from and to the arbiter's registers. Repair only: sign-off and
+# the views read the SDC as written.
+set arbiter_regs {}
+foreach cell [all_registers -cells] {
+  if {[string match u_arbiter.* [get_full_name $cell]]} { lappend arbiter_regs $cell }
+}
+if {![llength $arbiter_regs]} { error "no arbiter register for the R13 reserve" }
+set reserve_limit [expr {[get_property [get_clocks clk] period] - 200.0}]
+set_max_delay $reserve_limit -from $arbiter_regs
+set_max_delay $reserve_limit -to $arbiter_regs
+utl::info FLW 973 "R13 reserve: [llength $arbiter_regs] arbiter registers held to $reserve_limit ps"
+
+# Clock pins over the specification's 60 ps (judged at TT) on the flow's
+# estimate at SS, where edges are slower: run r7's sign-off found 9 pins at
+# up to 80.5 ps at TT, on the two SRAM clock feeds and one coefficient-port
+# leaf, which the placement estimate had not shown.
+source $::env(PROJECT)/flow/common/clock_slew.tcl
+estimate_parasitics -placement
+lassign [clock_slew_repeaters $::env(CLOCK_SLEW_FLOW) slow $::env(CTS_BUF_LIST) clkrep] over added
+utl::info FLW 975 "$over clock pins over $::env(CLOCK_SLEW_FLOW) ps at SS, $added leaf repeaters"
+
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -63,3 +63,12 @@ export POST_CTS_TCL          = $(LEVEL_DIR)/clock.tcl
 # tree timed on M5's resistance is smaller and faster at this block's size.
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 
+
+# Clock slew is judged at TT against 60 ps; the clock stage adds leaf
+# repeaters where the SS estimate exceeds this figure (ps)
+export CLOCK_SLEW_FLOW       = 60
+
+# Hold repair margin (ps). Run r7 repaired to +4 ps on the flow's estimate
+# and sign-off's extraction then found -0.7 ps at SS and -9.8 ps at FF on
+# 61 endpoints, so the slice keeps 15 ps in hand.
+export HOLD_SLACK_MARGIN     = 15

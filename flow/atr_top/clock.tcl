@@ -23,6 +23,14 @@ clock_feed_blocks clk {atr_slice} $insertion 100.0
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+# Clock pins over the specification's 60 ps (judged at TT) on the flow's
+# estimate at SS get leaf repeaters: run r7's sign-off found 221 pins over,
+# up to 154.9 ps, on leaves strung along the bands.
+source $::env(PROJECT)/flow/common/clock_slew.tcl
+lassign [clock_slew_repeaters $::env(CLOCK_SLEW_FLOW) slow $::env(CTS_BUF_LIST) clkrep] over added
+utl::info FLW 975 "$over clock pins over $::env(CLOCK_SLEW_FLOW) ps at SS, $added leaf repeaters"
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -81,3 +81,14 @@ export POST_CTS_TCL          = $(LEVEL_DIR)/clock.tcl
 export PRE_FINAL_REPORT_TCL  = $(LEVEL_DIR)/final.tcl
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 
+# The top's registers sit in thin bands between the slices and along the
+# port edge, so the tree builder's default clusters strung leaves of 10 to
+# 20 sinks over long wires: run r8 estimated 273 clock pins over 60 ps at TT
+# after placement, up to 204 ps on a gated quad_queue leaf. Smaller clusters
+# give those bands more, shorter leaves.
+export CTS_CLUSTER_DIAMETER  = 25
+export CTS_CLUSTER_SIZE      = 16
+
+# Clock slew is judged at TT against 60 ps; the clock stage adds leaf
+# repeaters where the SS estimate exceeds this figure (ps)
+export CLOCK_SLEW_FLOW       = 60

@@ -9,6 +9,16 @@
 #                 written beside it
 #   ECO_EDITS     optional level script with hand edits, sourced first
 #   ECO_REPORT    summary of the figures before and after
+#   ECO_REROUTE   optional file of pins (INSTANCE/PIN, a line each, names
+#                 without escapes) whose nets are routed again although the
+#                 repairs did not touch them: pins that an earlier attempt's
+#                 detailed routing found without an access point (DRT-1231)
+#   ECO_START     'repair' (default) or 'route': start from the database
+#                 that the repairs wrote before detailed routing
+#                 (ECO_OUT with _pre before .odb), so that a routing attempt
+#                 is repeated without the repairs
+#   ECO_STOP      'pre' stops after writing that database, so that the
+#                 routing can wait for memory
 #
 # The round: the three corners are read with sign-off's parasitics, fill is
 # taken out, the edits and the resizer's slew and hold repair run, only new
@@ -21,6 +31,34 @@ foreach corner {slow fast typ} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
+}
+# A pin by its name without escapes (as the router prints it, less the
+# backslashes), INSTANCE/PIN
+proc eco_find_iterm {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set pin_name [string range $name [expr {$slash + 1}] end]
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $inst_name} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && $iterm ne ""} { return $iterm }
+    }
+  }
+  error "ECO: no pin $name"
+}
+
+set eco_pre [file rootname $::env(ECO_OUT)]_pre.odb
+set eco_dir [file dirname [info script]]
+if {[info exists ::env(ECO_START)] && $::env(ECO_START) eq "route"} {
+  # A routing attempt again, from the database that the repairs wrote
+  read_db $eco_pre
+  read_sdc [file rootname $eco_pre].sdc
+  set block [ord::get_db_block]
+  set report [open $::env(ECO_REPORT) a]
+  puts $report "routing again from $eco_pre"
+  source $eco_dir/eco_route.tcl
+  exit
 }
 read_db $::env(ECO_IN)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -99,82 +137,24 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 }
 
 # Register and macro clock pins over the specification's clock slew
-# (ECO_CLOCK_SLEW, ps, at the typical corner, where the limit is judged): a
-# leaf whose far sinks see a long wire gets a repeater half way between its
-# driver and those sinks, which then drives every sink nearer to them than
-# to the driver. The wire is split in two, so the far sinks' insertion
-# changes little. OpenSTA reports no -clock_path limit, so the design's
-# limit is lowered for one report and the clock nets' sinks picked out.
-proc eco_sta_name {name} {
-  if {[string first "\\\[" $name] >= 0} { return $name }
-  return [string map {\[ \\\[ \] \\\]} $name]
-}
-
-set_max_transition $::env(ECO_CLOCK_SLEW) [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -scenes typ
-set lines [split [sta::redirect_string_end] "\n"]
-set_max_transition 320 [current_design]
-array set far {}
-foreach line $lines {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} continue
-  set master [[$iterm getInst] getMaster]
-  if {![$master isBlock] && ![string match {*DFF*} [$master getName]] && \
-      ![string match {SDF*} [$master getName]]} continue
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  lappend far([$net getName]) $iterm
-}
-set repeaters 0
-foreach name [lsort [array names far]] {
-  set net [$block findNet $name]
-  set driver ""
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] ok dx dy
-  set cx 0.0; set cy 0.0
-  foreach iterm $far($name) {
-    lassign [$iterm getAvgXY] ok x y
-    set cx [expr {$cx + $x}]; set cy [expr {$cy + $y}]
-  }
-  set cx [expr {$cx / [llength $far($name)]}]
-  set cy [expr {$cy / [llength $far($name)]}]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    lassign [$iterm getAvgXY] ok x y
-    if {abs($x-$cx) + abs($y-$cy) < abs($x-$dx) + abs($y-$dy)} {
-      lappend loads [eco_sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set bx [expr {($dx + $cx) / 2.0 / $dbu}]
-  set by [expr {($dy + $cy) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [eco_sta_name $name] \
-    -load_pins [get_pins $loads] -location [list $bx $by] \
-    -buffer_name eco_clkrep_$repeaters -net_name eco_clknet_$repeaters
-  foreach net [$block getNets] {
-    if {[string match "eco_clknet_$repeaters*" [$net getName]]} { $net setSigType CLOCK }
-  }
-  puts $report [format "clock repeater eco_clkrep_%d on %s at (%.1f, %.1f) for %d of its sinks" \
-    $repeaters $name $bx $by [llength $loads]]
-  incr repeaters
-}
+# (ECO_CLOCK_SLEW, ps, at the typical corner, where the limit is judged) get
+# a repeater on their leaf (flow/common/clock_slew.tcl).
+source $eco_dir/clock_slew.tcl
+proc eco_sta_name {name} { return [clock_slew_sta_name $name] }
+clock_slew_repeaters $::env(ECO_CLOCK_SLEW) typ $::env(CTS_BUF_LIST) eco_clkrep $report
 eco_figures clock
 
-# Nets with many pins keep their wires: routed again whole among finished
-# neighbours, they left a pin without an access point (DRT-1231) and the
-# router stalled.
+# Nets of more than ECO_MAX_PINS pins (0: no limit) keep their wires and
+# their cells: a whole-net reroute of a large net among finished
+# neighbours is the slowest part of the round.
 set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-  if {[llength [$net getITerms]] > $::env(ECO_MAX_PINS)} {
-    set_dont_touch [get_nets [eco_sta_name [$net getName]]]
-    incr kept
+if {$::env(ECO_MAX_PINS) > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > $::env(ECO_MAX_PINS)} {
+      set_dont_touch [get_nets [eco_sta_name [$net getName]]]
+      incr kept
+    }
   }
 }
 puts $report "nets of more than $::env(ECO_MAX_PINS) pins kept as routed: $kept"
@@ -248,39 +228,37 @@ puts $report [format "changed: %d cells moved or resized, %d new nets, %d wires 
   [llength $moved] $new_nets $destroyed]
 flush $report
 
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Detailed routing of the destroyed nets, then fill
-# ----------------------------------------------------------------------------
-# A pin next to a new cell can lose its access point (DRT-1231) even where
-# its own net was not touched. That net's wires are then destroyed too and
-# the routing runs again.
-set_thread_count $::env(NUM_CORES)
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} break
-  if {$attempt >= 3 || ![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> name]} {
-    error "ECO: detailed routing failed: $message"
+# Pins that an earlier attempt found without an access point: their nets
+# are routed again whole
+set reroute 0
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+  set wanted {}
+  set f [open $::env(ECO_REROUTE)]
+  foreach line [split [read $f] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend wanted $line
   }
-  set pin [get_pins [eco_sta_name $name]]
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  puts $report "pin $name had no access point: wires of [$net getName] destroyed"
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  close $f
+  foreach name $wanted {
+    set iterm [eco_find_iterm $name]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr reroute
+      puts $report "pin $name: wires of [$net getName] destroyed (ECO_REROUTE)"
+    }
+  }
 }
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets after detailed routing"
+flush $report
+
+global_route -end_incremental
+write_db $eco_pre
+write_sdc -no_timestamp [file rootname $eco_pre].sdc
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "pre"} {
+  puts $report "stopped before detailed routing (ECO_STOP=pre)"
+  close $report
+  exit
 }
+source $eco_dir/eco_route.tcl
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set cells 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} { incr cells }
-}
-puts $report [format "after ECO: %d core cells (fill not counted), %d instances" $cells [llength [$block getInsts]]]
-close $report
-
-write_db $::env(ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc

@@ -35,7 +35,8 @@ stage_inputs() {
     3_place)
       echo "$root/flow/$level/place.tcl" "$root/flow/common/spares.tcl" "$root/flow/common/supplies.tcl" ;;
     4_cts)
-      echo "$root/flow/$level/clock_tree.tcl" "$root/flow/$level/clock.tcl" "$root/flow/common/clock_macros.tcl" ;;
+      echo "$root/flow/$level/clock_tree.tcl" "$root/flow/$level/clock.tcl" "$root/flow/common/clock_macros.tcl" \
+           "$root/flow/common/clock_slew.tcl" ;;
     5_route|6_final) ;;
   esac
 }
