@@ -268,7 +268,24 @@ signoff:
 	$(MAKE) scan-sim RUN=$(RUN) SLICE_RUN=$(RUN)e STAGE=6_final THREADS=4 || status=1; \
 	$(MAKE) xstate || status=1; \
 	$(MAKE) flat-timing RUN=$(RUN) SLICE_RUN=$(RUN)e || status=1; \
+	$(MAKE) top-ir RUN=$(RUN) SLICE_RUN=$(RUN)e THREADS=2 || status=1; \
 	exit $$status
+
+# Top IR drop with each slice drawn over its M7 supply pins. It reads
+# sign-off's power table of the top and the slice's report, so both
+# sign-off runs come first.
+ir_top_inputs = IR_ODB=$(TOP_RESULTS)/6_final.odb \
+        IR_POWER=build/signoff/atr_top/power/instances.tsv \
+        IR_SLICE_REPORT=build/signoff/atr_slice/report.json \
+        IR_BUMPS=signoff/atr_top.bumps.toml IR_CONFIG=signoff/atr_top.toml \
+        IR_OUT=build/ir_top/$(RUN) IR_RUN=$(RUN) IR_SLICE_RUN=$(SLICE_RUN)
+
+.PHONY: top-ir top-ir-cases
+top-ir:
+	$(ir_top_inputs) timeout 3600 openroad -no_init -exit -threads $(THREADS) flow/common/ir_top.tcl
+
+top-ir-cases:
+	$(ir_top_inputs) IR_THREADS=$(THREADS) tests/ir/run_bad_inputs.sh
 
 # The top's bump array, written from its power grid as sign-off's sources
 bumps:

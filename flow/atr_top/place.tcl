@@ -46,12 +46,14 @@ spare_place 0.03 20.0 $::env(MACRO_HALO) $::env(SPARE_ANCHORS) clk scan_en
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chain i runs from its scan_in port through chain i of slices 0 to 3, then
-# through the top's own flops, from the one nearest slice 3's scan output to
-# the one nearest the scan_out port. The slices' scan inputs then stay as
-# the RTL connects them (slice 0's to the port, each other's to the slice
-# before), and only the top's scan_out ports are rewired, which sign-off's
-# equivalence check allows for ports alone. The last flop drives the port,
-# so no slice output crosses the band to it.
+# through the top's own flops, and ends on the 16 of them nearest its
+# scan_out port. The slices' scan inputs stay as the RTL connects them
+# (slice 0's to the port, each other's to the slice before), and only the
+# top's scan_out ports are rewired, which sign-off's equivalence check
+# allows for ports alone. Functional mode times the last flop to the port
+# at full speed, so the tail must lie beside the port (run r9's first
+# placement, which ended each chain wherever the order ended, missed by
+# 247.6 ps there).
 set chains $::env(SCAN_CHAINS)
 set order  [scan_order [scan_flops] $chains 10.0]
 set slices [macros_of atr_slice]
@@ -61,21 +63,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set port  [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
   set port_y [[$port getBBox] yMin]
-  set from [[$last_slice findITerm "scan_out\[$chain\]"] getAvgXY]
-  lassign $from ok from_x from_y
-  # The order's own direction is kept, turned round if its first flop lies
-  # nearer the port than its last
-  lassign [[lindex $flops 0] getLocation] x0 y0
-  lassign [[lindex $flops end] getLocation] x1 y1
-  if {hypot($x0 - $port_x, $y0 - $port_y) - hypot($x0 - $from_x, $y0 - $from_y) <
-      hypot($x1 - $port_x, $y1 - $port_y) - hypot($x1 - $from_x, $y1 - $from_y)} {
-    set flops [lreverse $flops]
+
+  set ranked {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend ranked [list [expr {hypot($x - $port_x, $y - $port_y)}] $inst]
   }
+  set tail [lmap entry [lrange [lsort -real -index 0 $ranked] 0 15] {lindex $entry 1}]
+  set head [lmap inst $flops {expr {$inst in $tail ? [continue] : $inst}}]
+  set tail [lmap inst $flops {expr {$inst in $tail ? $inst : [continue]}}]
+
+  # The head starts at whichever of its ends lies nearer slice 3's output
+  lassign [[$last_slice findITerm "scan_out\[$chain\]"] getAvgXY] ok from_x from_y
+  lassign [[lindex $head 0] getLocation] x0 y0
+  lassign [[lindex $head end] getLocation] x1 y1
+  if {hypot($x1 - $from_x, $y1 - $from_y) < hypot($x0 - $from_x, $y0 - $from_y)} {
+    set head [lreverse $head]
+  }
+
   set segments {}
   foreach slice $slices {
     lappend segments [list block $slice "scan_in\[$chain\]" "scan_out\[$chain\]"]
   }
-  lappend segments [list flops $flops]
+  lappend segments [list flops $head] [list flops $tail]
   set flops [scan_stitch $chain $segments]
   utl::info FLW 971 "Scan chain $chain: [llength $slices] slices, then $flops top flops."
 }
