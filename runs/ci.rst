@@ -92,3 +92,12 @@ top's sign-off run and flat timing. It started at 07:47 and ended at 08:20,
 about 33 minutes, with ``PLAN CHECK PASS (atr_slice)`` and ``ci: 3 passed,
 0 failed``. The later commits of that day change documents, the pending
 list and the ``flat-timing`` target only, which CI does not run.
+
+A fourth fresh clone, of commit f9e8d5d (the top's unit test as a fourth CI
+step, the clock-slew repeaters, the top's own IR check and the Makefile's
+ECO and IR targets), ran ``bash .ci/run`` with an empty environment apart
+from ``PATH`` and the tool locations, at the lowest priority, beside the
+slice's detailed routing at 10 threads and the top's global routing. It
+started at 11:57 and ended at 12:29, about 33 minutes, with ``PLAN CHECK
+PASS (atr_slice)``, four seeds of the top's unit test passing and ``ci: 4
+passed, 0 failed``.

@@ -14,14 +14,17 @@ source $::env(LEVEL_SDC)
 
 # A1 gates the arbiter's read grants and pop through spare gates, up to
 # 200 ps at SS (design review R13), so the flow keeps that much in hand on
-# every path from and to the arbiter's registers. Repair only: sign-off and
-# the views read the SDC as written.
+# every path from and to the arbiter's registers. The reserve is judged with
+# the SDC's 30 ps setup uncertainty, which a maximum delay does not carry,
+# so the limit leaves that too (run r8 held 200 ps alone and read 182.5 ps
+# at global routing). Repair only: sign-off and the views read the SDC as
+# written.
 set arbiter_regs {}
 foreach cell [all_registers -cells] {
   if {[string match u_arbiter.* [get_full_name $cell]]} { lappend arbiter_regs $cell }
 }
 if {![llength $arbiter_regs]} { error "no arbiter register for the R13 reserve" }
-set reserve_limit [expr {[get_property [get_clocks clk] period] - 200.0}]
+set reserve_limit [expr {[get_property [get_clocks clk] period] - 230.0}]
 set_max_delay $reserve_limit -from $arbiter_regs
 set_max_delay $reserve_limit -to $arbiter_regs
 utl::info FLW 973 "R13 reserve: [llength $arbiter_regs] arbiter registers held to $reserve_limit ps"
