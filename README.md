@@ -13,7 +13,8 @@ floorplan and clocking), `interface.rst` (ports, formats and ordering rules),
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS:
+The design is not signed off. The last sign-off figures come from slice run
+r7 and top run r7, which were routed to GDS on an earlier build machine:
 
 - The slice (run r7) has had a full `signoff run`, which ends in SIGNOFF
   OPEN: 22 checks pass, and rtl, ir, slack, clocks, electrical and record
@@ -22,27 +23,39 @@ The design is not signed off. Both levels are routed to GDS:
   every check finished except drc, which was stopped after about 75
   minutes with 177 of its 585 windows judged. So no top verdict
   exists yet. Of the finished checks, slack, electrical, clocks, equiv, rtl
-  and ir are open. Structure and crossings are open in that run; with the
-  configuration of this commit they fail only on their old pending rows,
-  which are removed. The ir and equiv items are 'tool:'
-  rows: the check draws each slice's power at one node at its centre, and
-  `[[inserted]]` cannot name the slices' rewired scan inputs. The top's scan
-  shift simulation stands in for the second; for the first no own check
-  stands in yet, which is itself a miss.
+  and ir are open. The ir item is a 'tool:' row: the check draws each
+  slice's power at one node at its centre. The project's own check that
+  spreads each slice's power over its M7 supply pins (`make top-ir`) is
+  written and fails on each of its bad inputs, but it has not run on a
+  final database yet.
 - Flat timing of both final netlists (OpenSTA, sign-off's parasitics) and
-  the scan shift simulation of both levels have run: the shift passes
-  through every chain, and flat timing fails on the misses listed in
-  `signoff/pending`.
+  the scan shift simulation of both levels have run on r7: the shift
+  passes through every chain, and flat timing fails on the misses listed
+  in `signoff/pending`.
 
-Every open item stands in `signoff/pending` with its figure. The top's run
-r7 was synthesized before the shader-buffer change of commit 1fcfcaa, so its
-rtl check compares an older netlist with the present RTL. Run r8 carries
-the change and reaches global routing with setup at -29.7 ps (r7: -115.3 ps
-at that stage), but it is not routed in detail yet. The scripted ECO stage
-for the slice's hold, slew and clock-slew misses (`make slice-eco`) repairs
-them on sign-off's parasitics, but its detailed routing stops on a pin
-without an access point (DRT-1231), so no ECO database exists yet. The
-A1 stepping is not started.
+That machine's build folder is gone, so none of those databases exists
+any more and every figure of r7 stands only in its record in `runs/`. Both
+levels are being built again from the committed flow:
+
+- Slice run r8 (flow of commit b77ea47) carries the fixes for r7's misses:
+  the row-end straps for IR drop, a 15 ps hold margin, clock-leaf repeaters
+  and the arbiter's reserve for A1 in the flow's repair. It reached global
+  routing with setup met (+0.3 ps), hold at +15 ps and no overflow on the
+  flow's estimate, and its detailed routing was still running when these
+  figures were written (`runs/atr_slice_r8.rst`).
+- Top run r9 is a trial through global routing on slice r8's estimated
+  views (`runs/atr_top_r9.rst`). Its chains leave the slices' scan inputs as
+  the RTL connects them, which the equivalence item of r7 needs, and its
+  smaller clock clusters narrowed the register spread from about 240 ps to
+  196 ps. It ends at -82.1 ps on two causes that are not fixed: slice 0's
+  scan input, now driven across the band from the `scan_in` port, and the
+  shader buffers' gated branch, clocked 124 ps before the mean.
+
+Every open item stands in `signoff/pending` with its figure. The scripted
+ECO stage (`make slice-eco`) repairs hold, slew and clock slew on
+sign-off's parasitics and can now reroute listed pins and restart at its
+routing step, but no ECO database exists yet. The A1 stepping is not
+started.
 
 The RTL is frozen at commit 1fcfcaa. It differs from the first freeze
 (fe2c97e) only in the shader buffer's clock-gate enables, which top run r7's
@@ -52,22 +65,21 @@ report, a review or a failing test. The pin-order files
 `flow/atr_slice/pin_order.cfg` (the slice's port edge) are unchanged since
 fe2c97e.
 
-The figures below name their run. Runs and records are in `runs/`. Slice run
-r7 was built from the flow of commit bb8ca02, top run r7 from commit e5b5315
-with the final-report and GDS settings of commit 542cdc6, and top run r8
-from the RTL of commit 1fcfcaa with the port-buffer placement of commit
-542cdc6. Sign-off figures
-come from `signoff run signoff/atr_slice.toml -D run=r7` and `signoff run
-signoff/atr_top.toml -D run=r7 -D slice_run=r7`; flow figures (placement,
-global routing) rest on the flow's parasitic estimates. Paths through the
-SRAMs and register files rest on their typical-only views and are estimates.
+The figures below name their run. Slice run r7 was built from the flow of
+commit bb8ca02, top run r7 from commit e5b5315 with the final-report and
+GDS settings of commit 542cdc6, slice run r8 from commit b77ea47 and top
+run r9 from commit f9e8d5d. Sign-off figures come from `signoff run
+signoff/atr_slice.toml -D run=r7` and `signoff run signoff/atr_top.toml -D
+run=r7 -D slice_run=r7`; flow figures (placement, global routing) rest on
+the flow's parasitic estimates. Paths through the SRAMs and register files
+rest on their typical-only views and are estimates.
 
 The following table holds each target of the specification against its
 measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice: met in func and shift at SS, TT and FF (+5.6 ps); top: -27.1 ps on 28 endpoints (`shd_ready` to the shader buffers' clock-gate enables) | slice r7, top r7 | slice met; top open (r8 at global routing: -29.7 ps estimated) |
+| Setup at SS, 0.943 ns | slack at least 0 | slice: met in func and shift at SS, TT and FF (+5.6 ps); top: -27.1 ps on 28 endpoints (`shd_ready` to the shader buffers' clock-gate enables) | slice r7, top r7 | slice met; top open (estimated at global routing: r8 -29.7 ps, r9 -82.1 ps) |
 | Hold at SS and FF | slack at least 0 | slice: -0.7 ps at SS (1 endpoint), -9.8 ps at FF (61); top: -26.2 ps at SS (37), -26.8 ps at FF (317) | slice r7, top r7 | open |
 | Scan shift, 100 MHz | timed in mode `shift` | setup met at both levels, hold as func; shift simulation: passes through all four chains at both levels (top chains of 14,139 to 14,144 flops) | slice r7, top r7 | hold open |
 | Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; top port skew 50.7 ps on one register against 47.2 | slice r7, top r7 | top skew open |
@@ -79,21 +91,19 @@ measured result.
 | SLVT share | at most 25% of cells | slice 7.2%, top 5.9% | slice r7, top r7 | met |
 | Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.77%, 11.5 um; top 2.83%, 18.4 um; all spare flops on ungated leaves and chains | slice r7, top r7 | met |
 | Static IR drop | 0.8% slice, 2.2% top | slice 0.824% VDD, 0.810% VSS; top 8.13% VDD at a slice's centre, where the check draws the whole slice's power at one node (worst standard cell 1.94%) | slice r7, top r7 | open (slice fix for the next build in `pdn.tcl`; top 'tool:' row) |
-| Clock slew | 60 ps at TT | slice 80.5 ps on 9 of 12,185 clock pins; top 154.9 ps on 221 of 7,821 | slice r7, top r7 | open |
+| Clock slew | 60 ps at TT | slice 80.5 ps on 9 of 12,185 clock pins; top 154.9 ps on 221 of 7,821; r8 and r9 add leaf repeaters where the SS estimate exceeds 60 ps (r9 at global routing: 20 pins over at SS, estimate) | slice r7, top r7 | open |
 | DRC, LVS, GDS | clean | slice: sign-off's drc (judged rules) and lvs (metal traced to cell pins; the kit has no LVS deck) pass; top: GDS written, routing and lvs pass, drc unfinished (177 of 585 windows judged) | slice r7, top r7 | slice met; top open |
-| A1 grant and pop reserve (R13) | 200 ps | 108.5 ps (`make check-reserve`, extracted) | slice r7 | open |
+| A1 grant and pop reserve (R13) | 200 ps | 108.5 ps (`make check-reserve`, extracted); 182.5 ps at global routing (estimate) | slice r7, slice r8 | open |
 | Cell count | 30,000 a slice, 18,000 top, planned | 76,086 a slice (63,570 before the tree and hold buffers), 57,655 top | slice r7, top r7 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL | CI, top r7 sign-off | met |
 | A1 stepping | metal-only, equivalent, signed off | not started | | open |
 
-Open work, in order: the top's drc run to its end; detailed routing and
-sign-off of top run r8 (the shader-buffer change and port buffers at their
-ports); the top's clock tree, whose registers spread over about 240 ps and
-whose gated leaves miss the clock slew limit; the slice's ECO routing
-(DRT-1231 on `u_readout.entries[5052]/SE`); the next slice build with the
-row-end straps for IR drop, the register pairing of the rtl check in the
-flat-word unit and the arbiter's 200 ps reserve for A1 (design review R13);
-then the A1 ECOs.
+Open work, in order: slice run r8's detailed routing, final database,
+views and full sign-off; a top run on r8's final views with a fix for the
+slice 0 scan-input path and for the shader buffers' early clock branch,
+then its routing and a full sign-off with drc to its end; the top's own IR
+check on that database; the ECO stage for what sign-off leaves; the
+register pairing of the rtl check in the flat-word unit; then the A1 ECOs.
 
 ## Using the repository
 
@@ -102,8 +112,9 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
-while the slice is synthesized and placed, held to its floorplan and scan plan
-(`make check-plan`), and both levels get `signoff run --early`. It ends with a
+and the top's unit test with stand-in slices (`tests/unit/top/run.sh`, four
+seeds) while the slice is synthesized and placed, held to its floorplan and
+scan plan (`make check-plan`), and both levels get `signoff run --early`. It ends with a
 line `ci: N passed, M failed`. `make help` lists the flow targets, each with
 `RUN=name THREADS=4|8`. A stage whose inputs keep their content is kept
 across checkouts (`flow/common/stamp.sh`), and `make slice-step` or `make
@@ -116,8 +127,10 @@ sign-off command on each and then the project's own checks, which also run
 alone: `make check-plan STAGE=6_final` (floorplan, scan, spare and layer
 targets), `make check-reserve STAGE=6_final` (the arbiter's 200 ps reserve
 for A1), `make scan-sim` (shift through every chain, gate level), `make
-xstate` (no control output unknown after reset, Icarus) and `make
-flat-timing` (both levels flat in OpenSTA, on sign-off's parasitics). `make views` collects the
+xstate` (no control output unknown after reset, Icarus), `make
+flat-timing` (both levels flat in OpenSTA, on sign-off's parasitics) and
+`make top-ir` (the top's static drop with each slice drawn over its M7
+supply pins; `make top-ir-cases` runs it on its bad inputs). `make views` collects the
 hand-off views. `python3 model/gen_cases.py` rebuilds the bench's
 cases in `tests/cases/`, and `tests/unit/slice/run.sh` runs the slice's unit
 tests in Verilator and Icarus.
