@@ -56,13 +56,31 @@ the stage: signal layers cannot be judged before detailed routing, and
 final stage's ``global_connect``.
 
 The new order leaves a path that the old one did not have. Slice 0's scan
-input is now driven from the ``scan_in`` port across the band, and
-functional mode times it with the port's 470 ps budget. The slice view asks
-170 to 212 ps of hold at that pin, so the hold buffers that the repair puts
-on it use up the setup margin. The global routing stage ended at -82.1 ps
-on ``u_slice0/scan_in[3]``. A functional-mode exception on the ``scan_in``
-ports would need a written proof that the scan inputs reach only scan-mux
-inputs while ``scan_en`` is low, and none is made yet.
+input is now driven from the ``scan_in`` port on the south edge across the
+band, and functional mode times it with the port's 470 ps budget. The
+global routing stage ended at -82.1 ps on ``u_slice0/scan_in[3]``. On the
+placement estimate the path reads as follows: the port's data arrives 470
+ps after the registers' mean clock, four repair buffers and their wires
+take 296 ps to the slice pin, and the slice's clock pin, fed early by its
+insertion, leaves 264 ps:
+
+.. code-block:: text
+
+    470.00 1161.73 ^ input external delay
+     14.37 1176.10 ^ scan_in[0] (in)
+     36.10 1212.20 ^ wire7827/Y (BUFx12f_ASAP7_75t_R)
+     82.51 1294.71 ^ wire25630/Y (BUFx16f_ASAP7_75t_R)
+     53.79 1348.50 ^ load_slew34944/Y (BUFx16f_ASAP7_75t_R)
+    109.49 1457.99 ^ u_slice0/scan_in[0] (atr_slice)
+      5.45 1260.64 ^ u_slice0/clk (atr_slice)
+    194.72 1425.36   library setup time
+           -32.62   slack (VIOLATED)
+
+The fix is not made in this run. The choices are a faster route for the
+four nets (upper layers, or the ``scan_in`` pins nearer slice 0 in the pin
+order, which is frozen) or a functional-mode exception on the ``scan_in``
+ports, which would need a written proof that they reach only scan-mux
+inputs while ``scan_en`` is low.
 
 3. Clock Tree
 =============
