@@ -98,13 +98,105 @@ about that much.
 
 Detailed routing started from the globally routed database at 10 threads.
 Its first two iterations left more violations than r7's, mostly end-of-line
-keep-outs, spacing and shorts on M2 and M3, where the extra hold buffers
-sit:
+keep-outs, spacing and shorts on M2 and M3. The slice holds about 7,000
+more hold buffers than r7, but whether they caused the difference was not
+examined. The first iteration took:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 05:14:26, elapsed time = 00:33:16, memory = 24408.57 (MB), peak = 26740.49 (MB)
+
+Run r7's first iterations left 4,115 and 3,212. From the third on, r8
+came down faster and ended clean in eight iterations, in 2 hours 45 minutes
+at 10 threads with a peak of 31.1 GB:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 28790.
-   [INFO DRT-0267] cpu time = 05:14:26, elapsed time = 00:33:16, memory = 24408.57 (MB), peak = 26740.49 (MB)
    [INFO DRT-0199]   Number of violations = 4445.
+   [INFO DRT-0199]   Number of violations = 3442.
+   [INFO DRT-0199]   Number of violations = 270.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
 
-Run r7's first iterations left 4,115 and 3,212.
+4. Final Database and Sign-off
+==============================
+
+The final report, fill and GDS took about 8 minutes, and the views were
+then written one corner a session (mean register clock insertion 261.4 ps
+at SS, 197.1 ps at TT, 160.7 ps at FF). On the final database with the
+flow's extraction, the plan check passes (54.8% utilization, SLVT 6.7%,
+spares 2.57%, every cell within 11.3 um of a spare group, all 225 spare
+flops on ungated leaves) and so does the reserve check for A1:
+
+.. code-block:: text
+
+   make check-reserve RUN=r8 STAGE=6_final
+   rst_n                                        u_arbiter.pair[0]$_SDFFE_PP0P_/D                  207.1
+   reserve: worst slack 207.1 ps, at least 200.0 ps needed
+   RESERVE PASS
+
+The full sign-off run was
+
+.. code-block:: text
+
+   signoff run signoff/atr_slice.toml -D run=r8 -j 11
+
+The table sets its figures beside those of r7's sign-off.
+
+================================ ====================== ======================
+Figure                           r7                     r8
+================================ ====================== ======================
+Setup at SS (func)               +5.6 ps                -107.8 ps (55)
+Hold at SS / TT / FF             -0.7 / -6.3 / -9.8 ps  +7.3 / +4.8 / +2.4 ps
+Clock pin slew at TT             80.5 ps (9 over)       42.9 ps
+Pin slew over 0.32 ns            37 pins (FF)           19 pins (SS)
+Static drop (slice share 0.8%)   0.824%                 0.514%
+Port skew                                               30.1 ps
+Power at the workload            79.9 mW                80.5 mW
+Placed standard cells            76,086                 84,073
+================================ ====================== ======================
+
+The hold margin, the leaf repeaters and the row-end straps did what they
+were meant to do: hold, clock slew and IR drop now pass. The run still
+misses setup at SS on 55 endpoints, which the flow's estimate at global
+routing did not show. The worst path starts at the coefficient port's
+``port_x[7]`` register, whose output drives 25.7 fF at 0.337 ns slew, and
+ends in a coefficient queue that is clocked 41 ps earlier:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10783 ns (at least 0), port_x[7]$_DFF_P_/QN to g_queue[0].stored[46]$_DFF_P_/D; 55 of 25165 endpoints miss, by 2.727 ns in all
+   fail slew/func/SS: 19 pins over; worst hold18574/A 0.4292 ns (at most 0.32), hold26173/A 0.4126 ns (at most 0.32)
+
+The 19 slew misses are the inputs of hold buffers. The rtl items are those
+of r7 (7 outputs and 558 registers unpaired, from the same 20 RTL registers
+of the flat-word unit). The clocks and ir checks failed only on their
+pending rows, under which nothing failed any more, and both rows are
+removed.
+
+The run ended with the tool's own lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1876 s
+   OPEN  rtl          4 of 6 items passed, 1839 s
+   FAIL  ir           2 of 3 items passed, 1809 s
+   FAIL  clocks       10 of 11 items passed, 1060 s
+           fail pending/*: nothing fails under the pending row atr_slice:clocks: remove the row
+   SIGNOFF FAIL atr_slice (not signed off): 22 passed; failed: ir, clocks; open: rtl, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. figure:: r8_atr_slice_6_final.png
+
+   Slice run r8, final database.
+
+5. Open
+=======
+
+Setup at SS (55 endpoints, -107.8 ps), slew on 19 hold-buffer inputs, the
+rtl pairing in the flat-word unit and the record stay open. The ECO stage
+repairs slew but not setup, so the setup miss needs either a setup repair
+on sign-off's parasitics in that stage or a flow margin on the coefficient
+port's paths in the next build.

@@ -49,16 +49,17 @@ atr_slice   r7e    ECO (not routed)     5.6       0.0        5.1 / 5.0    n/a   
 atr_top     r7     final, GDS           -27.1     -0.17      -26.2/-26.8  0          n/a    7,862      57,655   atr_top_r6.rst
 atr_top     r8     global route         -29.7     -1.61      4.0 at FF    0          n/a    8,059      59,387   atr_top_r8.rst
 atr_slice   ci     detailed placement   not run   not run    not run      not run    n/a    n/a        n/a      ci.rst
-atr_slice   r8     global route         0.3       0.0        15.0 at FF   0          n/a    11,177     84,073   atr_slice_r8.rst
+atr_slice   r8     final, GDS           -107.8    -2.73      7.3 / 2.4    0          0      11,177     84,073   atr_slice_r8.rst
 atr_top     r9     global route         -82.1     -22.69     4.0 at FF    0          n/a    8,399      62,088   atr_top_r9.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
 build machine and are gone; their rows and records stand as they were
 written. Slice run r8 and top run r9 were built again from the committed
-flow, and their rows give the flow's own figures at global routing (TNS of
-r9 over failing endpoints), with cells and area counted in the globally
-routed database.
+flow. The row of r8 gives sign-off's figures on its final database, and
+that of r9 the flow's own figures at global routing (TNS over failing
+endpoints); cells and area of both are counted in the globally routed
+database.
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

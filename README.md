@@ -13,8 +13,9 @@ floorplan and clocking), `interface.rst` (ports, formats and ordering rules),
 
 ## Status
 
-The design is not signed off. The last sign-off figures come from slice run
-r7 and top run r7, which were routed to GDS on an earlier build machine:
+The design is not signed off. The slice's latest sign-off is that of run
+r8, described below. The top's latest comes from top run r7 on slice r7,
+both routed to GDS on an earlier build machine:
 
 - The slice (run r7) has had a full `signoff run`, which ends in SIGNOFF
   OPEN: 22 checks pass, and rtl, ir, slack, clocks, electrical and record
@@ -33,16 +34,20 @@ r7 and top run r7, which were routed to GDS on an earlier build machine:
   passes through every chain, and flat timing fails on the misses listed
   in `signoff/pending`.
 
-That machine's build folder is gone, so none of those databases exists
-any more and every figure of r7 stands only in its record in `runs/`. Both
-levels are being built again from the committed flow:
+That machine's build folder is gone, so none of r7's databases exists any
+more and its figures stand only in its records in `runs/`. Both levels are
+being built again from the committed flow:
 
 - Slice run r8 (flow of commit b77ea47) carries the fixes for r7's misses:
   the row-end straps for IR drop, a 15 ps hold margin, clock-leaf repeaters
-  and the arbiter's reserve for A1 in the flow's repair. It reached global
-  routing with setup met (+0.3 ps), hold at +15 ps and no overflow on the
-  flow's estimate, and its detailed routing was still running when these
-  figures were written (`runs/atr_slice_r8.rst`).
+  and the arbiter's reserve for A1 in the flow's repair. It is routed to
+  GDS and has had a full `signoff run` (`runs/atr_slice_r8.rst`), which
+  ends in SIGNOFF FAIL: 22 checks pass, including drc, lvs, gatesim and
+  equiv; hold, clock slew and IR drop now pass. The clocks and ir checks
+  failed only because their pending rows had nothing left under them, and
+  both rows are removed. Setup at SS (-107.8 ps on 55 endpoints), slew on
+  19 hold-buffer inputs, rtl and record are open. The A1 reserve check
+  passes on r8 (207.1 ps).
 - Top run r9 is a trial through global routing on slice r8's estimated
   views (`runs/atr_top_r9.rst`). Its chains leave the slices' scan inputs as
   the RTL connects them, which the equivalence item of r7 needs, and its
@@ -65,7 +70,8 @@ report, a review or a failing test. The pin-order files
 `flow/atr_slice/pin_order.cfg` (the slice's port edge) are unchanged since
 fe2c97e.
 
-The figures below name their run. Slice run r7 was built from the flow of
+The figures below name their run. Sign-off figures of slice r8 come from
+`signoff run signoff/atr_slice.toml -D run=r8 -j 11`. Slice run r7 was built from the flow of
 commit bb8ca02, top run r7 from commit e5b5315 with the final-report and
 GDS settings of commit 542cdc6, slice run r8 from commit b77ea47 and top
 run r9 from commit f9e8d5d. Sign-off figures come from `signoff run
@@ -79,27 +85,27 @@ measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice: met in func and shift at SS, TT and FF (+5.6 ps); top: -27.1 ps on 28 endpoints (`shd_ready` to the shader buffers' clock-gate enables) | slice r7, top r7 | slice met; top open (estimated at global routing: r8 -29.7 ps, r9 -82.1 ps) |
-| Hold at SS and FF | slack at least 0 | slice: -0.7 ps at SS (1 endpoint), -9.8 ps at FF (61); top: -26.2 ps at SS (37), -26.8 ps at FF (317) | slice r7, top r7 | open |
+| Setup at SS, 0.943 ns | slack at least 0 | slice r8: -107.8 ps at SS on 55 endpoints (`port_x[7]` to the coefficient queues), met at TT and FF and in shift (r7: +5.6 ps); top: -27.1 ps on 28 endpoints (`shd_ready` to the shader buffers' clock-gate enables) | slice r8, top r7 | open (top estimated at global routing: r8 -29.7 ps, r9 -82.1 ps) |
+| Hold at SS and FF | slack at least 0 | slice r8: +7.3 ps at SS, +2.4 ps at FF (r7: -0.7 and -9.8 ps); top: -26.2 ps at SS (37), -26.8 ps at FF (317) | slice r8, top r7 | slice met; top open |
 | Scan shift, 100 MHz | timed in mode `shift` | setup met at both levels, hold as func; shift simulation: passes through all four chains at both levels (top chains of 14,139 to 14,144 flops) | slice r7, top r7 | hold open |
 | Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; top port skew 50.7 ps on one register against 47.2 | slice r7, top r7 | top skew open |
 | Sustained rate | wave_cycles x LANES at most 384 | 48 x 8 = 384 on every slice | bench `+test=workload` | met |
 | Twelve-component window | complete within 20 cycles | last write in cycle 19, also with A1's withheld reads | slice assertion, `tests/unit/slice` | met in simulation |
-| Slice outline | about 1.5:1 at 50% | 158.2 x 236.3 um die, 1.494, 53.3% routed | slice r7 | met |
+| Slice outline | about 1.5:1 at 50% | 158.2 x 236.3 um die, 1.494, 54.8% routed | slice r8 | met |
 | Top outline, channels | about 1.6:1, channels at most 12 um | 675.6 x 422.3 um, 1.600, 10.03 um channels (plan check on the final database) | top r7 | met |
 | Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r7, top r7 | met |
-| SLVT share | at most 25% of cells | slice 7.2%, top 5.9% | slice r7, top r7 | met |
-| Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.77%, 11.5 um; top 2.83%, 18.4 um; all spare flops on ungated leaves and chains | slice r7, top r7 | met |
-| Static IR drop | 0.8% slice, 2.2% top | slice 0.824% VDD, 0.810% VSS; top 8.13% VDD at a slice's centre, where the check draws the whole slice's power at one node (worst standard cell 1.94%) | slice r7, top r7 | open (slice fix for the next build in `pdn.tcl`; top 'tool:' row) |
-| Clock slew | 60 ps at TT | slice 80.5 ps on 9 of 12,185 clock pins; top 154.9 ps on 221 of 7,821; r8 and r9 add leaf repeaters where the SS estimate exceeds 60 ps (r9 at global routing: 20 pins over at SS, estimate) | slice r7, top r7 | open |
-| DRC, LVS, GDS | clean | slice: sign-off's drc (judged rules) and lvs (metal traced to cell pins; the kit has no LVS deck) pass; top: GDS written, routing and lvs pass, drc unfinished (177 of 585 windows judged) | slice r7, top r7 | slice met; top open |
-| A1 grant and pop reserve (R13) | 200 ps | 108.5 ps (`make check-reserve`, extracted); 182.5 ps at global routing (estimate) | slice r7, slice r8 | open |
-| Cell count | 30,000 a slice, 18,000 top, planned | 76,086 a slice (63,570 before the tree and hold buffers), 57,655 top | slice r7, top r7 | far over the plan |
+| SLVT share | at most 25% of cells | slice 6.7%, top 5.9% | slice r8, top r7 | met |
+| Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.57%, 11.3 um; top 2.83%, 18.4 um; all spare flops on ungated leaves and chains | slice r8, top r7 | met |
+| Static IR drop | 0.8% slice, 2.2% top | slice r8 0.514% (r7: 0.824%); top 8.13% VDD at a slice's centre, where the check draws the whole slice's power at one node (worst standard cell 1.94%) | slice r8, top r7 | slice met; top open ('tool:' row, own check not run on a final database) |
+| Clock slew | 60 ps at TT | slice r8 42.9 ps (r7: 80.5 ps on 9 pins); top 154.9 ps on 221 of 7,821 (r9 at global routing: 20 pins over at SS, estimate) | slice r8, top r7 | slice met; top open |
+| DRC, LVS, GDS | clean | slice: sign-off's drc (judged rules) and lvs (metal traced to cell pins; the kit has no LVS deck) pass; top: GDS written, routing and lvs pass, drc unfinished (177 of 585 windows judged) | slice r8, top r7 | slice met; top open |
+| A1 grant and pop reserve (R13) | 200 ps | 207.1 ps (`make check-reserve`, extracted final database; r7: 108.5 ps) | slice r8 | met |
+| Cell count | 30,000 a slice, 18,000 top, planned | 84,073 a slice (63,612 before the tree and hold buffers), 57,655 top | slice r8, top r7 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL | CI, top r7 sign-off | met |
 | A1 stepping | metal-only, equivalent, signed off | not started | | open |
 
-Open work, in order: slice run r8's detailed routing, final database,
-views and full sign-off; a top run on r8's final views with a fix for the
+Open work, in order: slice r8's setup miss at SS and its 19 slew misses
+(ECO stage with a setup repair, or a flow margin in the next build); a top run on r8's final views with a fix for the
 slice 0 scan-input path and for the shader buffers' early clock branch,
 then its routing and a full sign-off with drc to its end; the top's own IR
 check on that database; the ECO stage for what sign-off leaves; the
