@@ -157,12 +157,11 @@ have not been run yet.
      - Medium
      - A0 keeps 200 ps of setup slack at SS on the arbiter's grant and pop
        paths, keeps those nets single, and places spare groups within 10 um.
-     - Reserve check (``make check-reserve``), missed: 66.6 ps on placed
-       slice run r6, 108.5 ps on routed slice run r7 and 182.5 ps on slice
-       run r8 at global routing (placement estimates), from
-       ``u_arbiter.pair[0]`` to a coefficient queue's clock gate enable. Run
-       r8 is the first built with the flow's own reserve limit on the
-       arbiter's paths. The A1 slice ECO is not run yet.
+     - Reserve check (``make check-reserve``): passed on the final database
+       of slice run r8 (207.1 ps, ``rst_n`` to ``u_arbiter.pair[0]``), the
+       first run built with the flow's own reserve limit on the arbiter's
+       paths. Earlier runs missed: 66.6 ps on placed run r6 and 108.5 ps on
+       routed run r7. The A1 slice ECO is not run yet.
    * - R14
      - A single-beat primitive is accepted before ingest finds its slot still
        held. The rasterizer then presents the new primitive's quad, which is
