@@ -188,6 +188,13 @@ The run ended with the tool's own lines:
            fail pending/*: nothing fails under the pending row atr_slice:clocks: remove the row
    SIGNOFF FAIL atr_slice (not signed off): 22 passed; failed: ir, clocks; open: rtl, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+With the two rows removed, ``signoff run signoff/atr_slice.toml -D run=r8
+--only clocks --out build/signoff/slice_r8_clocks -j 2`` ended ``PASS
+clocks 10 of 10 items passed`` (SIGNOFF PARTIAL, as for any ``--only``
+run). The same run of ir alone was started but had not finished when this
+record was written, so the ir check has no run on the present pending
+list; its figure above (0.514%) is from the full run.
+
 .. figure:: r8_atr_slice_6_final.png
 
    Slice run r8, final database.

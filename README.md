@@ -45,7 +45,7 @@ being built again from the committed flow:
   ends in SIGNOFF FAIL: 22 checks pass, including drc, lvs, gatesim and
   equiv; hold, clock slew and IR drop now pass. The clocks and ir checks
   failed only because their pending rows had nothing left under them, and
-  both rows are removed. Setup at SS (-107.8 ps on 55 endpoints), slew on
+  both rows are removed (clocks alone then passes; ir alone was not rerun to its end). Setup at SS (-107.8 ps on 55 endpoints), slew on
   19 hold-buffer inputs, rtl and record are open. The A1 reserve check
   passes on r8 (207.1 ps).
 - Top run r9 is a trial through global routing on slice r8's estimated
