@@ -133,7 +133,7 @@ top-report:
 # ----------------------------------------------------------------------------
 # ECO on a routed database
 # ----------------------------------------------------------------------------
-# Clock slew, pin slew and hold repair on RUN's routed database, read with
+# Clock slew, pin slew, setup and hold repair on RUN's routed database, read with
 # sign-off's own extraction of RUN (its parasitics check, run here in a
 # folder of its own), into run ECO_RUN. The earlier stages of ECO_RUN are
 # hard links to RUN's; the ECO writes 5_route.odb there, and finish and GDS
@@ -143,6 +143,7 @@ ECO_RUN         ?= $(RUN)e
 ECO_CLOCK_SLEW  ?= 55
 ECO_SLEW_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 10
 ECO_MAX_PINS    ?= 0
 # ECO_START=route repeats only the routing, from the database that the
 # repairs wrote (5_route_pre.odb of ECO_RUN)
@@ -155,7 +156,7 @@ eco_args = ECO_IN=$(CURDIR)/build/$(1)/$(RUN)/results/asap7/$(1)/base/5_route.od
         ECO_REPORT=$(CURDIR)/build/$(1)/$(ECO_RUN)/eco.txt \
         ECO_REROUTE=$(wildcard $(CURDIR)/flow/$(1)/eco_reroute.txt) ECO_START=$(ECO_START) ECO_STOP=$(ECO_STOP) \
         ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-        ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_PINS=$(ECO_MAX_PINS)
+        ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_PINS=$(ECO_MAX_PINS)
 eco = $(if $(filter route,$(ECO_START)),true,\
       signoff run signoff/$(1).toml -D run=$(RUN) $(if $(filter atr_top,$(1)),-D slice_run=$(SLICE_RUN)) \
         --only parasitics --out build/signoff/$(1)_$(RUN)_spef && \

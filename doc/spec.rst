@@ -404,9 +404,12 @@ after reset.
 --------
 
 Every flop is a scan flop, including the spare flops. Each level has four
-chains. Top chain i runs from ``scan_in[i]`` through the top's own segment and
-then through chain i of ``u_slice0``, ``u_slice1``, ``u_slice2`` and
-``u_slice3`` to ``scan_out[i]``. The scan ports are declared in the RTL of both
+chains. Top chain i runs from ``scan_in[i]`` through chain i of ``u_slice0``,
+``u_slice1``, ``u_slice2`` and ``u_slice3`` and then through the top's own
+segment to ``scan_out[i]``, so that the slices' scan inputs stay as the RTL
+connects them. The top's segment ends on the 16 flops nearest its
+``scan_out`` port, because functional mode times that last link with the
+port's 470 ps budget. The scan ports are declared in the RTL of both
 levels, with outputs tied low until scan insertion. Shift runs at 100 MHz with
 the port budgets of section 3.2. Slice run r3 stitched four complete chains
 holding all 11,964 of the slice's scan flops.
@@ -441,6 +444,15 @@ behind the pin, which the slice run writes beside its timing views
 whole ``BUFx16f`` buffers until its registers' mean arrival is within 12 ps
 of the slices' registers. Top run r6 needed four root buffers for a slice
 insertion of 299.2 ps (the estimate of the routed slice before extraction).
+
+The tree builder balances a gated branch against the free leaves only
+coarsely. After the tree is built, every clock gate whose registers arrive
+more than 25 ps ahead of the top's register mean at SS gets whole
+``BUFx2`` buffers ahead of its clock pin, one a round, until it is within
+25 ps. Top run r9 clocked the shader buffers' data registers 124 ps early,
+and their ``shd_ready`` paths, budgeted from the mean, missed by up to
+42.9 ps. Top run r10 put 24 buffers ahead of 23 gates. A branch that arrives
+late cannot be corrected this way and is reported.
 
 Hold is repaired with a 4 ps margin over the 8 ps uncertainty. Scan links
 from one flop's ``QN`` to the next ``SI`` hold by only a few picoseconds at

@@ -13,6 +13,15 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+# Gated branches more than 25 ps ahead of the registers' mean get whole
+# buffers ahead of their gate (clock_balance_gates). Port registers must lie
+# within 47.2 ps of the mean at sign-off, and run r9 clocked the shader
+# buffers' data registers about 124 ps early, where their shd_ready paths
+# missed by up to 42.9 ps on the flow's estimate.
+clock_balance_gates BUFx2_ASAP7_75t_L 25.0 12
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
 # Slices are fed ahead of the top's registers by their own clock insertion,
 # which the slice run writes beside its timing views.
 set insertion_file [open $::env(SLICE_VIEWS)/atr_slice_clock_slow.txt]

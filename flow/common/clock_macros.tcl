@@ -226,3 +226,106 @@ proc clock_feed_blocks {clock_port masters insertion_ps step_um} {
   }
   utl::info FLW 966 [format "%d root delay buffers; block registers %.1f ps from the top's registers." $delays $late]
 }
+
+# The tree builder balances a clock gate's branch against the free leaves
+# only coarsely: run r9 clocked the shader buffers' gated data registers
+# about 124 ps before the mean of the top's registers, and those registers
+# take port paths, whose budgets count from that mean. Each gate whose
+# registers arrive more than threshold_ps early gets whole buffers ahead of
+# its clock pin, one a round, until its registers' mean is within the
+# threshold. Arrivals are the late rise at the slow corner, for the gate's
+# registers and the mean alike. Branches that arrive late are reported.
+proc clock_gate_registers {gate} {
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  set pins {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match "BUF*" [$master getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc clock_pins_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc clock_balance_gates {buffer_master threshold_ps max_rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    set pins [clock_gate_registers $inst]
+    if {[llength $pins]} { lappend gates [list $inst $pins] }
+  }
+  set added 0
+  set delayed {}
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set mean [clock_register_mean]
+    set early {}
+    foreach entry $gates {
+      lassign $entry gate pins
+      set offset [expr {[clock_pins_mean $pins] - $mean}]
+      if {$offset < -$threshold_ps} { lappend early [list $gate $offset] }
+    }
+    if {![llength $early]} break
+    foreach entry $early {
+      lassign $entry gate offset
+      set name [$gate getName]
+      set tag [regsub -all {\W} $name _]
+      set clock_pin [$gate findITerm CLK]
+      set buffer [odb::dbInst_create $block $master "clkbuf_gate_${tag}_$round"]
+      set net [odb::dbNet_create $block "clk_gate_${tag}_$round"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      dict incr delayed $name
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  set mean [clock_register_mean]
+  foreach entry $gates {
+    lassign $entry gate pins
+    set name [$gate getName]
+    set offset [expr {[clock_pins_mean $pins] - $mean}]
+    set buffers [expr {[dict exists $delayed $name] ? [dict get $delayed $name] : 0}]
+    if {$buffers || abs($offset) > $threshold_ps} {
+      utl::info FLW 967 [format "Gate %s: %d registers %+.1f ps from the mean, %d buffers ahead of it." \
+        $name [llength $pins] $offset $buffers]
+    }
+  }
+  utl::info FLW 968 [format "%d buffers ahead of %d clock gates; register mean %.1f ps." \
+    $added [dict size $delayed] $mean]
+}

@@ -17,6 +17,7 @@
 #                 that the repairs wrote before detailed routing
 #                 (ECO_OUT with _pre before .odb), so that a routing attempt
 #                 is repeated without the repairs
+#   ECO_SETUP_MARGIN  setup repair margin (ps); empty skips setup repair
 #   ECO_STOP      'pre' stops after writing that database, so that the
 #                 routing can wait for memory
 #
@@ -162,6 +163,15 @@ puts $report "nets of more than $::env(ECO_MAX_PINS) pins kept as routed: $kept"
 # Slew against the Liberty limit, read on extracted wires
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
 
+# Setup on extracted wires, where the flow's estimate read better than
+# sign-off (slice run r8: +0.3 ps at global routing, -107.8 ps signed off,
+# on a port register's output net of 25.7 fF). ECO_SETUP_MARGIN (ps) empty
+# skips it.
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
+    -max_buffer_percent 2 -verbose
+  eco_figures setup
+}
 # Hold with the flow's margin; setup may not get worse than its margin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 5 -verbose
@@ -182,9 +192,11 @@ foreach inst [$block getInsts] {
     lappend placed [$inst getName]
   }
 }
-set_placement_padding -instances [get_cells [lmap name $placed {eco_sta_name $name}]] -left 1 -right 1
+# Looked up by the database's own names, which keep their escapes
+set placed_cells [lmap name $placed {sta::find_instance $name}]
+set_placement_padding -instances $placed_cells -left 1 -right 1
 detailed_placement
-set_placement_padding -instances [get_cells [lmap name $placed {eco_sta_name $name}]] -left 0 -right 0
+set_placement_padding -instances $placed_cells -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 

@@ -15,11 +15,10 @@
 # its own net was not touched. That net's wires are then destroyed too and
 # the routing runs again.
 set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 for {set attempt 0} {1} {incr attempt} {
   set started [clock seconds]
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-                 -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-                 -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1} message]} break
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} break
   puts $report [format "routing attempt %d stopped after %d s: %s" $attempt \
     [expr {[clock seconds] - $started}] $message]
   flush $report
