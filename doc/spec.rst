@@ -369,6 +369,15 @@ The functional period is 1/1.06 GHz = 0.9434 ns, rounded down. Uncertainty is
 30 ps for setup and 8 ps for hold, and cells and nets get 5% OCV derates.
 Flat timing across both levels is the final check.
 
+The top's functional mode has one timing exception: paths from the
+``scan_in`` ports have no setup check. Each port reaches only slice 0's
+scan input of the same index, and inside the slice only the ``SI`` pin of
+its chain's first scan flop, which ``scan_en`` = 0 deselects. Shift mode
+times these paths, and hold stays timed in both modes. The scan shift
+simulation proves the fanout of every ``scan_in`` port at both levels and
+checks that a capture with ``scan_in`` toggling unloads the same chains as
+one with it held low.
+
 6.2 Reset
 ---------
 

@@ -76,3 +76,15 @@ set_input_delay  {*}$outside -max 470 $other_in
 set_input_delay  {*}$outside -min 0   $other_in
 set_output_delay {*}$outside -max 470 $other_out
 set_output_delay {*}$outside -min 0   $other_out
+
+# Each scan_in port reaches only the first element of its chain, the scan
+# input of slice 0, whose first scan flop takes it on its SI pin, which
+# scan_en = 0 deselects in this mode; shift mode times the path at 100 MHz.
+# The functional budget would otherwise bind on a path that carries no
+# functional data (run r9: -82.1 ps across the band to u_slice0). Hold stays
+# timed. Proof: tests/scan/run.sh checks at both levels that each scan_in
+# port reaches, through buffers only, just SI pins whose flop takes SE from
+# scan_en, or at the top slice 0's scan input of the same index, and that a
+# capture with scan_en low and scan_in toggling unloads the same chains as
+# one with scan_in held low.
+set_false_path -setup -from [get_ports scan_in*]

@@ -105,6 +105,19 @@ done
 step "$out/count.log" count --top "$level" --out "$out/expected.txt" "${netlists[@]}"
 
 # ----------------------------------------------------------------------------
+# Scan input fanout
+# ----------------------------------------------------------------------------
+# A fault here does not stop the run, so that the capture below is still
+# simulated on the same netlist. The final check fails on it.
+python3 tests/scan/scan_chains.py fanout --top "$level" "${netlists[@]}" 2>&1 | tee "$out/fanout.log"
+fanout_status=${PIPESTATUS[0]}
+failed_fanout=()
+if [ "$fanout_status" -ne 0 ]; then
+  grep -q "^scan shift: FAIL" "$out/fanout.log" || echo "scan shift: FAIL, scan_chains.py fanout stopped, see $out/fanout.log"
+  failed_fanout=(--failed-fanout "$out/fanout.log")
+fi
+
+# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 # The project's clock gate and tie models come first, so that Verilator keeps
@@ -129,19 +142,48 @@ status=$?
 built=$(date +%s)
 
 # ----------------------------------------------------------------------------
-# Shift and check
+# Shift, capture and check
 # ----------------------------------------------------------------------------
 # Every register starts from random state, so the cycles before a chain is
 # filled show nothing that could pass for a shifted pattern.
 longest=$(awk 'BEGIN { max = 0 } $2 > max { max = $2 } END { print max }' "$out/expected.txt")
 cycles=$((longest + tail_bits))
+capture_cycles=4
 
-timeout "$sim_timeout" "$out/obj/Vscan_bench" +cycles=$cycles +seed=$seed +trace="$out/trace.txt" \
-  +verilator+rand+reset+2 +verilator+seed+$seed > "$out/sim.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "simulation timed out after $sim_timeout s, see $out/sim.log"
-[ $status -eq 0 ] && grep -q "^DONE $cycles cycles" "$out/sim.log" || fail "simulation failed, see $out/sim.log"
+# The random run repeats the low run with the same seed and differs from it
+# only in scan_in during the capture clocks. Memories are written while the
+# chains shift, so a second load in one run would not restore the state.
+bench() {
+  local mode=$1 trace=$2 log=$3
+  timeout "$sim_timeout" "$out/obj/Vscan_bench" +cycles=$cycles +seed=$seed +trace="$trace" \
+    +capture=$capture_cycles +capture_in=$mode +unload="$out/unload_$mode.txt" +unload_cycles=$longest \
+    +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1
+}
+
+if [ "$threads" -ge 2 ]; then
+  bench low "$out/trace.txt" "$out/sim.log" &
+  low_job=$!
+  bench random "$out/trace_random.txt" "$out/sim_random.log"
+  random_status=$?
+  wait $low_job
+  low_status=$?
+else
+  bench low "$out/trace.txt" "$out/sim.log"
+  low_status=$?
+  bench random "$out/trace_random.txt" "$out/sim_random.log"
+  random_status=$?
+fi
+
+for run in "$low_status $out/sim.log" "$random_status $out/sim_random.log"; do
+  read -r status log <<< "$run"
+  [ "$status" -eq 124 ] && fail "simulation timed out after $sim_timeout s, see $log"
+  [ "$status" -eq 0 ] && grep -q "^DONE $cycles cycles" "$log" && grep -q "^UNLOADED $longest cycles" "$log" \
+    || fail "simulation failed, see $log"
+done
+cmp -s "$out/trace.txt" "$out/trace_random.txt" \
+  || fail "the low and random capture runs differ before the capture, see $out/trace_random.txt"
 finished=$(date +%s)
 
-echo "$level: build $((built - start)) s, shift $((finished - built)) s"
-step "$out/check.log" check --tail $tail_bits "$out/expected.txt" "$out/trace.txt"
+echo "$level: build $((built - start)) s, shift and capture $((finished - built)) s"
+step "$out/check.log" check --tail $tail_bits --capture "$out/unload_low.txt" "$out/unload_random.txt" \
+  "${failed_fanout[@]}" "$out/expected.txt" "$out/trace.txt"

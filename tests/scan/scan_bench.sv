@@ -94,10 +94,22 @@ module scan_bench;
   int          trace;
   string       trace_name;
   logic [31:0] pattern [4];
+  int unsigned capture_cycles;
+  string       capture_in;
+  int unsigned unload_cycles;
+  int          unload;
+  string       unload_name;
 
   initial begin
     if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("trace=%s", trace_name)) begin
       $fatal(1, "scan shift: FAIL, +cycles and +trace are needed");
+    end
+    if (!$value$plusargs("capture=%d", capture_cycles) || !$value$plusargs("capture_in=%s", capture_in)
+        || !$value$plusargs("unload=%s", unload_name) || !$value$plusargs("unload_cycles=%d", unload_cycles)) begin
+      $fatal(1, "scan shift: FAIL, +capture, +capture_in, +unload and +unload_cycles are needed");
+    end
+    if (capture_cycles == 0 || (capture_in != "low" && capture_in != "random")) begin
+      $fatal(1, "scan shift: FAIL, +capture must be 1 or more and +capture_in low or random");
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -126,6 +138,33 @@ module scan_bench;
 
     $fclose(trace);
     $display("DONE %0d cycles", cycles);
+
+    // Capture and unload
+    // Two runs of one seed differ only in scan_in during these functional
+    // clocks. The random run drives scan_in high at the last capture edge, so
+    // that a flop taking scan_in on D always differs from the low run.
+    scan_en = 1'b0;
+    for (int unsigned cycle = 0; cycle < capture_cycles; cycle++) begin
+      for (int chain = 0; chain < 4; chain++) begin
+        pattern[chain] = next_pattern(pattern[chain]);
+        scan_in[chain] = capture_in == "random" && (pattern[chain][0] || cycle == capture_cycles - 1);
+      end
+      #5 clk = 1'b1;
+      #5 clk = 1'b0;
+    end
+
+    scan_en = 1'b1;
+    scan_in = '0;
+    unload  = $fopen(unload_name, "w");
+    for (int unsigned cycle = 0; cycle < unload_cycles; cycle++) begin
+      #4;
+      $fwrite(unload, "%h\n", scan_out);
+      #1 clk = 1'b1;
+      #5 clk = 1'b0;
+    end
+
+    $fclose(unload);
+    $display("UNLOADED %0d cycles after %0d capture clocks, scan_in %s", unload_cycles, capture_cycles, capture_in);
     $finish;
   end
 

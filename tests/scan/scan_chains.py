@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_chains.py : scan chain count, VT wrappers and shift trace check
+# scan_chains.py : scan chains, scan_in fanout and shift checks
 # ============================================================================
 
 import argparse
@@ -293,6 +293,116 @@ def command_count(arguments):
             raise NetlistError(f"{block_flops - block_chained} scan flops of {name} are on no chain")
 
 # ----------------------------------------------------------------------------
+# Scan input fanout
+# ----------------------------------------------------------------------------
+# The functional SDC drops setup from the scan_in ports, which holds only if
+# each port reaches nothing but SI pins of scan flops whose SE follows
+# scan_en, or the scan input of the same chain on one hardened block, which
+# is checked in turn. Buffers and inverters are followed, and every other
+# load is a fault.
+def enable_nets(module, loads):
+    nets = set()
+    queue = ["scan_en"]
+    while queue:
+        net = queue.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for instance, cell, pin, _ in loads.get(net, []):
+            if cell == "assign":
+                queue.append(pin)
+            elif BUFFER.match(cell) and pin == "A":
+                queue.extend(module.instances[instance][1].get("Y", []))
+    return nets
+
+
+def pin_name(pins, pin, bit):
+    return f"{pin}[{bit}]" if len(pins[pin]) > 1 else pin
+
+
+def port_endpoints(chains, module, loads, enables, bit):
+    endpoints = []
+    faults = []
+    visited = set()
+    queue = [(f"scan_in[{bit}]", None)]
+    while queue:
+        net, driver = queue.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        port = net.split("[")[0]
+        if net != f"scan_in[{bit}]" and module.directions.get(port):
+            faults.append(f"port {net}")
+        for instance, cell, pin, position in loads.get(net, []):
+            if cell == "assign":
+                queue.append((pin, None))
+                continue
+            if instance == driver and pin == "Y":
+                continue
+            pins = module.instances[instance][1]
+            where = f"{instance}/{pin_name(pins, pin, position)} ({cell})"
+            if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A" and pins.get("Y"):
+                queue.append((pins["Y"][0], instance))
+            elif SCAN_FLOP.match(cell) and pin == "SI":
+                if pins.get("SE", [None])[0] in enables:
+                    endpoints.append(("flop", instance))
+                else:
+                    faults.append(f"{where}, whose SE does not follow scan_en")
+            elif cell in chains.modules and pin == "scan_in" and position == bit:
+                if pins.get("scan_en", [None])[0] in enables:
+                    endpoints.append(("block", instance))
+                else:
+                    faults.append(f"{where}, whose scan_en pin does not follow the scan_en port")
+            else:
+                faults.append(where)
+    blocks = [instance for kind, instance in endpoints if kind == "block"]
+    if len(blocks) > 1:
+        faults.append(f"{len(blocks)} blocks ({', '.join(sorted(blocks))})")
+    if not endpoints and not faults:
+        faults.append("no scan input")
+    return endpoints, faults
+
+
+def command_fanout(arguments):
+    chains = Chains(read_netlist(arguments.netlist))
+    if arguments.top not in chains.modules:
+        raise NetlistError(f"no netlist holds module {arguments.top}")
+    top = chains.modules[arguments.top]
+    blocks = {cell for cell, _ in top.instances.values() if cell in chains.modules}
+
+    failed = False
+    for name in [arguments.top] + sorted(blocks):
+        module = chains.modules[name]
+        if module.directions.get("scan_in") != "input" or module.directions.get("scan_en") != "input":
+            raise NetlistError(f"{name} has no scan_in or scan_en input")
+        msb, lsb = module.ranges.get("scan_in", (0, 0))
+        loads = chains.loads(module)
+        enables = enable_nets(module, loads)
+
+        flops = 0
+        entries = []
+        faults = []
+        for bit in sorted(span(msb, lsb)):
+            endpoints, port_faults = port_endpoints(chains, module, loads, enables, bit)
+            flops += sum(1 for kind, _ in endpoints if kind == "flop")
+            entries += [f"{instance}/scan_in[{bit}]" for kind, instance in endpoints if kind == "block"]
+            faults += [f"scan_in[{bit}] reaches {fault}" for fault in port_faults]
+        ports = abs(msb - lsb) + 1
+        counts = f"{ports} ports, {flops + len(entries)} endpoints ({flops} SI pins"
+        counts += f", {len(entries)} block scan inputs)" if entries else ")"
+        if faults:
+            for fault in faults:
+                print(f"  {fault}")
+            loads_word = "load" if len(faults) == 1 else "loads"
+            print(f"scan shift: FAIL, {name} scan_in ports reach {len(faults)} {loads_word} that scan_en does not deselect")
+            failed = True
+        else:
+            print(f"{name} scan_in fanout: {counts}, PASS")
+            if entries:
+                print(f"  {', '.join(entries)}")
+    return 1 if failed else 0
+
+# ----------------------------------------------------------------------------
 # Wrappers for LVT and SLVT cells
 # ----------------------------------------------------------------------------
 # Every _L and _SL cell of the netlist gets a module that instantiates the
@@ -359,7 +469,7 @@ def command_wrappers(arguments):
         raise NetlistError(f"no RVT model for {', '.join(missing)}")
 
 # ----------------------------------------------------------------------------
-# Shift trace check
+# Shift trace and capture check
 # ----------------------------------------------------------------------------
 # The trace has one line a cycle, scan_in then scan_out in hex. A chain of L
 # flops shows scan_in on scan_out L cycles later, inverted for odd parity. The
@@ -416,11 +526,56 @@ def command_check(arguments):
               f"seen {seen}: {'PASS' if ok else 'FAIL'}")
         if not ok:
             failures.append(str(chain))
+
+    # Capture against the loaded chains and the low run
+    # A chain that the capture clocks leave as loaded fails, since the two runs
+    # would then agree whatever scan_in reaches.
+    low_path, toggled_path = arguments.capture
+    low = read_unload(low_path, longest)
+    toggled = read_unload(toggled_path, longest)
+    faults = []
+    for chain in range(CHAINS):
+        length, parity = expected[chain]
+        loaded = "".join(inputs[chain][cycles - length:])
+        if parity:
+            loaded = loaded.translate(str.maketrans("01", "10"))
+        changed = sum(1 for before, after in zip(loaded, low[chain]) if before != after)
+        differ = [bit for bit in range(length) if low[chain][bit] != toggled[chain][bit] or low[chain][bit] == "?"]
+        ok = changed > 0 and not differ
+        print(f"chain {chain}: capture changed {changed} of {length} flops, "
+              f"toggling scan_in changed {len(differ)}: {'PASS' if ok else 'FAIL'}")
+        if changed == 0:
+            faults.append(f"capture changed no flop of chain {chain}")
+        if differ:
+            flops_word = "flop" if len(differ) == 1 else "flops"
+            faults.append(f"toggling scan_in in capture changed {len(differ)} {flops_word} of chain {chain}, "
+                          f"the first at unload cycle {differ[0]}")
+
     if failures:
         print(f"scan shift: FAIL on chain {', '.join(failures)}")
+    for fault in faults:
+        print(f"scan shift: FAIL, {fault}")
+    if arguments.failed_fanout:
+        print(f"scan shift: FAIL, scan_in fanout, see {arguments.failed_fanout}")
+    if failures or faults or arguments.failed_fanout:
         return 1
     print("scan shift: PASS")
     return 0
+
+
+# Each line of an unload is scan_out in hex, from the flop next to scan_out on.
+def read_unload(path, cycles):
+    bits = [[] for _ in range(CHAINS)]
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            field = line.strip()
+            if not re.fullmatch(r"[0-9a-fA-FxXzZ]", field):
+                raise NetlistError(f"{path}:{number}: cannot read '{field}'")
+            for chain in range(CHAINS):
+                bits[chain].append(bit_of(field, chain))
+    if len(bits[0]) != cycles:
+        raise NetlistError(f"{path} has {len(bits[0])} cycles, {cycles} expected")
+    return ["".join(chain) for chain in bits]
 
 
 # A bit that is X or Z on scan_out reads as '?', which matches nothing.
@@ -446,8 +601,14 @@ def main():
     wrappers.add_argument("--models", nargs="+", required=True)
     wrappers.add_argument("netlist", nargs="+")
 
-    check = commands.add_parser("check", help="shift trace against the chain count")
+    fanout = commands.add_parser("fanout", help="loads of the scan_in ports")
+    fanout.add_argument("--top", required=True)
+    fanout.add_argument("netlist", nargs="+")
+
+    check = commands.add_parser("check", help="shift trace and capture against the chain count")
     check.add_argument("--tail", type=int, default=64)
+    check.add_argument("--capture", nargs=2, required=True, metavar=("LOW", "RANDOM"))
+    check.add_argument("--failed-fanout", metavar="LOG")
     check.add_argument("expected")
     check.add_argument("trace")
 
@@ -457,6 +618,8 @@ def main():
             command_count(arguments)
         elif arguments.command == "wrappers":
             command_wrappers(arguments)
+        elif arguments.command == "fanout":
+            return command_fanout(arguments)
         else:
             return command_check(arguments)
     except (NetlistError, OSError, ValueError) as error:
