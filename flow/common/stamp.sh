@@ -68,6 +68,8 @@ for stage in 1_synth 2_floorplan 3_place 4_cts 5_route 6_final; do
       (cd "$results" && for file in $(stage_results $stage); do [ -e "$file" ] && touch -d "@$moment" "$file"; done; true) ;;
     record)
       result=$results/$stage.odb
+      # A routing stage stopped after global routing is kept by its first step
+      [ "$stage" = 5_route ] && [ ! -e "$result" ] && result=$results/5_1_grt.odb
       [ -e "$result" ] || exit 0
       # Only a stage built since its last stamp takes the inputs as they are now
       if [ ! -f "$stamps/$stage" ] || [ "$result" -nt "$stamps/$stage" ]; then
