@@ -191,9 +191,17 @@ The run ended with the tool's own lines:
 With the two rows removed, ``signoff run signoff/atr_slice.toml -D run=r8
 --only clocks --out build/signoff/slice_r8_clocks -j 2`` ended ``PASS
 clocks 10 of 10 items passed`` (SIGNOFF PARTIAL, as for any ``--only``
-run). The same run of ir alone was started but had not finished when this
-record was written, so the ir check has no run on the present pending
-list; its figure above (0.514%) is from the full run.
+run). The same run of ir alone (``--only ir --out build/signoff/slice_r8_ir
+-j 2``), repeated to its end in a later session, passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1570 s
+           note: static, with ideal supplies: VDD over its 15 pin shapes on M7; VSS over its 15 pin shapes on M7
+
+With both rows removed, r8 therefore fails only on the open rows: rtl,
+slack, electrical and record. No full run has been repeated on the present
+pending list.
 
 .. figure:: r8_atr_slice_6_final.png
 
@@ -204,6 +212,6 @@ list; its figure above (0.514%) is from the full run.
 
 Setup at SS (55 endpoints, -107.8 ps), slew on 19 hold-buffer inputs, the
 rtl pairing in the flat-word unit and the record stay open. The ECO stage
-repairs slew but not setup, so the setup miss needs either a setup repair
-on sign-off's parasitics in that stage or a flow margin on the coefficient
-port's paths in the next build.
+now repairs setup on sign-off's parasitics (run r8e, +11.2 ps before
+routing), but its detailed routing took up the whole slice and was stopped
+(``runs/atr_slice_r8e.rst``).
