@@ -117,12 +117,14 @@ transfer in the first cycle after reset completes.
 
 Every flop in the block is a scan flop, and clock gates take ``scan_en`` as
 their test enable. The block has four chains. Chain i runs from ``scan_in[i]``
-through the top's own flops and then through chain i of ``u_slice0`` to
-``u_slice3`` to ``scan_out[i]``. ``scan_en`` must be low in ``func`` mode.
-Shift runs at 100 MHz with the budgets of section 2.4. Each slice holds
-11,964 scan flops on its four chains (slice run r3). The top's own segment
-was about 1,966 flops a chain in top run r1, on RTL that has changed since,
-so the final chain lengths are not known yet.
+through chain i of ``u_slice0`` to ``u_slice3`` and then through the top's
+own flops to ``scan_out[i]``. ``scan_en`` must be low in ``func`` mode.
+Shift runs at 100 MHz with the budgets of section 2.4. The chains of top run
+r10 hold 14,143 or 14,144 flops each, placed netlist, slice r8.
+
+In ``func`` mode the block's SDC has no setup check from the ``scan_in``
+ports, because they reach only scan inputs that ``scan_en`` deselects. Hold
+from them stays timed. A chip-level SDC should carry the same exception.
 
 5. Pins
 =======

@@ -101,3 +101,11 @@ slice's detailed routing at 10 threads and the top's global routing. It
 started at 11:57 and ended at 12:29, about 33 minutes, with ``PLAN CHECK
 PASS (atr_slice)``, four seeds of the top's unit test passing and ``ci: 4
 passed, 0 failed``.
+
+A fifth fresh clone, of commit eea2ac6 (the scan shift simulation's proof of
+the ``scan_in`` exception, the top's gate balancing, the ECO stage's setup
+repair and the stamp fix), ran ``bash .ci/run`` with an empty environment
+apart from ``PATH`` and the tool locations, at the lowest priority, beside
+the top's detailed routing at 12 threads. It started at 17:59 and ended at
+18:37, about 38 minutes, with ``PLAN CHECK PASS (atr_slice)``, four seeds of
+the top's unit test passing and ``ci: 4 passed, 0 failed``.
