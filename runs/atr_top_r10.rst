@@ -89,3 +89,35 @@ Global routing overflow            0              0
 
 Placement took 22 minutes at eight threads, the tree 19 and global routing
 48 at four.
+
+4. Detailed Routing and Final Stage
+===================================
+
+Detailed routing started from the globally routed database of section 3
+(``make top-step STEP="5_2_route 5_3_fillcell 5_route 5_route.sdc"`` at 12
+threads). A first ``make top-route`` had run global routing again, because
+``flow/common/stamp.sh`` kept no stamp for a routing stage that had only its
+global route and so retouched the clock-tree results. That run was stopped
+and the stamp fixed (commit eea2ac6). The router's violations fell as
+follows:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19478.
+   [INFO DRT-0199]   Number of violations = 3615.
+   [INFO DRT-0199]   Number of violations = 2291.
+   [INFO DRT-0199]   Number of violations = 69.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:56:23[h:]min:sec. CPU time: user 62385.24 sys 3116.85 (937%). Peak memory: 21758672KB.
+
+The final stage and the GDS merge (``make top-step STEP="finish gds"``) took
+20 minutes. The final database holds 453,335 instances, of which 382,200
+are fill, 7,821 registers, 853 clock buffers and 16,824 repair buffers.
+
+.. figure:: r10_atr_top_6_final.png
+
+   Top run r10, final database: the four slices along the north edge, the
+   top's logic and register files in the band below, the M8 and M9 mesh
+   over all.

@@ -97,6 +97,13 @@ reason = "no setup packet names bits 255 to 224 of a beat, so they are ignored"
 # The slice ties the ready of its port 1 low, so its view has no arc from
 # the clock to that pin.
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice0.scan_in"]
+modes  = ["func"]
+reason = "func.sdc has no setup check from scan_in: each port reaches only u_slice0's scan input of its index and there the SI pin of a scan flop, which scan_en = 0 deselects; tests/scan/run.sh proves the fanout and a capture with scan_in toggling"
+
+[[crossing]]
 scheme = "static"
 from   = ["u_slice*.quad_ready"]
 reason = "port 1 of a slice never accepts at eight lanes; its ready is a constant 0"
