@@ -121,3 +121,105 @@ are fill, 7,821 registers, 853 clock buffers and 16,824 repair buffers.
    Top run r10, final database: the four slices along the north edge, the
    top's logic and register files in the band below, the M8 and M9 mesh
    over all.
+
+5. Sign-off
+===========
+
+The full sign-off ran on the final database with slice r8's views:
+
+.. code-block:: text
+
+   signoff run signoff/atr_top.toml -D run=r10 -D slice_run=r8 -j 13
+
+A first start was stopped after about three minutes, because its crossings
+check took the ``scan_in`` ports, which functional mode no longer times for
+setup, as asynchronous. They are now listed under ``[[crossing]]`` (commit
+bc999bc), and the run was started again. The checks that finished before
+drc gave the following lines:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed, 208 s
+           fail pending/*: nothing fails under the pending row atr_top:equiv: remove the row
+   OPEN  electrical   7 of 13 items passed, 746 s
+           fail slew/func/SS: 25 pins over; worst output1446/A 0.4206 ns (at most 0.32), _78103_/A2 0.3334 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 753 s
+           fail setup/func/SS: -0.030224 ns (at least 0), shd_ready[3] to g_slice_path[3].u_shd_buffer.shd_data[95]$_DFFE_PP_/D; 267 of 16833 endpoints miss, by 3.858 ns in all
+           fail hold/func/SS: -0.007386 ns (at least 0), g_slice_path[2].u_quad_queue.accept_lower[3]$_SDFF_PP0_/QN to u_slot_table.last_accepted_q[45]$_SDFF_PN0_/SI; 8 of 16837 endpoints miss, by 0.02527 ns in all
+           fail hold/func/TT: -0.013944 ns (at least 0), u_ingest.alloc_slot[6]$_DFF_P_/QN to u_slot_table.layout_q[493]$_DFFE_PP_/SI; 38 of 16837 endpoints miss, by 0.1549 ns in all
+           fail hold/func/FF: -0.030653 ns (at least 0), u_ingest.beat_data_q[88]$_DFF_P_/QN to u_flat_store.g_bank[1].u_flat_bank.u_macro/wdata_in[56]; 453 of 16837 endpoints miss, by 3.573 ns in all
+   FAIL  rtl          6 of 7 items passed, 1533 s
+           fail pending/*: nothing fails under the pending row atr_top:rtl: remove the row
+   OPEN  ir           0 of 2 items passed, 2044 s
+           fail drop/VDD: 8.1811 % (at most 2.2), 57.3 mV at u_slice1 (254.344, 303.075)
+           fail drop/VSS: 5.6914 % (at most 2.2), 39.8 mV at u_slice2 (421.544, 303.075)
+   OPEN  clocks       5 of 10 items passed, 2069 s
+           fail port_skew/func/SS/clk: 0.084319 ns (at most 0.04715), g_slice_path[0].u_shd_buffer.shd_valid$_SDFF_PP0_/CLK at 0.6142, mean 0.5298; 31 of 1836 port registers over
+           fail slew/func/TT: 92.564 ps (at most 60), g_slice_path[3].u_quad_queue.counted_q[17]$_DFF_P_/CLK; 27 of 7821 pins over
+   PASS  lvs          7 of 7 items passed, 2650 s
+
+Size, structure, design, bench, crossings, placement, coverage, grid,
+gatesim, macros, parasitics, power, corners, mutants, exceptions,
+constrained and sdc passed as well. Equivalence and the rtl check now pass
+every item: the slices' scan inputs stay as the RTL connects them, and the
+netlist carries the shader buffer's RTL change. Both failed only on pending
+rows written for run r7, which are removed.
+
+Setup misses by 30.2 ps where the flow's estimate at global routing read
++0.002 ps: the same ``shd_ready`` paths into the shader buffers' data
+registers, now on extracted wires. Hold at FF misses on 453 endpoints, most
+of them into the register files' write data, whose typical-only views carry
+10% of derate. The port skew item is new: the shader buffers' ``shd_valid``
+registers are clocked 84 ps after the mean, on a free leaf. The slew misses
+sit on the inputs of port output buffers. None of these was repaired,
+because the ECO stage's routing now reroutes every net (slice run r8e) and
+would take about two hours at this size.
+
+6. Own Checks
+=============
+
+The project's own checks ran on the final database, beside the sign-off
+run. Their results are given in the following table.
+
+====================================== ===================================================
+Check                                  Result on run r10 (slice r8)
+====================================== ===================================================
+``make check-plan STAGE=6_final``      PLAN CHECK PASS (atr_top): outline 1.600, 56.4%,
+                                       channels 10.03 um, SLVT 6.6%, spares 2.70% in 192
+                                       groups, farthest cell 19.8 um, 4 complete chains
+``make scan-sim STAGE=6_final``        scan shift: PASS at both levels; top chains of
+                                       14,143 and 14,144 flops; ``scan_in`` reaches only
+                                       u_slice0's four scan inputs; a capture with
+                                       ``scan_in`` toggling changed no flop
+``make top-ir``                        IR-TOP FAIL worst 4.780% on VDD against 2.2%
+``make flat-timing``                   fails, see below
+====================================== ===================================================
+
+The top's own IR check draws each slice's 80.5 mW over its 15 M7 pin shapes
+a net and takes sign-off's power table and bump array:
+
+.. code-block:: text
+
+   VDD  worst slice pin        19.93 mV   2.847 %   ir_tap.u_slice1.VDD.7.21/VDD at (254.3440, 414.8050) um
+   VDD  worst standard cell    11.96 mV   1.709 %   clkbuf_4_7_0_clk_regs/VDD at (316.8180, 66.1500) um
+   VDD  worst register file    33.46 mV   4.780 %   u_flat_store.g_bank[2].u_flat_bank.u_macro/VDD at (380.3640, 90.1440) um
+   VSS  worst slice pin        14.89 mV   2.127 %   ir_tap.u_slice3.VSS.0.18/VSS at (665.3360, 382.8790) um
+   VSS  worst register file    26.08 mV   3.726 %   u_flat_store.g_bank[0].u_flat_bank.u_macro/VSS at (266.9240, 90.1440) um
+
+So the top's grid misses its 2.2% share at the slices' pins as well, not
+only where sign-off draws a slice at one node (8.18%). The register files'
+figures rest on their Liberty power plus the specification's figure, drawn
+at their supply pins, and are estimates.
+
+Flat timing of both final netlists with sign-off's parasitics (each slice's
+SPEF by its instance path) gives these summaries in functional mode:
+
+.. code-block:: text
+
+   flat summary mode=func corner=slow setup_wns=-107.8 setup_failing=519 hold_wns=-7.4 hold_failing=8 top_to_slice_setup=60.1 slice_to_top_setup=-13.5 inside_slice_setup=-107.8
+   flat summary mode=func corner=fast setup_wns=82.7 hold_wns=-30.7 hold_failing=433 top_to_slice_hold=9.7 slice_to_top_hold=7.8 inside_slice_hold=3.2
+
+The slice's own setup miss of run r8 (-107.8 ps) appears in every copy.
+The slice-to-top miss (-13.5 ps) is the scan link from slice 3's last flop
+to the first flop of the top's segment, which the flat session times at
+full speed.

@@ -9,58 +9,49 @@ a top level, `atr_top`, and four copies of the hardened slice `atr_slice`, with
 floorplan and clocking), `interface.rst` (ports, formats and ordering rules),
 `design_review.rst` and `integration.rst`.
 
-![Top routed, run r7: four slices in one row along the north edge, the top's logic in the band below, M8 and M9 mesh over all](runs/r7_atr_top_6_final.png)
+![Top routed, run r10: four slices in one row along the north edge, the top's logic in the band below, M8 and M9 mesh over all](runs/r10_atr_top_6_final.png)
 
 ## Status
 
-The design is not signed off. The slice's latest sign-off is that of run
-r8, described below. The top's latest comes from top run r7 on slice r7,
-both routed to GDS on an earlier build machine:
+The design is not signed off.
 
-- The slice (run r7) has had a full `signoff run`, which ends in SIGNOFF
-  OPEN: 22 checks pass, and rtl, ir, slack, clocks, electrical and record
-  are open.
-- The top (run r7, on slice r7's views) has had a `signoff run` in which
-  every check finished except drc, which was stopped after about 75
-  minutes with 177 of its 585 windows judged. So no top verdict
-  exists yet. Of the finished checks, slack, electrical, clocks, equiv, rtl
-  and ir are open. The ir item is a 'tool:' row: the check draws each
-  slice's power at one node at its centre. The project's own check that
-  spreads each slice's power over its M7 supply pins (`make top-ir`) is
-  written and fails on each of its bad inputs, but it has not run on a
-  final database yet.
-- Flat timing of both final netlists (OpenSTA, sign-off's parasitics) and
-  the scan shift simulation of both levels have run on r7: the shift
-  passes through every chain, and flat timing fails on the misses listed
-  in `signoff/pending`.
+- Slice run r8 (flow of commit b77ea47) is routed to GDS and has had a full
+  `signoff run` (`runs/atr_slice_r8.rst`), which ended in SIGNOFF FAIL: 22
+  checks pass, including drc, lvs, gatesim and equiv, and hold, clock slew
+  and IR drop now pass. Its clocks and ir checks failed only on stale
+  pending rows. With the rows removed, each passes alone (clocks 10 of 10,
+  ir 2 of 2). Setup at SS (-107.8 ps on 55 endpoints), slew on 19
+  hold-buffer inputs, rtl and record stay open.
+- The ECO stage now repairs setup as well. On slice r8 with sign-off's
+  parasitics it reached +11.2 ps at SS and left one slew miss (run r8e), but
+  its detailed routing took up every net of the slice and was stopped, so
+  no routed database carries the fix (`runs/atr_slice_r8e.rst`).
+- Top run r10 (flow of commit 0611e8a) is built on slice r8's final views
+  (`runs/atr_top_r10.rst`). It carries fixes for both causes of trial r9:
+  functional mode has no setup check from the `scan_in` ports, which the
+  scan shift simulation proves, and early gated clock branches are balanced
+  to the register mean. At global routing its setup is +5.8 ps at SS and its
+  hold +14.9 ps at FF on the flow's estimate (r9: -82.1 ps), with no
+  overflow. It is routed to GDS with no detailed-routing violation and has
+  had a full `signoff run` (`signoff run signoff/atr_top.toml -D run=r10 -D
+  slice_run=r8 -j 13`). Of its checks other than drc, lvs, gatesim, equiv,
+  rtl, crossings, mutants, coverage and 14 more pass; slack (setup -30.2 ps
+  at SS, hold -30.7 ps at FF), electrical (slew on 25 pins), clocks (clock
+  slew on 27 pins, port skew on 31 registers) and ir are open, each with
+  its row in `signoff/pending`. The drc check (585 windows) had not finished
+  when this was written, so the run has no verdict yet
+  (`runs/atr_top_r10.rst`).
+- The project's own checks ran on r10's final database: the plan check
+  passes (`make check-plan STAGE=6_final`), the scan shift simulation
+  passes through all four chains of 14,143 or 14,144 flops with the
+  `scan_in` proof, and the top's own IR check (`make top-ir`) and flat timing
+  (`make flat-timing`) fail on the misses listed in `signoff/pending`.
 
-That machine's build folder is gone, so none of r7's databases exists any
-more and its figures stand only in its records in `runs/`. Both levels are
-being built again from the committed flow:
-
-- Slice run r8 (flow of commit b77ea47) carries the fixes for r7's misses:
-  the row-end straps for IR drop, a 15 ps hold margin, clock-leaf repeaters
-  and the arbiter's reserve for A1 in the flow's repair. It is routed to
-  GDS and has had a full `signoff run` (`runs/atr_slice_r8.rst`), which
-  ends in SIGNOFF FAIL: 22 checks pass, including drc, lvs, gatesim and
-  equiv; hold, clock slew and IR drop now pass. The clocks and ir checks
-  failed only because their pending rows had nothing left under them, and
-  both rows are removed (clocks alone then passes; ir alone was not rerun to its end). Setup at SS (-107.8 ps on 55 endpoints), slew on
-  19 hold-buffer inputs, rtl and record are open. The A1 reserve check
-  passes on r8 (207.1 ps).
-- Top run r9 is a trial through global routing on slice r8's estimated
-  views (`runs/atr_top_r9.rst`). Its chains leave the slices' scan inputs as
-  the RTL connects them, which the equivalence item of r7 needs, and its
-  smaller clock clusters narrowed the register spread from about 240 ps to
-  196 ps. It ends at -82.1 ps on two causes that are not fixed: slice 0's
-  scan input, now driven across the band from the `scan_in` port, and the
-  shader buffers' gated branch, clocked 124 ps before the mean.
-
-Every open item stands in `signoff/pending` with its figure. The scripted
-ECO stage (`make slice-eco`) repairs hold, slew and clock slew on
-sign-off's parasitics and can now reroute listed pins and restart at its
-routing step, but no ECO database exists yet. The A1 stepping is not
-started.
+The rtl item of the slice has a known cause: synthesis names each flop of
+an unpacked array by its bit, with element 0 in the top bits, while the
+check names them by element, and it merged two pairs of equal registers.
+The fix is a synthesis step that names array flops by element, which needs
+a new slice build. The A1 stepping is not started.
 
 The RTL is frozen at commit 1fcfcaa. It differs from the first freeze
 (fe2c97e) only in the shader buffer's clock-gate enables, which top run r7's
@@ -70,46 +61,46 @@ report, a review or a failing test. The pin-order files
 `flow/atr_slice/pin_order.cfg` (the slice's port edge) are unchanged since
 fe2c97e.
 
-The figures below name their run. Sign-off figures of slice r8 come from
-`signoff run signoff/atr_slice.toml -D run=r8 -j 11`. Slice run r7 was built from the flow of
-commit bb8ca02, top run r7 from commit e5b5315 with the final-report and
-GDS settings of commit 542cdc6, slice run r8 from commit b77ea47 and top
-run r9 from commit f9e8d5d. Sign-off figures come from `signoff run
-signoff/atr_slice.toml -D run=r7` and `signoff run signoff/atr_top.toml -D
-run=r7 -D slice_run=r7`; flow figures (placement, global routing) rest on
-the flow's parasitic estimates. Paths through the SRAMs and register files
-rest on their typical-only views and are estimates.
+The figures below name their run. Slice run r8 was built from the flow of
+commit b77ea47 and top run r10 from commit 0611e8a. Sign-off figures of
+slice r8 come from `signoff run signoff/atr_slice.toml -D run=r8 -j 11`.
+Top figures of run r7 (flow of commit e5b5315, slice r7, on an earlier
+build machine whose databases are gone) come from `signoff run
+signoff/atr_top.toml -D run=r7 -D slice_run=r7`, which did not finish its
+drc. Flow figures (placement, global routing) rest on the flow's parasitic
+estimates. Paths through the SRAMs and register files rest on their
+typical-only views and are estimates.
 
 The following table holds each target of the specification against its
 measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice r8: -107.8 ps at SS on 55 endpoints (`port_x[7]` to the coefficient queues), met at TT and FF and in shift (r7: +5.6 ps); top: -27.1 ps on 28 endpoints (`shd_ready` to the shader buffers' clock-gate enables) | slice r8, top r7 | open (top estimated at global routing: r8 -29.7 ps, r9 -82.1 ps) |
-| Hold at SS and FF | slack at least 0 | slice r8: +7.3 ps at SS, +2.4 ps at FF (r7: -0.7 and -9.8 ps); top: -26.2 ps at SS (37), -26.8 ps at FF (317) | slice r8, top r7 | slice met; top open |
-| Scan shift, 100 MHz | timed in mode `shift` | setup met at both levels, hold as func; shift simulation: passes through all four chains at both levels (top chains of 14,139 to 14,144 flops) | slice r7, top r7 | hold open |
-| Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; top port skew 50.7 ps on one register against 47.2 | slice r7, top r7 | top skew open |
+| Setup at SS, 0.943 ns | slack at least 0 | slice r8: -107.8 ps at SS on 55 endpoints (`port_x[7]` to the coefficient queues), met at TT and FF and in shift; top r10: -30.2 ps on 267 endpoints (`shd_ready[3]` to the shader buffer's data registers), met in shift | slice r8, top r10 | open (slice ECO r8e: +11.2 ps before routing, not routed) |
+| Hold at SS and FF | slack at least 0 | slice r8: +7.3 ps at SS, +2.4 ps at FF; top r10: -7.4 ps at SS (8 scan links), -13.9 ps at TT (38), -30.7 ps at FF (453, worst into a register file's write data) | slice r8, top r10 | slice met; top open |
+| Scan shift, 100 MHz | timed in mode `shift` | setup met at both levels, hold as func; shift simulation passes through all four chains at both levels (top chains of 14,143 and 14,144 flops), with the proof of the `scan_in` exception | slice r8, top r10 | top hold open |
+| Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; top port skew 84.3 ps at SS on 31 of 1,836 port registers against 47.2 ps (worst `shd_valid` of shader buffer 0, 84 ps after the mean) | slice r8, top r10 | top skew open |
 | Sustained rate | wave_cycles x LANES at most 384 | 48 x 8 = 384 on every slice | bench `+test=workload` | met |
 | Twelve-component window | complete within 20 cycles | last write in cycle 19, also with A1's withheld reads | slice assertion, `tests/unit/slice` | met in simulation |
 | Slice outline | about 1.5:1 at 50% | 158.2 x 236.3 um die, 1.494, 54.8% routed | slice r8 | met |
-| Top outline, channels | about 1.6:1, channels at most 12 um | 675.6 x 422.3 um, 1.600, 10.03 um channels (plan check on the final database) | top r7 | met |
-| Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r7, top r7 | met |
-| SLVT share | at most 25% of cells | slice 6.7%, top 5.9% | slice r8, top r7 | met |
-| Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.57%, 11.3 um; top 2.83%, 18.4 um; all spare flops on ungated leaves and chains | slice r8, top r7 | met |
-| Static IR drop | 0.8% slice, 2.2% top | slice r8 0.514% (r7: 0.824%); top 8.13% VDD at a slice's centre, where the check draws the whole slice's power at one node (worst standard cell 1.94%) | slice r8, top r7 | slice met; top open ('tool:' row, own check not run on a final database) |
-| Clock slew | 60 ps at TT | slice r8 42.9 ps (r7: 80.5 ps on 9 pins); top 154.9 ps on 221 of 7,821 (r9 at global routing: 20 pins over at SS, estimate) | slice r8, top r7 | slice met; top open |
-| DRC, LVS, GDS | clean | slice: sign-off's drc (judged rules) and lvs (metal traced to cell pins; the kit has no LVS deck) pass; top: GDS written, routing and lvs pass, drc unfinished (177 of 585 windows judged) | slice r8, top r7 | slice met; top open |
+| Top outline, channels | about 1.6:1, channels at most 12 um | 675.6 x 422.3 um, 1.600, 10.03 um channels, 56.4% (plan check on the final database) | top r10 | met |
+| Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r8, top r10 | met |
+| SLVT share | at most 25% of cells | slice 6.7%, top 6.6% | slice r8, top r10 | met |
+| Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.57%, 11.3 um; top 2.70%, 19.8 um; all spare flops on ungated leaves and chains | slice r8, top r10 | met |
+| Static IR drop | 0.8% slice, 2.2% top | slice r8 0.514%; top: sign-off 8.18% VDD at a slice's centre, where it draws the whole slice's power at one node; own check (`make top-ir`, each slice over its M7 pins) 2.85% at a slice pin, 4.78% at a register file, 1.71% at the worst standard cell | slice r8, top r10 | slice met; top open (own check misses) |
+| Clock slew | 60 ps at TT | slice r8 42.9 ps; top 92.6 ps on 27 of 7,821 pins (r7: 154.9 ps on 221) | slice r8, top r10 | slice met; top open |
+| DRC, LVS, GDS | clean | slice: sign-off's drc (judged rules) and lvs (metal traced to cell pins; the kit has no LVS deck) pass; top: GDS written, lvs passes, drc running | slice r8, top r10 | slice met; top open |
 | A1 grant and pop reserve (R13) | 200 ps | 207.1 ps (`make check-reserve`, extracted final database; r7: 108.5 ps) | slice r8 | met |
-| Cell count | 30,000 a slice, 18,000 top, planned | 84,073 a slice (63,612 before the tree and hold buffers), 57,655 top | slice r8, top r7 | far over the plan |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL | CI, top r7 sign-off | met |
+| Cell count | 30,000 a slice, 18,000 top, planned | 84,073 a slice (63,612 before the tree and hold buffers), 60,959 top | slice r8, top r10 | far over the plan |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL | CI, top r10 sign-off | met |
 | A1 stepping | metal-only, equivalent, signed off | not started | | open |
 
-Open work, in order: slice r8's setup miss at SS and its 19 slew misses
-(ECO stage with a setup repair, or a flow margin in the next build); a top run on r8's final views with a fix for the
-slice 0 scan-input path and for the shader buffers' early clock branch,
-then its routing and a full sign-off with drc to its end; the top's own IR
-check on that database; the ECO stage for what sign-off leaves; the
-register pairing of the rtl check in the flat-word unit; then the A1 ECOs.
+Open work, in order: an ECO stage whose detailed routing keeps the routed
+nets (on this installation it takes up every net), then ECO rounds on slice
+r8 (setup, slew) and top r10 (setup from `shd_ready`, hold at FF, slew,
+clock slew and port skew); the top grid's drop at the slice pins and
+register files; a slice build whose synthesis names array flops by element,
+for the rtl check; then the A1 ECOs.
 
 ## Using the repository
 
