@@ -223,3 +223,15 @@ The slice's own setup miss of run r8 (-107.8 ps) appears in every copy.
 The slice-to-top miss (-13.5 ps) is the scan link from slice 3's last flop
 to the first flop of the top's segment, which the flat session times at
 full speed.
+
+Shift mode did not complete its sections. At both corners the session found
+no setup path from one slice's outputs to the next slice, although it found
+the shift paths from ``scan_in`` into slice 0, and the script fails on a
+missing section:
+
+.. code-block:: text
+
+   flat timing: FAIL shift/slow no setup path in section slice_to_slice, shift/fast no setup path in section slice_to_slice, func/slow setup -107.8 ps (519 endpoints), func/slow hold -7.4 ps (8 endpoints), func/fast hold -30.7 ps (433 endpoints)
+
+Run r7, whose chains ran through the top's flops first, found these paths.
+Why the search finds none with the slices first was not examined.
