@@ -234,4 +234,9 @@ missing section:
    flat timing: FAIL shift/slow no setup path in section slice_to_slice, shift/fast no setup path in section slice_to_slice, func/slow setup -107.8 ps (519 endpoints), func/slow hold -7.4 ps (8 endpoints), func/fast hold -30.7 ps (433 endpoints)
 
 Run r7, whose chains ran through the top's flops first, found these paths.
-Why the search finds none with the slices first was not examined.
+In r10 the flop that slice 0's chain leads into in ``u_slice1``
+(``u_readout.entries[556]``, at SS in functional mode +212.4 ps) is clocked
+through a clock gate. Shift mode holds the gates' ``SE`` at 1, and OpenSTA
+passes no rising edge through a gate held so, so the session leaves that
+register unclocked. The script does not yet time gated registers in shift
+mode; sign-off's own timing does.
