@@ -134,8 +134,8 @@ The full sign-off ran on the final database with slice r8's views:
 A first start was stopped after about three minutes, because its crossings
 check took the ``scan_in`` ports, which functional mode no longer times for
 setup, as asynchronous. They are now listed under ``[[crossing]]`` (commit
-bc999bc), and the run was started again. The checks that finished before
-drc gave the following lines:
+bc999bc), and the run was started again. The checks other than drc gave
+the following lines:
 
 .. code-block:: text
 
@@ -164,6 +164,28 @@ constrained and sdc passed as well. Equivalence and the rtl check now pass
 every item: the slices' scan inputs stay as the RTL connects them, and the
 netlist carries the shader buffer's RTL change. Both failed only on pending
 rows written for run r7, which are removed.
+
+The drc check ran the kit's deck on 585 of the die's 2,924 windows of 10 um
+and found no marker outside the rules that stock blocks break. Routing
+passed too. The run ended with the tool's own lines:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4262 s
+   FAIL  drc          3 of 4 items passed, 6255 s
+           fail pending/*: nothing fails under the pending row atr_top:drc: remove the row
+           note: the deck ran on 585 of the die's 2924 windows; --seed draws others
+           note: 275206 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail atr_slice: build/signoff/atr_slice/report.json says FAIL [open: the slice has not passed a whole run yet]
+   PASS  goals        1 of 1 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL atr_top (not signed off): 21 passed; failed: equiv, rtl, drc; open: ir, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The three failed checks passed every item of their own and failed only on
+pending rows written for run r7 (equiv, rtl and the unfinished drc of r7),
+which are removed. With them removed, every failure of the run is on the
+pending list. No whole run has been repeated on that list.
 
 Setup misses by 30.2 ps where the flow's estimate at global routing read
 +0.002 ps: the same ``shd_ready`` paths into the shader buffers' data
@@ -240,3 +262,33 @@ through a clock gate. Shift mode holds the gates' ``SE`` at 1, and OpenSTA
 passes no rising edge through a gate held so, so the session leaves that
 register unclocked. The script does not yet time gated registers in shift
 mode; sign-off's own timing does.
+
+7. Results
+==========
+
+The following table sets r10's sign-off figures beside those of run r7 (on
+slice r7, an earlier build machine).
+
+================================== ================== ==================
+Figure                             r7                 r10
+================================== ================== ==================
+Setup WNS at SS (ps)               -27.1 (28)         -30.2 (267)
+Hold WNS at SS / FF (ps)           -26.2 / -26.8      -7.4 / -30.7
+Clock pin slew at TT (ps)          154.9 (221 pins)   92.6 (27 pins)
+Port skew (ps, limit 47.2)         50.7               84.3
+Slew misses at SS (pins)           33                 25
+IR drop, sign-off (%)              8.13               8.18
+DRC beyond stock rules             not finished       0
+Equivalence, rtl                   open               pass
+Cells, cell area (um2)             57,655, 7,862      60,959, 8,351
+Power (mW, with four slices)       n/a                392.2
+================================== ================== ==================
+
+8. Open
+=======
+
+Setup from ``shd_ready``, hold at FF into the register files, slew at port
+output buffers, clock slew and port skew, and the grid's drop at the slice
+pins and register files stay open, each with its row in
+``signoff/pending``. They need ECO rounds on this database, which wait for
+an ECO stage whose routing keeps the routed nets.

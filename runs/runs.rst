@@ -52,7 +52,7 @@ atr_slice   ci     detailed placement   not run   not run    not run      not ru
 atr_slice   r8     final, GDS           -107.8    -2.73      7.3 / 2.4    0          0      11,177     84,073   atr_slice_r8.rst
 atr_top     r9     global route         -82.1     -22.69     4.0 at FF    0          n/a    8,399      62,088   atr_top_r9.rst
 atr_slice   r8e    ECO (not routed)     11.2      0.0        7.9 / -1.1   n/a        n/a    n/a        n/a      atr_slice_r8e.rst
-atr_top     r10    global route         5.8       0.0        14.9 at FF   0          n/a    8,324      60,959   atr_top_r10.rst
+atr_top     r10    final, GDS           -30.2     -3.86      -7.4/-30.7   0          0      8,351      60,959   atr_top_r10.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -63,8 +63,8 @@ that of r9 the flow's own figures at global routing (TNS over failing
 endpoints); cells and area of both are counted in the globally routed
 database. The row of slice r8e gives the ECO stage's figures on sign-off's
 parasitics before routing (hold at SS and FF), whose routing was stopped.
-The row of top r10 gives the flow's report at global routing (``make
-top-report``, clock wires on M5) until its sign-off is recorded.
+The row of top r10 gives sign-off's figures on its final database (hold at
+SS and FF, DRC markers of the judged rules).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros
