@@ -185,7 +185,16 @@ passed too. The run ended with the tool's own lines:
 The three failed checks passed every item of their own and failed only on
 pending rows written for run r7 (equiv, rtl and the unfinished drc of r7),
 which are removed. With them removed, every failure of the run is on the
-pending list. No whole run has been repeated on that list.
+pending list. Equivalence and rtl were run again alone on the present list
+(``--only equiv,rtl --out build/signoff/top_r10_equiv_rtl -j 4``) and pass:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 53 s
+   PASS  rtl          6 of 6 items passed, 383 s
+
+drc was not run again (104 minutes), and no whole run has been repeated on
+that list.
 
 Setup misses by 30.2 ps where the flow's estimate at global routing read
 +0.002 ps: the same ``shd_ready`` paths into the shader buffers' data

@@ -37,7 +37,8 @@ The design is not signed off.
   slice_run=r8 -j 13`), which ended in SIGNOFF FAIL: 21 checks pass,
   including lvs, routing and gatesim. drc, equiv and rtl passed every item
   of their own and failed only on pending rows left from run r7, which are
-  removed (drc: no marker beyond the stock rules on 585 windows). Slack
+  removed (drc: no marker beyond the stock rules on 585 windows; equiv and
+  rtl, run again alone, pass). Slack
   (setup -30.2 ps at SS from `shd_ready`, hold -30.7 ps at FF), electrical
   (slew on 25 pins), clocks (clock slew on 27 pins, port skew 84.3 ps on 31
   registers), ir, levels and record are open, each with its row in
