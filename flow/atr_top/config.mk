@@ -63,6 +63,9 @@ export MACRO_HALO          = 10
 export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+# Vias whose cuts overhang a strap end where the core grid stops at the
+# register files' halo are removed (V7.AUX.1 in run r12's sign-off)
+export POST_PDN_TCL         = $(PROJECT)/flow/common/pdn_vias.tcl
 
 # Signals on M2 to M7, M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2

@@ -32,7 +32,7 @@ stage_inputs() {
       fi ;;
     2_floorplan)
       echo "$root/flow/$level/floorplan.tcl" "$root/flow/$level/pins.tcl" "$root/flow/$level/pin_order.cfg"
-      echo "$root/flow/$level/pdn.tcl" "$root/flow/common/macros.tcl" "$root/flow/common/pins.tcl" ;;
+      echo "$root/flow/$level/pdn.tcl" "$root/flow/common/macros.tcl" "$root/flow/common/pins.tcl" "$root/flow/common/pdn_vias.tcl" ;;
     3_place)
       echo "$root/flow/$level/place.tcl" "$root/flow/common/spares.tcl" "$root/flow/common/supplies.tcl" ;;
     4_cts)
