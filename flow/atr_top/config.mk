@@ -93,8 +93,10 @@ export CTS_CLUSTER_DIAMETER  = 25
 export CTS_CLUSTER_SIZE      = 16
 
 # Clock slew is judged at TT against 60 ps; the clock stage adds leaf
-# repeaters where the SS estimate exceeds this figure (ps)
-export CLOCK_SLEW_FLOW       = 60
+# repeaters where the SS estimate exceeds this figure (ps). Run r12's
+# sign-off read up to 61.3 ps at TT on 7 pins that a 60 ps figure had left
+# alone after routing, so the figure keeps 10 ps for the routed wire.
+export CLOCK_SLEW_FLOW       = 50
 # The kit's hold delay cells, freed for the clock stage's hold repair alone
 # (Run Record Hold Causes), and its margin over the placement estimate (ps)
 export HOLD_CELLS            = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
