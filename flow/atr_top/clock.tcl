@@ -50,6 +50,16 @@ clock_shader_flags $shader_buffers $::env(CTS_BUF_LIST) BUFx2_ASAP7_75t_L 20.0
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+# Paths after setup_valid (32 clock pins) get 100 ps more setup margin in
+# the flow's own repairs. Run r12's sign-off missed 9 endpoints by up to
+# 29.2 ps, worst at the ingest beat gate's enable, whose clock is about
+# 200 ps ahead of the registers' mean (the port budget's reference). The
+# clock stage's estimate of a like tree (probe p13, on the same slice
+# views) read +60.2 ps on that path, so the estimate may be some 90 ps
+# optimistic there. The extra margin stays in the flow's SDC for the
+# routing stage's repair too; sign-off reads its own SDC.
+clock_setup_port_margin setup_valid 30.0 100.0
+
 # Setup, then hold with the kit's hold cells
 repair_timing_helper -setup
 source $::env(PROJECT)/flow/common/hold_repair.tcl

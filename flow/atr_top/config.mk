@@ -102,3 +102,9 @@ export CLOCK_SLEW_FLOW       = 50
 export HOLD_CELLS            = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
                                HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_REPAIR_MARGIN    = 10
+# The global-route stage's hold repair works on its own estimate, which put
+# the top's register-to-register hold 16 to 36 ps (mean 25) and slice-pin
+# hold up to 46 ps above sign-off's on run r10 (Run Record Correlation,
+# section 4); run r12 ended at -26.6 ps at FF on 266 endpoints in sign-off
+# from 4 ps here. The margin follows the mean error.
+export HOLD_SLACK_MARGIN     = 25

@@ -135,3 +135,35 @@ proc clock_shader_flags {prefixes feed_master delay_master early_ps} {
       $prefix [llength $flags] $flag_offset $entry_offset $round]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Setup margin on the paths of an input port
+# ----------------------------------------------------------------------------
+# clock_setup_port_margin ports base extra
+#   Every register or clock gate that an input port reaches gets a setup
+#   uncertainty of base + extra (ps) on its clock pin, so that the flow's
+#   repairs take those paths extra ps beyond the SDC's base. A clock gate
+#   sits high in the tree, so its enable has the least time of any endpoint
+#   after an input, and the flow's estimate of that early clock differs most
+#   from sign-off's. Uncertainty on a pin counts where the capturing
+#   register's clock arrives (hold_spare_links). Returns the pin count.
+proc clock_setup_port_margin {ports base extra} {
+  set port_list [get_ports -quiet $ports]
+  if {![llength $port_list]} { utl::error FLW 954 "No port matches $ports." }
+  set pins {}
+  foreach end [get_fanout -from $port_list -endpoints_only -flat] {
+    set name [get_full_name $end]
+    if {[llength [get_ports -quiet $name]]} continue
+    set clock [get_pins -quiet "[get_full_name [$end instance]]/CLK"]
+    if {![llength $clock]} {
+      set clock [get_pins -quiet "[get_full_name [$end instance]]/clk"]
+    }
+    if {![llength $clock]} { utl::error FLW 955 "$name has no clock pin beside it." }
+    lappend pins $clock
+  }
+  if {![llength $pins]} { utl::error FLW 956 "No register is reached from $ports." }
+  set pins [lsort -unique $pins]
+  set_clock_uncertainty -setup [expr {$base + $extra}] $pins
+  utl::info FLW 957 "Setup margin of [expr {$base + $extra}] ps at [llength $pins] clock pins after $ports."
+  return [llength $pins]
+}
