@@ -255,10 +255,15 @@ proc a1_write {report} {
   set list [open $results/a1_nets.txt w]
   foreach name $::a1_changed { puts $list $name }
   close $list
+  # The spares taken: held wires on the pin layers over them are routed
+  # again with the changed nets (flow/common/eco_hold.py)
+  set list [open $results/a1_cells.txt w]
+  foreach name $::a1_taken { puts $list $name }
+  close $list
 
   write_db $results/a1_pre.odb
   write_def $results/a1_pre.def
-  puts $report "written: $results/a1_pre.odb, a1_pre.def, a1_nets.txt"
+  puts $report "written: $results/a1_pre.odb, a1_pre.def, a1_nets.txt, a1_cells.txt"
 }
 
 # Spares taken, with their places in um

@@ -5,6 +5,10 @@
 source [file join [file dirname [info script]] a1_common.tcl]
 
 read_db $::env(A1_FROM)
+# A0's wiring, against which the routing stage compares every net it did
+# not route
+file mkdir $::env(RESULTS_DIR)
+write_def $::env(RESULTS_DIR)/a1_in.def
 a1_case
 set before [a1_snapshot]
 file mkdir $::env(REPORTS_DIR)
@@ -22,10 +26,11 @@ set request   [a1_net read_grant]
 set inverter  [a1_driver $request INVx*]
 set request_n [a1_pin_net $inverter A]
 
+# Slice r12's synthesis also feeds read_grant into the pop cone (an AO32 of
+# the grant and the last pair, or a head without reads). Such loads take
+# the A1 grant; which cone each load starts is not checked here, but A1's
+# equivalence check against the patched RTL proves the whole netlist.
 set request_loads [a1_loads $request * *]
-if {[llength $request_loads] != 2} {
-  a1_fail "read_grant has [llength $request_loads] loads, not the conflict gate and the token gate"
-}
 set conflict_pin  [a1_only_load $request OA21x* B]
 set conflict_gate [$conflict_pin getInst]
 set conflict      [a1_pin_net $conflict_gate Y]
@@ -34,6 +39,10 @@ set overlap_1     [a1_pin_net $conflict_gate A2]
 set token_pin     [a1_only_load $request ICGx* ENA]
 if {[[$token_pin getInst] getName] ne "u_token_gate.u_icg"} {
   a1_fail "read_grant enables [[$token_pin getInst] getName], not the token clock gate"
+}
+set grant_loads {}
+foreach iterm $request_loads {
+  if {$iterm ne $conflict_pin && $iterm ne $token_pin} { lappend grant_loads $iterm }
 }
 
 set tree_roots {}
@@ -44,17 +53,29 @@ if {![llength $tree_roots]} { a1_fail "[$request_n getName] feeds only the inver
 
 set write_valid [a1_net coef_write_valid]
 
-# Each bank's enable register takes an AO22. Its read half is a NOR2 of the
-# request tree and the bank's read select, and its write half takes the
-# write valid (with reset) and the bank's write select. A1 withholds reads
-# but keeps the enables on the request, so each read half is split off.
+# Each bank's enable register takes an AO22 (slice r8's synthesis) or an
+# OA21 (slice r12's). In an AO22 the read half is a NOR2 of the request tree
+# and the bank's read select on A2, and the write half takes the write
+# valid (with reset) on B1. In an OA21 the read half is that NOR2 on A1,
+# each bank's write half is a gate of its own on A2, and B is the reset. A1
+# withholds reads but keeps the enables on the request, so each read half
+# is split off.
 set bank_selects {}
 set bank_enables {}
 set write_halves {}
+set reset_nets {}
 for {set bank 0} {$bank < 4} {incr bank} {
   set register [a1_inst "g_bank\\\[$bank\\\].control_enable\$_SDFF_PN0_"]
-  set enable_gate [a1_driver [a1_pin_net $register D] AO22x*]
-  set read_half [a1_driver [a1_pin_net $enable_gate A2] NOR2x*]
+  set enable_gate [a1_driver [a1_pin_net $register D] *]
+  set enable_master [[$enable_gate getMaster] getName]
+  if {[string match AO22x* $enable_master]} {
+    set read_pin A2
+  } elseif {[string match OA21x* $enable_master]} {
+    set read_pin A1
+  } else {
+    a1_fail "bank $bank enable register is fed by $enable_master, not an AO22 or an OA21"
+  }
+  set read_half [a1_driver [a1_pin_net $enable_gate $read_pin] NOR2x*]
   set on_tree {}
   set select_n {}
   foreach pin {A B} {
@@ -65,19 +86,33 @@ for {set bank 0} {$bank < 4} {incr bank} {
     a1_fail "bank $bank enable: [$read_half getName] is not a NOR2 of the request tree and a select"
   }
   lappend bank_selects [lindex $select_n 0]
-  lappend bank_enables [a1_pin $enable_gate A2]
-  lappend write_halves [a1_buffer_root [a1_pin_net $enable_gate B1]]
-  if {$bank == 0} { set write_valid_reset [a1_pin_net $enable_gate B1] }
-  puts $report "bank $bank: enable gate [$enable_gate getName], read half [$read_half getName], select [[lindex $select_n 0] getName]"
+  lappend bank_enables [a1_pin $enable_gate $read_pin]
+  if {$read_pin eq "A2"} {
+    lappend write_halves [a1_buffer_root [a1_pin_net $enable_gate B1]]
+    if {$bank == 0} { set write_valid_reset [a1_pin_net $enable_gate B1] }
+  } else {
+    lappend reset_nets [a1_buffer_root [a1_pin_net $enable_gate B]]
+    if {$bank == 0} { set reset_bank_0 [a1_pin_net $enable_gate B] }
+  }
+  puts $report "bank $bank: enable gate [$enable_gate getName] ($enable_master), read half [$read_half getName], select [[lindex $select_n 0] getName]"
 }
-if {[llength [lsort -unique $write_halves]] != 1} {
+if {[llength $write_halves] && [llength [lsort -unique $write_halves]] != 1} {
   a1_fail "the bank enables take their write half from different nets"
+}
+if {[llength $reset_nets]} {
+  if {[llength $reset_nets] != 4 || [llength [lsort -unique $reset_nets]] != 1} {
+    a1_fail "the bank enables take their reset from different nets"
+  }
 }
 
 puts $report "request_n [$request_n getName] (driver [[a1_driver $request_n *] getName]), request [$request getName]"
 puts $report "conflict gate [$conflict_gate getName]: overlap [$overlap_0 getName] [$overlap_1 getName], output [$conflict getName]"
 puts $report "grant tree roots: [lmap iterm $tree_roots {[$iterm getInst] getName}]"
-puts $report "write valid [$write_valid getName], with reset [$write_valid_reset getName]"
+if {[info exists write_valid_reset]} {
+  puts $report "write valid [$write_valid getName], with reset [$write_valid_reset getName]"
+} else {
+  puts $report "write valid [$write_valid getName], reset [$reset_bank_0 getName] (joined on spares)"
+}
 
 # ----------------------------------------------------------------------------
 # Counter flops
@@ -102,6 +137,13 @@ set forced       [a1_gate spare_67_inv_0   INVx1_ASAP7_75t_R   [list A $forced_n
 set withhold_n   [a1_gate spare_67_oai22   OAI22x1_ASAP7_75t_R [list A1 $overlap_0 A2 $overlap_1 B1 $forced B2 $forced] a1_withhold_n]
 set grant_n      [a1_gate spare_81_nand2_0 NAND2x1_ASAP7_75t_R [list A $request B $withhold_n]            a1_read_grant_n]
 set grant        [a1_gate spare_81_inv_0   INVx1_ASAP7_75t_R   [list A $grant_n]                           read_grant]
+
+# Where the bank enables carry no write valid with reset (OA21 netlists),
+# it is made from the write valid and bank 0's reset net
+if {![info exists write_valid_reset]} {
+  set valid_reset_n [a1_gate spare_81_nand2_1 NAND2x1_ASAP7_75t_R [list A $write_valid B $reset_bank_0] a1_write_valid_reset_n]
+  set write_valid_reset [a1_gate spare_81_inv_1 INVx1_ASAP7_75t_R [list A $valid_reset_n] a1_write_valid_reset]
+}
 
 # The conflict gate takes the request unless the write is forced, so its
 # output is the conflict that the write loses
@@ -132,6 +174,10 @@ foreach iterm $tree_roots {
   a1_move $iterm $grant_n
 }
 a1_move $token_pin $grant
+foreach iterm $grant_loads {
+  puts $report "grant load moved: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  a1_move $iterm $grant
+}
 a1_move $conflict_pin $lost_request
 
 # ----------------------------------------------------------------------------

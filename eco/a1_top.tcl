@@ -5,6 +5,10 @@
 source [file join [file dirname [info script]] a1_common.tcl]
 
 read_db $::env(A1_FROM)
+# A0's wiring, against which the routing stage compares every net it did
+# not route
+file mkdir $::env(RESULTS_DIR)
+write_def $::env(RESULTS_DIR)/a1_in.def
 a1_case
 set before [a1_snapshot]
 file mkdir $::env(REPORTS_DIR)
