@@ -483,6 +483,38 @@ a1-top-map:
 	$(call a1_orfs,atr_top,$(A1_TOP_WORK)) run RUN_SCRIPT=$(CURDIR)/eco/a1_top.tcl \
 	  RUN_LOG_NAME_STEM=a1_map A1_FROM=$(CURDIR)/$(A1_TOP_A0) A1_CASE=$(if $(CASE),$(abspath $(CASE)))
 
+# The changed nets routed with every other wire held, as in the ECO stage
+# (eco_hold.tcl, then the splice of eco.tcl, which compares every other
+# net's wires with A0's), then the final stage and GDS. The ECO stage's
+# files are named after the database it writes, 5_route.odb, so the map's
+# outputs are linked under those names. A1_START=splice starts again after
+# the routing.
+A1_START ?= route
+a1_eco_args = ECO_OUT=$(CURDIR)/$(2)/results/asap7/$(1)/base/5_route.odb \
+        ECO_REPORT=$(CURDIR)/$(2)/a1_route.txt
+a1_route = cd $(2)/results/asap7/$(1)/base && \
+        for file in pre.odb pre.def nets.txt cells.txt in.def; do ln -sf a1_$$file 5_route_$$file; done && \
+        cp $(CURDIR)/$(dir $(3))6_final.sdc 5_route_pre.sdc && cd $(CURDIR) && \
+        $(if $(filter splice,$(A1_START)),,$(call a1_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl \
+          RUN_LOG_NAME_STEM=a1_route $(call a1_eco_args,$(1),$(2)) &&) \
+        $(call a1_orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+          RUN_LOG_NAME_STEM=a1_splice $(call a1_eco_args,$(1),$(2)) ECO_START=splice && \
+        $(call a1_orfs,$(1),$(2)) do-finish do-gds
+
+.PHONY: a1-slice-route a1-top-route a1-slice-views
+a1-slice-route:
+	$(call a1_route,atr_slice,$(A1_SLICE_WORK),$(A1_SLICE_A0))
+
+a1-top-route:
+	$(call a1_route,atr_top,$(A1_TOP_WORK),$(A1_TOP_A0))
+
+# The A1 slice's timing views and LEF, one corner a session, for the top's A1
+a1-slice-views:
+	for corner in slow fast typ; do \
+	  $(call a1_orfs,atr_slice,$(A1_SLICE_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner CORNERS=$$corner || exit 1; \
+	done
+
 # Bench of both A1 changes on the patched copy (tests/a1/run.sh). It fails
 # on any miss, including a bad input of tests/cases/a1_*.sed that passes.
 A1_BENCH_OUT ?= build/a1_bench

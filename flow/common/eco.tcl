@@ -51,8 +51,19 @@ proc eco_find_iterm {name} {
 set eco_pre [file rootname $::env(ECO_OUT)]_pre.odb
 set eco_dir [file dirname [info script]]
 if {[info exists ::env(ECO_START)] && $::env(ECO_START) eq "splice"} {
-  # The routed nets of the scratch session back into the repaired database
-  read_db $eco_pre
+  # The spliced DEF of the scratch session (eco_hold.py) is the repaired
+  # design whole: every held net with its wires as the repairs left them,
+  # and the routed nets with their new wires. read_def -incremental takes
+  # only placement (seen on A1 slice r12a1: no routed net got its wires),
+  # so the design is read from that DEF.
+  set routed_def [file rootname $::env(ECO_OUT)]_routed.def
+  if {![file exists $routed_def]} {
+    error "ECO: no $routed_def (run eco_hold.tcl first)"
+  }
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $routed_def
   read_sdc [file rootname $eco_pre].sdc
   set block [ord::get_db_block]
   set report [open $::env(ECO_REPORT) a]

@@ -56,6 +56,14 @@ def sections(path):
     for name, text in found["SPECIALNETS"].items():
         match = wiring.search(text)
         found["SPECIALNETS"][name] = text[match.start():] if match else ""
+    # The same holds for a supply net's entry among the NETS, which lists
+    # the pins that are not joined as special; a database read back from
+    # DEF joins them all as special (( * VDD )), so the entry may be gone.
+    # Such an entry counts as its wiring alone, an absent one as none.
+    for name in found["SPECIALNETS"]:
+        text = found["NETS"].get(name, "")
+        match = wiring.search(text)
+        found["NETS"][name] = text[match.start():] if match else ""
     return found
 
 

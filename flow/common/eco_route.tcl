@@ -1,9 +1,9 @@
 # ============================================================================
 # eco_route.tcl : an ECO round's routed nets spliced back, fill, write-out
 # ============================================================================
-# Sourced by eco.tcl with ECO_START=splice, on the database that the
-# repairs wrote (_pre.odb), after eco_hold.tcl. It needs the variables
-# block and report.
+# Sourced by eco.tcl with ECO_START=splice, on the design read from the DEF
+# that eco_hold.tcl spliced (_routed.def). It needs the variables block and
+# report.
 #
 # The router takes up every routed net of the block, even in its
 # incremental mode, so the changed nets were routed in a scratch session in
@@ -40,17 +40,15 @@ flush $report
 set channel [open ${eco_base}_routed_nets.txt]
 set eco_nets [split [string trim [read $channel]] "\n"]
 close $channel
+# The database was read from the spliced DEF (eco.tcl), so each routed net
+# must have its wires
+set unrouted 0
 foreach name $eco_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "ECO: routed net $name is not in the database"
   }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-read_def -incremental ${eco_base}_routed.def
-set unrouted 0
-foreach name $eco_nets {
-  if {[[$block findNet $name] getWire] eq "NULL"} { incr unrouted }
+  if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 if {$unrouted} {
   error "ECO: $unrouted changed nets have no wires after the splice"

@@ -26,6 +26,10 @@ expect fail "a held net's wire moved" \
   $compare $cases/eco_compare_before.def $cases/eco_compare_held_moved.def $cases/eco_compare_nets.txt
 expect fail "a supply strap cut short" \
   $compare $cases/eco_compare_before.def $cases/eco_compare_supply_moved.def $cases/eco_compare_nets.txt
+expect pass "a supply net's pin entry gone (design read back from DEF)" \
+  $compare $cases/eco_compare_before_supply_pins.def $cases/eco_compare_after.def $cases/eco_compare_nets.txt
+expect fail "a supply net gained wiring among the NETS" \
+  $compare $cases/eco_compare_before_supply_pins.def $cases/eco_compare_after_supply_wired.def $cases/eco_compare_nets.txt
 expect fail "no NETS section" \
   $compare $cases/eco_compare_before.def $cases/eco_compare_no_nets.def $cases/eco_compare_nets.txt
 expect fail "empty net list" \
