@@ -422,6 +422,7 @@ A1_SLICE_WORK  ?= build/atr_slice/$(A1_SLICE_FROM)a1
 A1_TOP_WORK    ?= build/atr_top/$(A1_TOP_FROM)a1
 A1_SLICE_VIEWS ?= $(A1_SLICE_WORK)/results/asap7/atr_slice/base
 A1_RTL         ?= build/a1/rtl
+A1_TB          ?= build/a1/tb
 
 # The same file order as A0's synthesis. The top takes the slice from its
 # views, so the slice's own files stay out of the top's list.
@@ -443,13 +444,15 @@ a1_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Patched RTL, and design files for sign-off that name it
 a1-rtl:
-	rm -rf $(A1_RTL)
+	rm -rf $(A1_RTL) $(A1_TB)
 	mkdir -p $(dir $(A1_RTL))
 	cp -r rtl $(A1_RTL)
+	cp -r tb $(A1_TB)
 	patch -d $(A1_RTL) -p1 --forward --no-backup-if-mismatch < eco/a1_slice.patch
 	patch -d $(A1_RTL) -p1 --forward --no-backup-if-mismatch < eco/a1_top.patch
-	sed 's#"rtl/#"$(A1_RTL)/#' designs/atr_slice.json > $(dir $(A1_RTL))atr_slice.json
-	sed 's#"rtl/#"$(A1_RTL)/#' design.json > $(dir $(A1_RTL))atr_top.json
+	patch -d $(A1_TB) -p1 --forward --no-backup-if-mismatch < eco/a1_tb.patch
+	sed 's#"rtl/#"$(A1_RTL)/#; s#"tb/#"$(A1_TB)/#' designs/atr_slice.json > $(dir $(A1_RTL))atr_slice.json
+	sed 's#"rtl/#"$(A1_RTL)/#; s#"tb/#"$(A1_TB)/#' design.json > $(dir $(A1_RTL))atr_top.json
 
 # Any Verilator warning fails
 a1-lint: a1-rtl

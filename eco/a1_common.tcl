@@ -155,6 +155,61 @@ proc a1_take {name master} {
   return $inst
 }
 
+# Whether a spare is free, by the same rules as a1_take, without failing
+proc a1_free {name master} {
+  if {$name in $::a1_taken} { return 0 }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { return 0 }
+  if {![regexp {^(spare_[0-9]+)_} $name -> group]} { return 0 }
+  set tie "${group}_tie_low"
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master]} {
+      if {$pin eq "D" && $net_name ne $tie} { return 0 }
+    } elseif {[$iterm isInputSignal] && $net_name ne $tie} {
+      return 0
+    } elseif {[$iterm isOutputSignal] && $net_name ne ""} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The spare group nearest to an instance whose members (a list of suffix
+# and master pairs, such as {nand2_0 NAND2x1_ASAP7_75t_R}) are all free,
+# leaving out the groups named in skip. Returns the group's prefix,
+# spare_N.
+proc a1_nearest_group {inst members {skip {}}} {
+  lassign [$inst getLocation] x y
+  return [a1_nearest_group_at $x $y $members $skip [$inst getName]]
+}
+
+# The same around a point (database units)
+proc a1_nearest_group_at {x y members {skip {}} {label ""}} {
+  set best ""
+  set best_distance 0
+  foreach candidate [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_[0-9]+)_flop$} [$candidate getName] -> group]} continue
+    if {$group in $skip} continue
+    set free 1
+    foreach {suffix master} $members {
+      if {![a1_free ${group}_$suffix $master]} { set free 0; break }
+    }
+    if {!$free} continue
+    lassign [$candidate getLocation] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { a1_fail "no free spare group with $members near $label ($x, $y)" }
+  return $best
+}
+
 # A spare gate with its inputs and output. Inputs not named stay on the tie
 # net. The gates are dont_touch, so the flag is lifted for the edit and set
 # again, because a metal-only stepping may resize no cell either.

@@ -135,8 +135,19 @@ set force        [a1_gate spare_67_nor2_0  NOR2x1_ASAP7_75t_R  [list A $count_0_
 set forced_n     [a1_gate spare_67_nand2_0 NAND2x1_ASAP7_75t_R [list A $force B $write_valid]             a1_forced_write_n]
 set forced       [a1_gate spare_67_inv_0   INVx1_ASAP7_75t_R   [list A $forced_n]                          a1_forced_write]
 set withhold_n   [a1_gate spare_67_oai22   OAI22x1_ASAP7_75t_R [list A1 $overlap_0 A2 $overlap_1 B1 $forced B2 $forced] a1_withhold_n]
-set grant_n      [a1_gate spare_81_nand2_0 NAND2x1_ASAP7_75t_R [list A $request B $withhold_n]            a1_read_grant_n]
-set grant        [a1_gate spare_81_inv_0   INVx1_ASAP7_75t_R   [list A $grant_n]                           read_grant]
+# The grant gates join the request with the withhold term on the way into
+# the whole grant and pop tree. They take the free group nearest to the
+# point half way between the request's inverter and the withhold gate.
+# With fixed groups 30 to 50 um from the request (first mapping on slice
+# r12) sign-off read -296 ps of setup at SS; beside the request alone,
+# -114 ps on the withhold's path from the coefficient queue.
+lassign [$inverter getLocation] request_x request_y
+lassign [[a1_inst spare_67_oai22] getLocation] withhold_x withhold_y
+set grant_group  [a1_nearest_group_at [expr {($request_x + $withhold_x) / 2}] [expr {($request_y + $withhold_y) / 2}] \
+                    {nand2_0 NAND2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R} {spare_66 spare_67} "request and withhold"]
+puts $report "grant gates in $grant_group"
+set grant_n      [a1_gate ${grant_group}_nand2_0 NAND2x1_ASAP7_75t_R [list A $request B $withhold_n]      a1_read_grant_n]
+set grant        [a1_gate ${grant_group}_inv_0   INVx1_ASAP7_75t_R   [list A $grant_n]                     read_grant]
 
 # Where the bank enables carry no write valid with reset (OA21 netlists),
 # it is made from the write valid and bank 0's reset net
@@ -160,9 +171,10 @@ a1_move [a1_pin $count_0 D] $next_0
 a1_move [a1_pin $count_1 D] $next_1
 
 # Bank enables on the request, as in A0
-set enable_spares {spare_98_nor2_0 spare_98_nor2_1 spare_99_nor2_0 spare_99_nor2_1}
+# Each bank's new read half is the free NOR2 nearest to its enable gate
 for {set bank 0} {$bank < 4} {incr bank} {
-  set read_enable [a1_gate [lindex $enable_spares $bank] NOR2x1_ASAP7_75t_R \
+  set enable_group [a1_nearest_group [[lindex $bank_enables $bank] getInst] {nor2_0 NOR2x1_ASAP7_75t_R} {spare_66 spare_67}]
+  set read_enable [a1_gate ${enable_group}_nor2_0 NOR2x1_ASAP7_75t_R \
                      [list A $request_n B [lindex $bank_selects $bank]] a1_bank_read_$bank]
   a1_move [lindex $bank_enables $bank] $read_enable
 }
