@@ -15,99 +15,46 @@ The routed slice of run r12, which signs off, is `runs/r12_atr_slice_6_final.png
 
 ## Status
 
-The design is not signed off: the slice is, the top is not. Slice run r12
-(commit 622754c) ends in SIGNOFF PASS; top run r12 on it does not yet.
+The design is not signed off: the slice is, the top is not, and stepping A1
+is not. Figures below name their run; the runs of this checkout's last
+session were built from commit 64b11bc (top r13, flow of 1607a06) and from
+622754c (slice r12, whose inputs are unchanged since).
 
-- Slice run r12 (commit 622754c: run r10's design with design repair 25%
-  under the slew limit and 10 ps more hold margin on the scan links behind
-  spare flops) is routed to GDS with no marker and ends in `SIGNOFF PASS
-  atr_slice: 29 passed` (`signoff run signoff/atr_slice.toml -D run=r12 -j
-  7`, `runs/atr_slice_r12.rst`). Setup +2.6 ps at SS, hold +1.6 ps at FF,
-  no slew miss, clock slew 45.1 ps, port skew 34.0 ps, IR drop 0.51%. The
-  plan check and the A1 reserve (224.2 ps) pass on it. Run r11, with a
-  25 ps hold margin everywhere, added 10,244 hold cells and was stopped
-  (`runs/atr_slice_r11.rst`).
-- Top run r12 (commit 622754c) was placed, clocked and routed on slice
-  r12's clock-tree views and finished on its final views
-  (`runs/atr_top_r12.rst`). Its sign-off ends in SIGNOFF FAIL with 22
-  checks passed: failed are macros (the slice LEF it was made with is the
-  clock-tree abstract), drc (15 V7.AUX.1 markers in one row) and ir (its
-  pending row, now removed, since the drop is 0.74%); open are slack
-  (setup -29.2 ps on 9 endpoints, hold -26.6 ps at FF on 266), clocks,
-  electrical (9 slew pins), levels and record.
-- Slice run r10 (commit 4e9ad04), the previous full sign-off of the slice,
-  missed hold at FF on 3 scan links from a spare flop (-5.1 ps) and slew on
-  80 pins at SS (`runs/atr_slice_r10.rst`); run r12 mends both at their
-  causes in the flow.
-- Top run r11 reached global routing with no overflow at -4.4 ps of setup
-  on the flow's estimate (`runs/atr_top_r11.rst`); its detailed routing was
-  lost with its machine and not repeated.
+- Slice run r12 ends in `SIGNOFF PASS atr_slice` (`signoff run
+  signoff/atr_slice.toml -D run=r12 -j 6`, `runs/atr_slice_r12.rst`). It
+  was built again from the checkout on a new machine (`make slice-final
+  RUN=r12 THREADS=8`, then `make slice-views-only RUN=r12 THREADS=8`) and
+  repeated its figures: setup +2.6 ps at SS, hold +1.6 ps at FF, no slew
+  miss, clock slew 45.1 ps, port skew 34.0 ps, IR drop 0.51%, 0 routing
+  markers. The plan check and the A1 reserve (224.2 ps) pass on it.
+- Top run r13 is built from the start on slice r12's final views, with
+  four fixes from top r12's sign-off: the grid's via arrays whose cuts
+  overhung a strap end at the register files' halo are removed after
+  pdngen (`flow/common/pdn_vias.tcl`, 8 arrays, the cause of r12's 15
+  V7.AUX.1 markers), leaf repeaters from 50 ps of estimated clock slew, a
+  25 ps hold margin at global routing (the estimate there was 16 to 46 ps
+  optimistic on r10, `runs/correlation.rst`), and 100 ps more setup margin
+  in the flow on the 32 endpoints after `setup_valid`. Its global routing
+  ended with no overflow; its state is in `runs/atr_top_r13.rst`.
+- Top run r12 (commit 622754c, on slice r12's clock-tree views) ended in
+  SIGNOFF FAIL with 22 checks passed (`runs/atr_top_r12.rst`); its misses
+  are those of `signoff/pending` as they stood before r13.
+- Stepping A1 of the slice (run r12a1, `runs/atr_slice_r12a1.rst`) is
+  mapped on 21 spare cells of slice r12, and its changed nets (137 to 146)
+  are routed with every other net held in about ten minutes to 0 router
+  markers, every other net unchanged against A0. Sign-off ends in SIGNOFF
+  FAIL with 25 checks passed, equiv, rtl and bench among them; open are
+  frozen (layer M1: the new V1 vias sit on M1; the own layer XOR finds
+  181 M1 shapes of 0.033 um2 in all, front end and V0 equal), routing and
+  drc (corner spacing between routed and held wires, 20 and 11 markers),
+  and setup at SS (-114.2 ps at best). The top's A1 has not run.
+- The ECO stage's held-wire routing now reaches a routed database: the
+  splice reads the spliced DEF whole (`read_def -incremental` took no
+  wires), and supply nets are compared by their wiring
+  (`flow/common/eco_compare.py`). No A0 ECO round has run with it yet.
 
-- Slice run r8 (flow of commit b77ea47) is routed to GDS and has had a full
-  `signoff run` (`runs/atr_slice_r8.rst`), which ended in SIGNOFF FAIL: 22
-  checks pass, including drc, lvs, gatesim and equiv, and hold, clock slew
-  and IR drop. Setup at SS (-107.8 ps on 55 endpoints), slew on 19
-  hold-buffer inputs, rtl and record stay open.
-- Top run r10 (flow of commit 0611e8a) is built on slice r8's final views
-  (`runs/atr_top_r10.rst`) and has had a full `signoff run`, which ended in
-  SIGNOFF FAIL: 21 checks pass, including lvs, routing and gatesim, and drc
-  finds no marker beyond the stock rules. Slack (setup -30.2 ps at SS from
-  `shd_ready`, hold -30.7 ps at FF), electrical (slew on 25 pins), clocks
-  (clock slew on 27 pins, port skew 84.3 ps on 31 registers), ir, levels and
-  record are open, each with its row in `signoff/pending`.
-- The ECO stage now routes only the nets that a round changed: every other
-  net is held as special wiring in a scratch session, the routed nets are
-  spliced back by DEF, and `flow/common/eco_compare.py` fails the round if
-  any other net's pins or wires differ from its input. On slice r8 (run
-  r8f) the repairs took setup at SS from -107.8 to +11.2 ps and slew misses
-  from 19 to 1 on sign-off's parasitics, and 456 nets were routed with
-  81,445 held. The router converges slowly among the held wires of the
-  dense slice (about 200 markers after 33 iterations; with a wider release
-  around the changed cells, run r8g, about 3,000 after six), so no ECO round has
-  reached a routed database yet (`runs/atr_slice_r8f.rst`). The top's round
-  (run r10e) repaired setup to +5.6 ps at SS, hold to -19.9 ps at FF on 11
-  endpoints and every slew miss before routing, and its routing was stopped
-  (`runs/atr_top_r10e.rst`).
-- The shader port buffer is changed after freeze (design review rows R19
-  and R20): two entries written from the slice side, and `shd_ready` moves
-  only a one-hot read select kept in nine copies, so it reaches 22 one-bit
-  registers of each buffer instead of about 300 data registers. A
-  k-induction proof against the frozen buffer (`tests/shd_buffer/run.sh`)
-  passes at full width, and the bench passes (coverage and mutants ran on
-  the buffer before the select copies, and pass). No top
-  build has timed it, and its outputs meet only if the clock stage clocks
-  the select copies at or ahead of the register mean.
-- Slice run r9 (commit a087a7f) carries the clock stage's hold fixes: the
-  scan chains are stitched again by clock leaf after the tree, SRAM clocks
-  are fed beside the nearest leaf, and hold repair may use the kit's hold
-  cells. It added 2,104 hold cells at the clock tree and 146 at global
-  routing, where r8 added 10,801 and 5,507, and its global routing ended
-  with no overflow at +0.017 ps of setup on the flow's estimate, in 15
-  minutes against r8's 92 (`runs/atr_slice_r9.rst`). It is not routed in
-  detail.
-- Slice synthesis now names array flops by element and keeps two equal
-  register pairs apart: the rtl check on a synthesized slice (run n1) proves
-  every register and output. A routed slice with this synthesis is not
-  built yet, so the rtl row stays open.
-- A new top grid (M8 and M9 every 5.4 um, own grids over the register
-  files, bumps centred) reads 1.52% in sign-off's ir item and 0.695% at
-  the worst register file in the own check, on a copy of r10 with the grid
-  replaced (`runs/top_grid.rst`). Sign-off's r10 figure of 8.18% is the top
-  grid's own drop, so the ir row is a design miss, not a fault of the tool.
-  No top is built with the new grid yet.
-- Flat timing (`make flat-timing`) now times every link in both modes.
-  On r10 with slice r8 it fails only on the misses that sign-off lists,
-  and on -13.5 ps at SS on the scan link from slice 3 into the top.
-- Each level's bench has 12 runs, with sticky-bit, withheld-read and
-  slot-loading cases. A bound-in monitor (`tb/occupancy.sh`) shows that no
-  slice quad queue ever holds more than one quad, under A0 traffic and
-  with reads withheld.
-- Stepping A1 has its RTL patches in `eco/`, spare-cell mapping scripts for
-  both levels, which ran on copies of r8 and r10 with every cell's master,
-  place and clock unchanged, and its own sign-off configurations. Nothing
-  of A1 is routed, proved or signed off. At eight lanes a coefficient
-  write never loses its bank two cycles running, so the A1 rule (three
-  cycles lost) cannot act in the bench's traffic.
+Earlier runs (slice r8, r10, r11; top r10, r11) are in their records under
+`runs/` and in `runs/runs.rst`.
 
 The RTL was frozen at commit 1fcfcaa. Since then the top's shader port
 buffer has changed (design review rows R19 and R20), because top run r10's
@@ -116,13 +63,7 @@ the slice's quad queue holds one quad (row R21), because no traffic puts a
 second one in it. The pin-order files `flow/atr_top/pin_order.cfg` and
 `flow/atr_slice/pin_order.cfg` are unchanged since fe2c97e.
 
-The figures below name their run. Slice run r12 and top run r12 were built
-from commit 622754c (slice synthesis and placement from 6aedbfe, whose
-inputs are the same). Sign-off figures of slice r12 come from `signoff run
-signoff/atr_slice.toml -D run=r12`, and those of top r12 from `signoff run
-signoff/atr_top.toml -D run=r12 -D slice_run=r12 -j 8`; the plan check,
-reserve and scan shift figures from the make targets named in the table.
-Figures of earlier runs (r8, r10) are in their records under `runs/`. Flow figures (placement, global routing) rest on the flow's parasitic
+Flow figures (placement, global routing) rest on the flow's parasitic
 estimates. Paths through the SRAMs and register files rest on their
 typical-only views and are estimates.
 
@@ -148,7 +89,7 @@ measured result.
 | A1 grant and pop reserve (R13) | 200 ps | 224.2 ps (`make check-reserve`, extracted final database; r10: 235.3 ps) | slice r12 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,349 a slice (66,244 before the tree's hold cells; r8: 84,073), 56,365 top at global routing (r10: 60,959) | slice r12, top r12 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
-| A1 stepping | metal-only, equivalent, signed off | RTL patches, spare mappings (slice 17 gates and 2 flops, top 2 gates) and sign-off configurations written; not routed, proved or signed off | copies of slice r8 and top r10 | open |
+| A1 stepping | metal-only, equivalent, signed off | slice: 21 spares, routed with every other net held, equiv, rtl and bench pass; frozen M1 (V1 vias on M1), corner spacing (20 routing, 11 drc markers) and setup (-114.2 ps at SS) miss; top: not run | slice r12a1 | open |
 
 Open work, in order: a top build on slice r12's final views from the
 start (the clock tree then balances to the routed slice's latency, which
