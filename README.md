@@ -108,7 +108,9 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 and the top's unit test with stand-in slices (`tests/unit/top/run.sh`, four
 seeds), the ECO comparison on its bad inputs (`tests/eco/run.sh`) and the
-correlation script on its bad inputs (`tests/correlate/run.sh`) while
+correlation script on its bad inputs (`tests/correlate/run.sh`), the top
+grid's via clean-up on an overhanging via (`tests/pdn/run.sh`) and the
+layer XOR below V1 on generated GDS pairs (`tests/layer_xor/run.sh`) while
 the slice is synthesized and placed, held to its floorplan and scan plan
 (`make check-plan`), and both levels get `signoff run --early`, side by
 side. It ends with a
@@ -128,7 +130,11 @@ for A1), `make scan-sim` (shift through every chain, gate level), `make
 xstate` (no control output unknown after reset, Icarus), `make
 flat-timing` (both levels flat in OpenSTA, on sign-off's parasitics) and
 `make top-ir` (the top's static drop with each slice drawn over its M7
-supply pins; `make top-ir-cases` runs it on its bad inputs). `make views` collects the
+supply pins; `make top-ir-cases` runs it on its bad inputs). `make
+a1-slice-map`, `make a1-slice-route` and `make a1-slice-views` (and the
+top's) build stepping A1 on A0's final database (`A1_SLICE_FROM=run`), and
+`python3 flow/common/layer_xor.py A0.gds A1.gds` compares the layers below
+V1. `make views` collects the
 hand-off views. `python3 model/gen_cases.py` rebuilds the bench's
 cases in `tests/cases/`, and `tests/unit/slice/run.sh` runs the slice's unit
 tests in Verilator and Icarus.
