@@ -9,9 +9,9 @@ a top level, `atr_top`, and four copies of the hardened slice `atr_slice`, with
 floorplan and clocking), `interface.rst` (ports, formats and ordering rules),
 `design_review.rst` and `integration.rst`.
 
-![Top routed, run r10: four slices in one row along the north edge, the top's logic in the band below, M8 and M9 mesh over all](runs/r10_atr_top_6_final.png)
+![Top routed, run r13: four slices in one row along the north edge, the top's logic in the band below, M8 and M9 mesh over all](runs/r13_atr_top_6_final.png)
 
-The routed slice of run r12, which signs off, is `runs/r12_atr_slice_6_final.png`.
+The routed slice of run r12, which signs off, is `runs/r12_atr_slice_6_final.png`; the top's floorplan picture (cell density, clock tree, worst path) is `runs/r13_atr_top_floorplan.png`, its congestion map `runs/r13_atr_top_congestion.png` and its drop map `runs/r13_atr_top_ir.png`.
 
 ## Status
 
@@ -27,18 +27,25 @@ session were built from commit 64b11bc (top r13, flow of 1607a06) and from
   repeated its figures: setup +2.6 ps at SS, hold +1.6 ps at FF, no slew
   miss, clock slew 45.1 ps, port skew 34.0 ps, IR drop 0.51%, 0 routing
   markers. The plan check and the A1 reserve (224.2 ps) pass on it.
-- Top run r13 is built from the start on slice r12's final views, with
-  four fixes from top r12's sign-off: the grid's via arrays whose cuts
-  overhung a strap end at the register files' halo are removed after
-  pdngen (`flow/common/pdn_vias.tcl`, 8 arrays, the cause of r12's 15
-  V7.AUX.1 markers), leaf repeaters from 50 ps of estimated clock slew, a
-  25 ps hold margin at global routing (the estimate there was 16 to 46 ps
-  optimistic on r10, `runs/correlation.rst`), and 100 ps more setup margin
-  in the flow on the 32 endpoints after `setup_valid`. Its global routing
-  ended with no overflow; its state is in `runs/atr_top_r13.rst`.
+- Top run r13 (commit 64b11bc) is built from the start on slice r12's
+  final views and routed with no marker (`runs/atr_top_r13.rst`). Its
+  sign-off (`signoff run signoff/atr_top.toml -D run=r13 -D slice_run=r12
+  -j 14`) ends in SIGNOFF FAIL with 26 checks passed: drc, macros, levels,
+  ir, lvs and routing pass, and electrical failed only on its pending row
+  (no slew miss; the row is now removed). Open are slack (setup -31.6 ps
+  at SS on 64 endpoints from the slices' `quad_ready` outputs into the
+  top's quad queues; hold -16.6 ps at SS on 21, -6.8 ps at FF on 19),
+  clocks (clock slew 85.5 ps at TT on 6 pins, worst a spare flop left on
+  a trunk net of the tree; port skew 65.5 ps at SS on 31 of 3,099) and
+  record. Against r12 it carries four fixes: grid via arrays that
+  overhung a strap end are removed after pdngen
+  (`flow/common/pdn_vias.tcl`, the cause of r12's 15 V7.AUX.1 markers),
+  leaf repeaters from 50 ps of estimated clock slew, a 25 ps hold margin
+  at global routing, and 100 ps more setup margin in the flow on the 32
+  endpoints after `setup_valid` (r12's setup misses, now met). The own
+  top IR check passes (0.695%).
 - Top run r12 (commit 622754c, on slice r12's clock-tree views) ended in
-  SIGNOFF FAIL with 22 checks passed (`runs/atr_top_r12.rst`); its misses
-  are those of `signoff/pending` as they stood before r13.
+  SIGNOFF FAIL with 22 checks passed (`runs/atr_top_r12.rst`).
 - Stepping A1 of the slice (run r12a1, `runs/atr_slice_r12a1.rst`) is
   mapped on 21 spare cells of slice r12, and its changed nets (137 to 146)
   are routed with every other net held in about ten minutes to 0 router
@@ -72,10 +79,10 @@ measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice r12: +2.6 ps at SS, met at every corner and in shift (r10: +7.9 ps); top r12: -29.2 ps on 9 endpoints (`setup_valid` to the ingest beat gate's enable; r10: -30.2 ps on 267 from `shd_ready`), output setup -2.1 ps on 1, met in shift | slice r12, top r12 | slice met; top open (no ECO round routed yet) |
-| Hold at SS and FF | slack at least 0 | slice r12: +19.1 ps at SS, +11.3 ps at TT, +1.6 ps at FF (r10: -5.1 ps at FF on 3 spare-flop links); top r12: -22.8 ps at SS (38), -14.0 ps at TT (62), -26.6 ps at FF (266), after a tree balanced to the slice's clock-tree views | slice r12, top r12 | slice met; top open |
+| Setup at SS, 0.943 ns | slack at least 0 | slice r12: +2.6 ps at SS, met at every corner and in shift; top r13: -31.6 ps at SS on 64 endpoints (the slices' `quad_ready` outputs into the top's quad queues; r12: -29.2 ps on 9 from `setup_valid`, now met), output setup met, met in shift | slice r12, top r13 | slice met; top open (no ECO round on r13) |
+| Hold at SS and FF | slack at least 0 | slice r12: +19.1 ps at SS, +11.3 ps at TT, +1.6 ps at FF; top r13: -16.6 ps at SS (21), -7.1 ps at TT (13), -6.8 ps at FF (19), worst inside a quad queue (r12: -26.6 ps at FF on 266) | slice r12, top r13 | slice met; top open |
 | Scan shift, 100 MHz | timed in mode `shift` | slice met in shift; top hold as func; shift simulation (`make scan-sim RUN=r12 SLICE_RUN=r12 STAGE=6_final`) passes through all four chains at both levels (slice chains of 2,991 and 2,992 flops, top chains of 13,939 to 13,944) | slice r12, top r12 | top hold open |
-| Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; slice port skew 34.0 ps; top port skew 67.7 ps at SS on 54 of 3,099 port registers against 47.2 ps (worst `u_ingest.format_error_q`; r10: 84.3 ps on 31) | slice r12, top r12 | slice met; top skew open |
+| Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; slice port skew 34.0 ps; top port skew 65.5 ps at SS on 31 of 3,099 port registers against 47.2 ps (worst `g_slice_path[0].u_shd_buffer.entry0_selected[132]`, early), 51.2 ps at TT on 1 spare flop (r12: 67.7 ps on 54) | slice r12, top r13 | slice met; top skew open |
 | Sustained rate | wave_cycles x LANES at most 384 | 48 x 8 = 384 on every slice | bench `+test=workload` | met |
 | Twelve-component window | complete within 20 cycles | last write in cycle 19 with A0 traffic, and at most 19 in the unit tests' A1 modes (their force is now applied at every falling edge); on the A1 RTL the arbiter's unit bench under the worst read pattern withholds one read in four and the window assertion holds | slice assertion, `tests/unit/slice`, `make a1-bench` | met in simulation |
 | Slice outline | about 1.5:1 at 50% | 158.2 x 236.2 um die, 1.494, 51.6% routed (plan check) | slice r12 | met |
@@ -83,21 +90,20 @@ measured result.
 | Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r12, top r12 | met |
 | SLVT share | at most 25% of cells | slice 13.1%, top 7.5% (plan check) | slice r12, top r12 | met |
 | Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.99%, 10.9 um; top 2.93%, 18.9 um; all spare flops on ungated leaves and chains (plan check) | slice r12, top r12 | met |
-| Static IR drop | 0.8% slice, 2.2% top | slice r12 0.51%; top r12: 0.74% in sign-off's ir item, at the bump sources of `signoff/atr_top.bumps.toml` on the grid of `runs/top_grid.rst`, built for the first time (r10's grid: 8.18%); the own check (`make top-ir`) has not run on r12 | slice r12, top r12 | slice met; top met in sign-off, own check not run |
-| Clock slew | 60 ps at TT | slice r12 45.1 ps; top r12 61.3 ps on 7 of 7,902 pins (r10: 92.6 ps on 27) | slice r12, top r12 | slice met; top open |
-| DRC, LVS, GDS | clean | slice: sign-off's drc (judged rules) and lvs (metal traced to cell pins; the kit has no LVS deck) pass; top: lvs and routing pass, drc finds 15 markers of V7.AUX.1 in one row at (381.8 to 382.9, 74.12) on 585 of 2,924 windows | slice r12, top r12 | slice met; top drc open |
+| Static IR drop | 0.8% slice, 2.2% top | slice r12 0.51%; top r13: sign-off's ir item passes, and the own check (`make top-ir RUN=r13 SLICE_RUN=r12`, each slice drawn over its M7 pins) reads 0.695% on VDD and 0.642% on VSS, worst at a register file, worst slice pin 0.356% (`runs/r13_atr_top_ir.png`) | slice r12, top r13 | met |
+| Clock slew | 60 ps at TT | slice r12 45.1 ps; top r13 85.5 ps on 6 of 7,902 pins, worst a spare flop on a trunk net of the tree (r12: 61.3 ps on 7) | slice r12, top r13 | slice met; top open |
+| DRC, LVS, GDS | clean | sign-off's drc (judged rules, on the deck's sampled windows) and lvs (metal traced to cell pins; the kit has no LVS deck) pass at both levels; top r12's 15 V7.AUX.1 markers are gone with the grid via clean-up | slice r12, top r13 | met |
 | A1 grant and pop reserve (R13) | 200 ps | 224.2 ps (`make check-reserve`, extracted final database; r10: 235.3 ps) | slice r12 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,349 a slice (66,244 before the tree's hold cells; r8: 84,073), 56,365 top at global routing (r10: 60,959) | slice r12, top r12 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
 | A1 stepping | metal-only, equivalent, signed off | slice: 21 spares, routed with every other net held, equiv, rtl and bench pass; frozen M1 (V1 vias on M1), corner spacing (20 routing, 11 drc markers) and setup (-114.2 ps at SS) miss; top: not run | slice r12a1 | open |
 
-Open work, in order: a top build on slice r12's final views from the
-start (the clock tree then balances to the routed slice's latency, which
-should take most of the top's hold misses and the LEF item with it); the
-held-wire ECO routing's stall at about 200 markers, then the top's ECO
-round for its last setup, hold, slew and skew misses; flat timing and the
-own top IR check on the signed-off pair; then the A1 rounds on those
-databases.
+Open work, in order: the top's last misses on r13 (setup on the slices'
+`quad_ready` paths, hold inside the quad queues, the spare flops left on
+trunk nets of the tree, port skew) by an ECO round, once the held-wire
+routing keeps corner spacing against the held wires (the A1 slice showed
+20 such markers); the A1 slice's setup and M1 (its new V1 vias sit on
+M1); then the top's A1 on r13, the hand-off views and release 1.0.
 
 ## Using the repository
 
