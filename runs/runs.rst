@@ -63,6 +63,8 @@ atr_top     r11    global route         -4.4      n/a        4.1 at FF    0     
 atr_slice   r11    global route, stop   -24.3     n/a        n/a          0          n/a    n/a        76,521   atr_slice_r11.rst
 atr_slice   r12    final, GDS, PASS     2.6       0.0        19.1 / 1.6   0          0      10,007     68,349   atr_slice_r12.rst
 atr_top     r12    final, GDS           -29.2     -0.06      -22.8/-26.6  0          15     n/a        56,365   atr_top_r12.rst
+atr_slice   r12a1  A1 final, GDS        -146.7    -14.01     n/a / 1.4    0          15     10,007     68,003   atr_slice_r12a1.rst
+atr_top     r13    final, GDS           -31.6     -0.82      -16.6/-6.8   0          0      8,504      59,739   atr_top_r13.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -83,7 +85,13 @@ figures on its final database, and that of top r11 the flow's own at
 global routing. The row of slice r11 gives the flow's own figures at
 global routing (stopped there), and that of slice r12 sign-off's on its
 final database (SIGNOFF PASS, commit 622754c), as does that of top r12
-(SIGNOFF FAIL).
+(SIGNOFF FAIL). Slice r12 was built again from the checkout on a new
+machine in a later session and repeated its sign-off figures. The row of
+slice r12a1 gives sign-off's figures of its third A1 mapping (DRC: the
+markers of judged rules; its second mapping read -114.2 ps), and that of
+top r13 sign-off's on its final database (SIGNOFF FAIL, 26 checks pass;
+cells are the core cells of its globally routed database, taps and
+spares included).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros
