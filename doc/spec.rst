@@ -592,9 +592,14 @@ are.
 
 Top run r1 measured -156.7 ps of setup slack from ``rst_n`` to the port
 registers of the far slices, because ``rst_n`` crosses the die through about
-nine buffers after its 470 ps budget. Either each slice's port registers take
-a local copy of the pin's reset through a balanced tree, or the ``rst_n``
-budget is shortened. Neither has been chosen yet.
+nine buffers after its 470 ps budget. Two remedies were proposed: a local
+copy of the pin's reset for each slice's port registers through a balanced
+tree, or a shorter ``rst_n`` budget. Neither was made. The budget stays at
+470 ps, and in the sign-off of top run r13 no setup miss starts at
+``rst_n``; the slices' reset pins, fed from the top's reset register, meet
+setup at SS by 99 to 145 ps. The flow's own estimate after the clock tree
+read -34.4 ps at ``u_slice0/rst_n`` on the same run, so it is pessimistic
+on these pins.
 
 Because the slices take the registered copy, a slice leaves reset at least one
 cycle after the top's ports do. A transfer presented to the top in the first

@@ -136,11 +136,15 @@ Checks passed                    22                 26
 6. Causes Read from the Reports
 ===============================
 
-* Setup: the ``setup_valid`` paths are met. The misses now start at the
-  slices' outputs (``quad_ready``) into the top's quad queues: the flow's
-  estimate at global routing was optimistic on slice-pin paths by 3 to
-  53 ps on r10 (Run Record Correlation, section 4), and these paths got
-  no margin.
+* Setup: the ``setup_valid`` paths are met. All 64 misses start at one
+  slice output, ``quad_ready[0]`` of slice 3 (35 endpoints), slice 0 (28)
+  and slice 1 (1), and end on the entry registers of the top's quad queue
+  of that slice: one late output reaches tens of data registers, the shape
+  of r10's ``shd_ready`` misses. The flow's estimate at global routing was
+  optimistic on slice-pin paths by 3 to 53 ps on r10 (Run Record
+  Correlation, section 4), and these paths got no margin. The slices'
+  reset pins meet setup by 99 to 145 ps, where the clock stage's estimate
+  read -34.4 ps at ``u_slice0/rst_n``.
 * Hold: the worst paths are top-internal (quad queue ``counted_q`` to
   ``arrival_q``), 16.6 ps short at SS after a 25 ps margin at global
   routing; the FF misses fell from 266 endpoints to 19.
