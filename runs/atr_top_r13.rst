@@ -164,5 +164,23 @@ Checks passed                    22                 26
 ``make top-ir RUN=r13 SLICE_RUN=r12`` passes: worst 0.695% on VDD (at
 register file ``u_flat_store.g_bank[2]``) and 0.642% on VSS against the
 top's 2.2% share, worst slice pin 0.152% (VDD) and 0.356% (VSS). The drop
-map is ``runs/r13_atr_top_ir.png``. Flat timing (``make flat-timing
-RUN=r13 SLICE_RUN=r12``) is in section 8 where its sessions ended.
+map is ``runs/r13_atr_top_ir.png``. The plan check of the top's final
+database passes (``PLAN CHECK PASS (atr_top)``: outline 1.600, channels
+10.03 um, utilization 56.5%, SLVT 7.1%, spares 2.76% within 18.9 um, all
+193 spare flops on chains and on clock leaves by its definition), run as
+``check_plan.tcl`` with ``PLAN_LEVEL=atr_top`` alone, because ``make
+check-plan RUN=r13`` looks for a slice of the same run name first.
+
+Flat timing (``make flat-timing RUN=r13 SLICE_RUN=r12``, both final
+netlists with sign-off's parasitics, every link timed in both modes)
+fails, as sign-off does, on:
+
+.. code-block:: text
+
+   flat timing: FAIL func/slow setup -22.5 ps (52 endpoints), func/slow hold -16.6 ps (21 endpoints), func/fast hold -8.7 ps (20 endpoints), shift/slow hold -16.6 ps (21 endpoints), shift/fast hold -8.7 ps (20 endpoints)
+
+The slice-to-top setup link reads -21.8 ps flat against sign-off's
+-31.6 ps through the slice's Liberty view. At FF the top-to-slice hold
+link reads -8.7 ps, which the top's sign-off, timing the slice by its
+view, does not show. Inside the slices setup is +9.0 ps at SS and hold
++24.1 ps at SS and +2.6 ps at FF.
