@@ -53,7 +53,7 @@ session were built from commit 64b11bc (top r13, flow of 1607a06) and from
   FAIL with 25 checks passed, equiv, rtl and bench among them; open are
   frozen (layer M1: the new V1 vias sit on M1; the own layer XOR finds
   181 M1 shapes of 0.033 um2 in all, front end and V0 equal), routing and
-  drc (corner spacing between routed and held wires, 20 and 11 markers),
+  drc (corner spacing between routed and held wires: 21 and 11 markers in the second mapping, 24 and 15 in the third),
   and setup at SS (-114.2 ps at best). The top's A1 has not run.
 - The ECO stage's held-wire routing now reaches a routed database: the
   splice reads the spliced DEF whole (`read_def -incremental` took no
@@ -97,13 +97,13 @@ measured result.
 | A1 grant and pop reserve (R13) | 200 ps | 224.2 ps (`make check-reserve`, extracted final database; r10: 235.3 ps) | slice r12 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,349 a slice (66,244 before the tree's hold cells; r8: 84,073), 59,739 top core cells at global routing (r12: 56,365 counted without taps and spares) | slice r12, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
-| A1 stepping | metal-only, equivalent, signed off | slice: 21 spares, routed with every other net held, equiv, rtl and bench pass; frozen M1 (V1 vias on M1), corner spacing (20 routing, 11 drc markers) and setup (-114.2 ps at SS) miss; top: not run | slice r12a1 | open |
+| A1 stepping | metal-only, equivalent, signed off | slice: 21 spares, routed with every other net held, equiv, rtl and bench pass; frozen M1 (V1 vias on M1), corner spacing (21 routing and 11 drc markers in the second mapping) and setup (-114.2 ps at SS in the second, -146.7 ps in the third) miss; top: not run | slice r12a1 | open |
 
 Open work, in order: the top's last misses on r13 (setup on the slices'
 `quad_ready` paths, hold inside the quad queues, the spare flops left on
 trunk nets of the tree, port skew) by an ECO round, once the held-wire
 routing keeps corner spacing against the held wires (the A1 slice showed
-20 such markers); the A1 slice's setup and M1 (its new V1 vias sit on
+21 to 24 such markers); the A1 slice's setup and M1 (its new V1 vias sit on
 M1); then the top's A1 on r13, the hand-off views and release 1.0.
 
 ## Using the repository
