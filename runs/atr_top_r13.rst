@@ -171,6 +171,10 @@ database passes (``PLAN CHECK PASS (atr_top)``: outline 1.600, channels
 ``check_plan.tcl`` with ``PLAN_LEVEL=atr_top`` alone, because ``make
 check-plan RUN=r13`` looks for a slice of the same run name first.
 
+The shift simulation (``make scan-sim RUN=r13 SLICE_RUN=r12
+STAGE=6_final``) passes through all four chains of both levels (top
+chains of 13,939 to 13,944 flops).
+
 Flat timing (``make flat-timing RUN=r13 SLICE_RUN=r12``, both final
 netlists with sign-off's parasitics, every link timed in both modes)
 fails, as sign-off does, on:
