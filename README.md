@@ -81,7 +81,7 @@ measured result.
 |---|---|---|---|---|
 | Setup at SS, 0.943 ns | slack at least 0 | slice r12: +2.6 ps at SS, met at every corner and in shift; top r13: -31.6 ps at SS on 64 endpoints (the slices' `quad_ready` outputs into the top's quad queues; r12: -29.2 ps on 9 from `setup_valid`, now met), output setup met, met in shift | slice r12, top r13 | slice met; top open (no ECO round on r13) |
 | Hold at SS and FF | slack at least 0 | slice r12: +19.1 ps at SS, +11.3 ps at TT, +1.6 ps at FF; top r13: -16.6 ps at SS (21), -7.1 ps at TT (13), -6.8 ps at FF (19), worst inside a quad queue (r12: -26.6 ps at FF on 266) | slice r12, top r13 | slice met; top open |
-| Scan shift, 100 MHz | timed in mode `shift` | slice met in shift; top hold as func; shift simulation (`make scan-sim RUN=r13 SLICE_RUN=r12 STAGE=6_final`, and on r12) passes through all four chains at both levels (slice chains of 2,991 and 2,992 flops, top chains of 13,939 to 13,944) | slice r12, top r12 | top hold open |
+| Scan shift, 100 MHz | timed in mode `shift` | slice met in shift; top hold as func; shift simulation (`make scan-sim RUN=r13 SLICE_RUN=r12 STAGE=6_final`, and on r12) passes through all four chains at both levels (slice chains of 2,991 and 2,992 flops, top chains of 13,939 to 13,944) | slice r12, top r13 | top hold open |
 | Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; slice port skew 34.0 ps; top port skew 65.5 ps at SS on 31 of 3,099 port registers against 47.2 ps (worst `g_slice_path[0].u_shd_buffer.entry0_selected[132]`, early), 51.2 ps at TT on 1 spare flop (r12: 67.7 ps on 54) | slice r12, top r13 | slice met; top skew open |
 | Sustained rate | wave_cycles x LANES at most 384 | 48 x 8 = 384 on every slice | bench `+test=workload` | met |
 | Twelve-component window | complete within 20 cycles | last write in cycle 19 with A0 traffic, and at most 19 in the unit tests' A1 modes (their force is now applied at every falling edge); on the A1 RTL the arbiter's unit bench under the worst read pattern withholds one read in four and the window assertion holds | slice assertion, `tests/unit/slice`, `make a1-bench` | met in simulation |
