@@ -55,7 +55,28 @@ if {$unrouted} {
 }
 
 filler_placement $::env(FILL_CELLS)
+
+# A design read from DEF has no global connection rules, and its supply
+# pins are joined only where the DEF's special nets name them with a
+# wildcard (top run r13e's first splice left 774,082 supply pins open,
+# which sign-off's grid item found). The grid's rules are set again, and
+# any supply pin left open stops the round.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+puts $report "supply pins on no net after global_connect: $open_supplies"
+if {$open_supplies} {
+  close $report
+  error "ECO: $open_supplies supply pins are on no net after the splice"
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
