@@ -50,3 +50,32 @@ the 100 new, resized or moved cells. Detailed routing took 808 s, from
 1,445 markers to 236, 141, 7, 7 and 0. The splice compared every other
 net with r13's: 60,048 unchanged, none changed. The final stage wrote
 59,813 core cells and the GDS.
+
+The first splice read the design from the spliced DEF without the grid's
+global connection rules, and sign-off's grid item then found 774,082
+supply pins on no net. The splice now sets the rules again and stops on
+any open supply pin (commit 4efe642); it was run again on the same routed
+nets (``make top-eco RUN=r13 ECO_RUN=r13e SLICE_RUN=r12 THREADS=8
+ECO_START=splice``, 0 open supply pins) before the sign-off below.
+
+4. Sign-Off
+===========
+
+``signoff run signoff/atr_top.toml -D run=r13e -D slice_run=r12 -j 14
+--out build/signoff/atr_top_r13e``. As far as it had run when this record
+was written:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.027792 ns (at least 0), setup_data[1] to u_ingest.ring_q[0]$_SDFFE_PN0P_/D; 4 of 16994 endpoints miss
+   fail port_skew/func/SS/clk: 0.064993 ns (at most 0.04715), g_slice_path[0].u_shd_buffer.entry0_selected[132]$_SDFFE_PN1P_/CLK at 0.4636, mean 0.5286; 31 of 3099 port registers over
+   fail port_skew/func/TT/clk: 0.051128 ns (at most 0.04715), spare_150_flop/CLK at 0.4464, mean 0.3953; 1 of 3099 port registers over
+
+Hold passes at every corner in both modes (r13: -16.6 ps at SS on 21),
+the quad_ready setup misses are gone (r13: -31.6 ps on 64), and clock
+slew passes (r13: 85.5 ps on 6 pins). grid, electrical, lvs, ir, macros,
+gatesim, equiv and rtl pass. The four setup misses are new: the path from
+``setup_data[1]`` runs through two HB4 hold cells (113 and 83 ps) that
+the round's hold repair put on the input path at a setup margin of 0
+(``flow/common/eco.tcl``), where the round's own figure after repair was
++3.8 ps at SS; the difference to sign-off's -27.8 ps was not traced.
