@@ -44,6 +44,18 @@ session were built from commit 64b11bc (top r13, flow of 1607a06) and from
   at global routing, and 100 ps more setup margin in the flow on the 32
   endpoints after `setup_valid` (r12's setup misses, now met). The own
   top IR check passes (0.695%).
+- Top run r13e is the first ECO round to reach a routed top
+  (`runs/atr_top_r13e.rst`, `make top-eco RUN=r13 ECO_RUN=r13e
+  SLICE_RUN=r12 THREADS=8`, commits 88cec5e and 4efe642): on sign-off's
+  parasitics it repaired setup to +3.8 ps at SS and hold to +5.0 ps at FF
+  with 14 cells changed, two clock leaf repeaters and 74 new nets; 615
+  nets were routed with 59,979 held, to 0 markers in 808 s, and the other
+  60,048 nets are unchanged. Its sign-off (`--out
+  build/signoff/atr_top_r13e`), as far as it had run when this was
+  written: hold met at every corner, clock slew met, setup -27.8 ps at SS
+  on 4 endpoints through the round's own hold cells on `setup_data[1]`,
+  port skew 65.0 ps on 31; grid, electrical, lvs, ir, macros, equiv and
+  rtl pass; routing, drc and levels had not ended.
 - Top run r12 (commit 622754c, on slice r12's clock-tree views) ended in
   SIGNOFF FAIL with 22 checks passed (`runs/atr_top_r12.rst`).
 - Stepping A1 of the slice (run r12a1, `runs/atr_slice_r12a1.rst`) is
