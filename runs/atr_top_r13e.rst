@@ -62,8 +62,15 @@ ECO_START=splice``, 0 open supply pins) before the sign-off below.
 ===========
 
 ``signoff run signoff/atr_top.toml -D run=r13e -D slice_run=r12 -j 14
---out build/signoff/atr_top_r13e``. As far as it had run when this record
-was written:
+--out build/signoff/atr_top_r13e``. It ended in:
+
+.. code-block:: text
+
+   SIGNOFF FAIL atr_top (not signed off): 24 passed; failed: routing, drc; open: slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt, faults
+   fail rules/Corner_Spacing/M2: 71 ..., Corner_Spacing/M3: 47, Corner_Spacing/M4: 1, Lef58EolKeepOut/M2: 9, Lef58EolKeepOut/M4: 6 (and more items of routing)
+   fail rule/M2.S.6: 41, rule/M3.S.6: 44 of 'Min. corner-to-corner spacing ...: 20nm', rule/M4.S.2: 4 (drc, on the deck's 585 windows)
+
+The timing and clock items:
 
 .. code-block:: text
 
@@ -79,3 +86,23 @@ gatesim, equiv and rtl pass. The four setup misses are new: the path from
 the round's hold repair put on the input path at a setup margin of 0
 (``flow/common/eco.tcl``), where the round's own figure after repair was
 +3.8 ps at SS; the difference to sign-off's -27.8 ps was not traced.
+
+Routing and drc fail where r13 passed: the markers lie between a routed
+net and a held one, as on the A1 slice (Run atr_slice r12a1): the router
+holds the other nets as special wiring and does not keep corner spacing
+or the end-of-line keep-out against them. With 615 routed nets the top
+shows 119 corner-spacing markers in the routing check and 89 markers of
+judged rules in the deck's windows. Top run r13 therefore stays the top's
+reference database: it passes routing and drc and misses only timing and
+clocks; r13e shows that the round's repairs close hold and clock slew.
+
+5. Open
+=======
+
+* Held-wire routing must keep corner spacing and end-of-line rules
+  against the held wires (or a last routing pass must repair those
+  neighbours) before a round can replace r13.
+* The round's hold repair runs at a setup margin of 0 (``eco.tcl``) and
+  put 196 ps of hold cells on an input path that sign-off then read at
+  -27.8 ps.
+* Port skew (31 registers) is not addressed by the round.

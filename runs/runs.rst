@@ -65,6 +65,7 @@ atr_slice   r12    final, GDS, PASS     2.6       0.0        19.1 / 1.6   0     
 atr_top     r12    final, GDS           -29.2     -0.06      -22.8/-26.6  0          15     n/a        56,365   atr_top_r12.rst
 atr_slice   r12a1  A1 final, GDS        -146.7    -14.01     n/a / 1.4    0          15     10,007     68,003   atr_slice_r12a1.rst
 atr_top     r13    final, GDS           -31.6     -0.82      -16.6/-6.8   0          0      8,504      59,739   atr_top_r13.rst
+atr_top     r13e   ECO final, GDS       -27.8     -0.06      met          0          89     n/a        59,813   atr_top_r13e.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -91,7 +92,9 @@ slice r12a1 gives sign-off's figures of its third A1 mapping (DRC: the
 markers of judged rules; its second mapping read -114.2 ps), and that of
 top r13 sign-off's on its final database (SIGNOFF FAIL, 26 checks pass;
 cells are the core cells of its globally routed database, taps and
-spares included).
+spares included). The row of top r13e gives sign-off's figures after the
+ECO round on r13 (DRC: markers of judged rules between routed and held
+wires; cells after the round).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

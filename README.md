@@ -52,10 +52,12 @@ session were built from commit 64b11bc (top r13, flow of 1607a06) and from
   nets were routed with 59,979 held, to 0 markers in 808 s, and the other
   60,048 nets are unchanged. Its sign-off (`--out
   build/signoff/atr_top_r13e`), as far as it had run when this was
-  written: hold met at every corner, clock slew met, setup -27.8 ps at SS
-  on 4 endpoints through the round's own hold cells on `setup_data[1]`,
-  port skew 65.0 ps on 31; grid, electrical, lvs, ir, macros, equiv and
-  rtl pass; routing, drc and levels had not ended.
+  ended in SIGNOFF FAIL with 24 checks passed: hold met at every corner,
+  clock slew met, setup -27.8 ps at SS on 4 endpoints through the round's
+  own hold cells on `setup_data[1]`, port skew 65.0 ps on 31; routing
+  (119 corner-spacing and 15 end-of-line markers) and drc (89 markers)
+  fail between routed and held wires, as on the A1 slice. Top run r13
+  stays the top's reference database.
 - Top run r12 (commit 622754c, on slice r12's clock-tree views) ended in
   SIGNOFF FAIL with 22 checks passed (`runs/atr_top_r12.rst`).
 - Stepping A1 of the slice (run r12a1, `runs/atr_slice_r12a1.rst`) is
@@ -92,7 +94,7 @@ measured result.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS, 0.943 ns | slack at least 0 | slice r12: +2.6 ps at SS, met at every corner and in shift; top r13: -31.6 ps at SS on 64 endpoints (the slices' `quad_ready` outputs into the top's quad queues; r12: -29.2 ps on 9 from `setup_valid`, now met), output setup met, met in shift ; after the ECO round r13e: -27.8 ps on 4 (through the round's hold cells on `setup_data[1]`) | slice r12, top r13, r13e | slice met; top open |
-| Hold at SS and FF | slack at least 0 | slice r12: +19.1 ps at SS, +11.3 ps at TT, +1.6 ps at FF; top r13: -16.6 ps at SS (21), -7.1 ps at TT (13), -6.8 ps at FF (19), worst inside a quad queue (r12: -26.6 ps at FF on 266) ; after the ECO round r13e: met at every corner | slice r12, top r13, r13e | met in r13e (routing and drc of r13e not ended) |
+| Hold at SS and FF | slack at least 0 | slice r12: +19.1 ps at SS, +11.3 ps at TT, +1.6 ps at FF; top r13: -16.6 ps at SS (21), -7.1 ps at TT (13), -6.8 ps at FF (19), worst inside a quad queue (r12: -26.6 ps at FF on 266) ; after the ECO round r13e: met at every corner, but r13e fails routing and drc | slice r12, top r13, r13e | slice met; top open |
 | Scan shift, 100 MHz | timed in mode `shift` | slice met in shift; top hold as func; shift simulation (`make scan-sim RUN=r13 SLICE_RUN=r12 STAGE=6_final`, and on r12) passes through all four chains at both levels (slice chains of 2,991 and 2,992 flops, top chains of 13,939 to 13,944) | slice r12, top r13 | top hold open |
 | Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; slice port skew 34.0 ps; top port skew 65.5 ps at SS on 31 of 3,099 port registers against 47.2 ps (worst `g_slice_path[0].u_shd_buffer.entry0_selected[132]`, early), 51.2 ps at TT on 1 spare flop (r12: 67.7 ps on 54) | slice r12, top r13 | slice met; top skew open |
 | Sustained rate | wave_cycles x LANES at most 384 | 48 x 8 = 384 on every slice | bench `+test=workload` | met |
@@ -104,7 +106,7 @@ measured result.
 | Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.99%, 10.9 um; top 2.76%, 18.9 um; all spare flops on chains and on buffer-driven clock nets (plan check; one top spare flop hangs on a trunk net, see Clock slew) | slice r12, top r13 | met |
 | Flat timing | both levels flat, every link, both modes | top r13 on slice r12 (`make flat-timing RUN=r13 SLICE_RUN=r12`): FAIL, setup -22.5 ps at SS (slice-to-top, the `quad_ready` paths), hold -16.6 ps at SS inside the top and -8.7 ps at FF on a top-to-slice link; inside the slices setup +9.0 ps, hold +2.6 ps at FF | top r13, slice r12 | open |
 | Static IR drop | 0.8% slice, 2.2% top | slice r12 0.51%; top r13: sign-off's ir item passes, and the own check (`make top-ir RUN=r13 SLICE_RUN=r12`, each slice drawn over its M7 pins) reads 0.695% on VDD and 0.642% on VSS, worst at a register file, worst slice pin 0.356% (`runs/r13_atr_top_ir.png`) | slice r12, top r13 | met |
-| Clock slew | 60 ps at TT | slice r12 45.1 ps; top r13 85.5 ps on 6 of 7,902 pins, worst a spare flop on a trunk net of the tree (r12: 61.3 ps on 7) ; after the ECO round r13e: met | slice r12, top r13, r13e | met in r13e |
+| Clock slew | 60 ps at TT | slice r12 45.1 ps; top r13 85.5 ps on 6 of 7,902 pins, worst a spare flop on a trunk net of the tree (r12: 61.3 ps on 7) ; after the ECO round r13e: met, but r13e fails routing and drc | slice r12, top r13, r13e | slice met; top open |
 | DRC, LVS, GDS | clean | sign-off's drc (judged rules, on the deck's sampled windows) and lvs (metal traced to cell pins; the kit has no LVS deck) pass at both levels; top r12's 15 V7.AUX.1 markers are gone with the grid via clean-up | slice r12, top r13 | met |
 | A1 grant and pop reserve (R13) | 200 ps | 224.2 ps (`make check-reserve`, extracted final database; r10: 235.3 ps) | slice r12 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,349 a slice (66,244 before the tree's hold cells; r8: 84,073), 59,739 top core cells at global routing (r12: 56,365 counted without taps and spares) | slice r12, top r13 | far over the plan |
