@@ -51,8 +51,7 @@ session were built from commit 64b11bc (top r13, flow of 1607a06) and from
   with 14 cells changed, two clock leaf repeaters and 74 new nets; 615
   nets were routed with 59,979 held, to 0 markers in 808 s, and the other
   60,048 nets are unchanged. Its sign-off (`--out
-  build/signoff/atr_top_r13e`), as far as it had run when this was
-  ended in SIGNOFF FAIL with 24 checks passed: hold met at every corner,
+  build/signoff/atr_top_r13e`) ended in SIGNOFF FAIL with 24 checks passed: hold met at every corner,
   clock slew met, setup -27.8 ps at SS on 4 endpoints through the round's
   own hold cells on `setup_data[1]`, port skew 65.0 ps on 31; routing
   (119 corner-spacing and 15 end-of-line markers) and drc (89 markers)
@@ -113,11 +112,11 @@ measured result.
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
 | A1 stepping | metal-only, equivalent, signed off | slice: 21 spares, routed with every other net held, equiv, rtl and bench pass; frozen M1 (V1 vias on M1), corner spacing (21 routing and 11 drc markers in the second mapping) and setup (-114.2 ps at SS in the second, -146.7 ps in the third) miss; top: not run | slice r12a1 | open |
 
-Open work, in order: the top's last misses on r13 (setup on the slices'
-`quad_ready` paths, hold inside the quad queues, the spare flops left on
-trunk nets of the tree, port skew) by an ECO round, once the held-wire
-routing keeps corner spacing against the held wires (the A1 slice showed
-21 to 24 such markers); the A1 slice's setup and M1 (its new V1 vias sit on
+Open work, in order: held-wire ECO routing that keeps corner spacing and
+end-of-line rules against the held wires (r13e: 119 markers; A1 slice:
+21 to 24), then the top's ECO round again on r13 with the hold repair
+kept off the setup margin (r13e closed hold and clock slew, and broke 4
+input paths); the spare flops left on trunk nets of the tree; port skew; the A1 slice's setup and M1 (its new V1 vias sit on
 M1); then the top's A1 on r13, the hand-off views and release 1.0.
 
 ## Using the repository
