@@ -206,6 +206,15 @@ ECO_CLOCK_SLEW  ?= 55
 ECO_SLEW_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 10
+# Setup slack that hold repair must leave: run r13e's round read its own
+# hold cells' path 31 ps better than sign-off did once it was routed
+ECO_HOLD_SETUP_MARGIN ?= 30
+# Port registers are brought within the port skew limit less this (ps)
+ECO_SKEW_MARGIN ?= 10
+# Repair passes after the changed nets' routing (eco_hold.tcl)
+ECO_FIX_PASSES ?= 4
+# File of nets to route again whole (the nets of a sign-off's routing markers)
+ECO_RELEASE ?=
 ECO_MAX_PINS    ?= 0
 # ECO_START=route starts again at the routing of the changed nets, and
 # ECO_START=splice at taking them into the repaired database
@@ -218,7 +227,9 @@ eco_args = ECO_IN=$(CURDIR)/build/$(1)/$(RUN)/results/asap7/$(1)/base/5_route.od
         ECO_REPORT=$(CURDIR)/build/$(1)/$(ECO_RUN)/eco.txt \
         ECO_REROUTE=$(wildcard $(CURDIR)/flow/$(1)/eco_reroute.txt) \
         ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-        ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_PINS=$(ECO_MAX_PINS)
+        ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_PINS=$(ECO_MAX_PINS) \
+        ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) \
+        ECO_FIX_PASSES=$(ECO_FIX_PASSES) ECO_RELEASE=$(if $(ECO_RELEASE),$(abspath $(ECO_RELEASE)))
 # Three sessions, so that the scratch routing has the memory to itself:
 # repairs (eco.tcl), routing of the changed nets (eco_hold.tcl) and the
 # splice (eco.tcl with ECO_START=splice), then finish and GDS.

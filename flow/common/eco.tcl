@@ -17,6 +17,9 @@
 #                 the repairs wrote (ECO_OUT with _pre before .odb) and take
 #                 in the nets that eco_hold.py routed (eco_route.tcl)
 #   ECO_SETUP_MARGIN  setup repair margin (ps); empty skips setup repair
+#   ECO_HOLD_SETUP_MARGIN  setup slack (ps) that hold repair must leave
+#   ECO_SKEW_MARGIN   port skew repair margin (ps); empty skips it
+#   ECO_RELEASE   optional file of net names routed again whole
 #
 # The round: the three corners are read with sign-off's parasitics, fill is
 # taken out, the edits and the resizer's slew and hold repair run, only new
@@ -157,6 +160,18 @@ proc eco_sta_name {name} { return [clock_slew_sta_name $name] }
 clock_slew_repeaters $::env(ECO_CLOCK_SLEW) typ $::env(CTS_BUF_LIST) eco_clkrep $report
 eco_figures clock
 
+# Port registers whose clock arrives more than the specification's port
+# skew (5% of the period) less ECO_SKEW_MARGIN (ps) ahead of the mean get
+# a delay step on their leaf (flow/common/port_skew.tcl); empty skips it.
+if {[info exists ::env(ECO_SKEW_MARGIN)] && $::env(ECO_SKEW_MARGIN) ne ""} {
+  source $eco_dir/clock_ports.tcl
+  source $eco_dir/port_skew.tcl
+  set skew_limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
+  port_skew_repair [port_skew_registers] $skew_limit $::env(ECO_SKEW_MARGIN) \
+    BUFx2_ASAP7_75t_L $report
+  eco_figures skew
+}
+
 # Nets of more than ECO_MAX_PINS pins (0: no limit) keep their wires and
 # their cells: a whole-net reroute of a large net among finished
 # neighbours is the slowest part of the round.
@@ -184,8 +199,10 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
     -max_buffer_percent 2 -verbose
   eco_figures setup
 }
-# Hold with the flow's margin; setup may not get worse than its margin
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+# Hold with the flow's margin; setup may not fall below ECO_HOLD_SETUP_MARGIN
+# (ps). At 0, run r13e's hold cells on setup_data[1] left +3.8 ps here and
+# -27.8 ps in sign-off once routed.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
   -max_buffer_percent 5 -verbose
 eco_figures repair
 
@@ -281,6 +298,23 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
       puts $report "pin $name: wires of [$net getName] destroyed (ECO_REROUTE)"
     }
   }
+}
+# Nets named in a file (ECO_RELEASE, a name a line): routed again whole, as
+# the nets of a sign-off's routing markers on the round's input
+if {[info exists ::env(ECO_RELEASE)] && $::env(ECO_RELEASE) ne ""} {
+  set f [open $::env(ECO_RELEASE)]
+  set wanted [lsearch -all -inline -not [split [string trim [read $f]] "\n"] {}]
+  close $f
+  set released 0
+  foreach name $wanted {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO: no net $name (ECO_RELEASE)" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  puts $report "nets routed again from ECO_RELEASE: $released of [llength $wanted]"
 }
 flush $report
 

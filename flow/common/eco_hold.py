@@ -18,6 +18,9 @@ import time
 import odb
 import openroad
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import wire_shapes  # noqa: E402
+
 
 def setting(name):
     value = os.environ.get(name, "")
@@ -99,25 +102,6 @@ def over_changed_cell(layer, x0, y0, x1, y1):
     return False
 
 
-def wire_shapes(wire):
-    """Each shape of a routed wire: ('via', via, x, y) or ('rect', layer, box)."""
-    found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                x, y = box.getViaXY()
-                found.append(("via", box.getTechVia() or box.getVia(), x, y, box))
-            else:
-                found.append(("rect", box.getTechLayer(), box.xMin(), box.yMin(),
-                              box.xMax(), box.yMax()))
-    return found
-
-
 def touches_changed_cell(found):
     for item in found:
         if item[0] == "rect":
@@ -140,6 +124,13 @@ released = []
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"ECO hold: {len(missing)} nets to route not in the DEF, first {missing[0]}")
+# A repair pass (eco_hold.tcl) starts from a spliced design, in which the
+# nets to route again still have their wires
+if os.environ.get("ECO_HOLD_DESTROY", "") == "1":
+    for name in changed:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
         continue
