@@ -8,7 +8,10 @@
 # against those wires but not corner spacing or end-of-line rules: top run
 # r13e's round ended with 0 router markers, and sign-off's routing item then
 # found 119 corner-spacing and 19 end-of-line markers, each between a new
-# wire and a held one. This session reads the spliced design, in which
+# wire and a held one. The router's check gives no corner marker where a
+# corner lies on a fixed shape (in tests/cases/eco_check_corner.def, a pin
+# on the facing end hid the marker), and held wires are fixed shapes in
+# the scratch session. This session reads the spliced design, in which
 # every net is ordinary routing again, runs the router's rule check
 # (drt::check_drc) in windows around the new wires, and writes the signal
 # nets of every marker. eco_hold.tcl routes those nets again, both sides
