@@ -79,6 +79,21 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # The input's wires, against which the round's other nets are compared
 write_def [file rootname $::env(ECO_OUT)]_in.def
 
+# Sign-off's extraction first, then the SDC, as sign-off reads them: the
+# SDC takes its port budgets' reference register (at_mean_arrival) from
+# the extracted clock tree. Read before the parasitics (run r13f's repair
+# session), it took a register whose late arrival at SS lay 17.5 ps before
+# sign-off's, so that the round saw hold misses on setup_data that sign-off
+# does not have and setup slack that sign-off does not have: its hold cells
+# there left +3.8 ps of setup in run r13e and -27.8 ps in sign-off.
+foreach {corner file} {slow SS fast FF typ TT} {
+  set spef $::env(ECO_SPEF_DIR)/$file.spef
+  if {![file exists $spef]} {
+    error "ECO: no parasitics $spef (run signoff on the source run first)"
+  }
+  read_spef -corner $corner $spef
+}
+
 # The SDC as the flow reads it after the tree: budgets from the mean clock
 # arrival, scan_en free so that shift paths get hold repair too
 set ::clock_tree_built 1
@@ -89,14 +104,6 @@ set_propagated_clock [all_clocks]
 # its pins get no hold buffers here. Left timed, its whole tree would be
 # buffered and rerouted.
 set_false_path -from [get_ports scan_en]
-
-foreach {corner file} {slow SS fast FF typ TT} {
-  set spef $::env(ECO_SPEF_DIR)/$file.spef
-  if {![file exists $spef]} {
-    error "ECO: no parasitics $spef (run signoff on the source run first)"
-  }
-  read_spef -corner $corner $spef
-}
 
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
