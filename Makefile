@@ -260,8 +260,9 @@ top-eco:
 # ----------------------------------------------------------------------------
 .PHONY: check-plan check-reserve scan-sim xstate flat-timing early ci ci-flow signoff views bumps
 
+# The slice of SLICE_RUN (default RUN) and the top of RUN, where it exists
 check-plan:
-	PLAN_LEVEL=atr_slice PLAN_ODB=$(SLICE_RESULTS)/$(STAGE).odb PLAN_STAGE=$(STAGE) PLAN_CASE=$(CASE) PROJECT=$(CURDIR) \
+	PLAN_LEVEL=atr_slice PLAN_ODB=$(SLICE_FINAL)/$(STAGE).odb PLAN_STAGE=$(STAGE) PLAN_CASE=$(CASE) PROJECT=$(CURDIR) \
 	  openroad -no_init -exit -threads $(THREADS) flow/common/check_plan.tcl
 	$(if $(wildcard $(TOP_RESULTS)/$(STAGE).odb), \
 	  PLAN_LEVEL=atr_top PLAN_ODB=$(TOP_RESULTS)/$(STAGE).odb PLAN_STAGE=$(STAGE) PROJECT=$(CURDIR) \
@@ -363,23 +364,24 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Both levels from the checkout to GDS, the sign-off command on each, then
 # the project's own checks. It takes hours and runs outside CI.
-# The slice's final views come from its ECO run, RUN plus 'e'.
+# The slice signs off as routed (run r12) and the top reads its final
+# views; the top's ECO round on sign-off's extraction (RUN plus 'e') is its
+# last stage, and every check of the top reads that run.
 signoff:
 	$(MAKE) slice-final RUN=$(RUN) THREADS=$(THREADS)
-	$(MAKE) slice-eco RUN=$(RUN) ECO_RUN=$(RUN)e THREADS=$(THREADS)
-	$(MAKE) slice-views-only RUN=$(RUN)e THREADS=$(THREADS)
-	$(MAKE) top-final RUN=$(RUN) SLICE_RUN=$(RUN)e THREADS=$(THREADS)
-	$(MAKE) bumps RUN=$(RUN)
+	$(MAKE) slice-views-only RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) top-final RUN=$(RUN) SLICE_RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) top-eco RUN=$(RUN) ECO_RUN=$(RUN)e SLICE_RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) bumps RUN=$(RUN)e
 	status=0; \
-	signoff run signoff/atr_slice.toml -D run=$(RUN)e || status=1; \
-	signoff run signoff/atr_top.toml -D run=$(RUN) -D slice_run=$(RUN)e || status=1; \
-	$(MAKE) check-plan RUN=$(RUN)e STAGE=6_final || status=1; \
-	$(MAKE) check-plan RUN=$(RUN) STAGE=6_final || status=1; \
-	$(MAKE) check-reserve RUN=$(RUN)e STAGE=6_final || status=1; \
-	$(MAKE) scan-sim RUN=$(RUN) SLICE_RUN=$(RUN)e STAGE=6_final THREADS=4 || status=1; \
+	signoff run signoff/atr_slice.toml -D run=$(RUN) || status=1; \
+	signoff run signoff/atr_top.toml -D run=$(RUN)e -D slice_run=$(RUN) || status=1; \
+	$(MAKE) check-plan RUN=$(RUN)e SLICE_RUN=$(RUN) STAGE=6_final || status=1; \
+	$(MAKE) check-reserve RUN=$(RUN) STAGE=6_final || status=1; \
+	$(MAKE) scan-sim RUN=$(RUN)e SLICE_RUN=$(RUN) STAGE=6_final THREADS=4 || status=1; \
 	$(MAKE) xstate || status=1; \
-	$(MAKE) flat-timing RUN=$(RUN) SLICE_RUN=$(RUN)e || status=1; \
-	$(MAKE) top-ir RUN=$(RUN) SLICE_RUN=$(RUN)e THREADS=2 || status=1; \
+	$(MAKE) flat-timing RUN=$(RUN)e SLICE_RUN=$(RUN) || status=1; \
+	$(MAKE) top-ir RUN=$(RUN)e SLICE_RUN=$(RUN) THREADS=2 || status=1; \
 	exit $$status
 
 # Top IR drop with each slice drawn over its M7 supply pins. It reads
