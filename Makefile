@@ -215,6 +215,13 @@ ECO_SKEW_MARGIN ?= 10
 ECO_FIX_PASSES ?= 4
 # File of nets to route again whole (the nets of a sign-off's routing markers)
 ECO_RELEASE ?=
+# ECO_ROUTE=held routes the changed nets with every other wire held
+# (eco_hold.tcl, then the splice); ECO_ROUTE=full routes every net again on
+# its guides (eco_full_route.tcl), for a stepping whose frozen table allows
+# it. The top's A0 round takes full: held routing left 119 corner-spacing
+# markers between new and held wires (run r13e), and its repair passes
+# did not converge on the A1 slice (r12a1).
+ECO_ROUTE ?= held
 ECO_MAX_PINS    ?= 0
 # ECO_START=route starts again at the routing of the changed nets, and
 # ECO_START=splice at taking them into the repaired database
@@ -244,14 +251,18 @@ eco = $(if $(filter repair,$(ECO_START)), \
           -o -name '$(1).lef' -o -name '$(1)_*.lib' -o -name '$(1)_clock_*.txt' \) -delete && \
         $(call eco_session,$(1),eco,5_eco,repair) &&) \
       $(if $(filter pre,$(ECO_STOP)),true, \
-        $(if $(filter splice,$(ECO_START)),,$(call eco_session,$(1),eco_hold,5_eco_hold,route) &&) \
-        $(call eco_session,$(1),eco,5_eco_splice,splice) && \
+        $(if $(filter full,$(ECO_ROUTE)), \
+          $(call eco_session,$(1),eco_full_route,5_eco_route,route) &&, \
+          $(if $(filter splice,$(ECO_START)),,$(call eco_session,$(1),eco_hold,5_eco_hold,route) &&) \
+          $(call eco_session,$(1),eco,5_eco_splice,splice) &&) \
         $(call orfs,$(1),$(ECO_RUN)) do-finish do-gds)
 
 .PHONY: slice-eco top-eco
 slice-eco:
 	$(call eco,atr_slice)
 
+# The top's A0 round routes every net again (ECO_ROUTE above)
+top-eco: ECO_ROUTE = full
 top-eco:
 	$(call eco,atr_top)
 
