@@ -47,8 +47,8 @@ flush $report
 set started [clock seconds]
 set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
 file delete -force $drc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 5 -verbose 1
 set markers 0
 if {[file exists $drc]} {
