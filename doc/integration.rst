@@ -11,9 +11,11 @@ Calistoga-ATR Chip Integration Notes
 
 Calistoga-ATR is the pixel attribute router of one shader engine, and the chip
 holds eight copies, one per engine. Each copy is the hard block ``atr_top``, a
-675.648 um by 422.28 um outline (1.6:1, top run r10). It holds four copies of
-the hardened slice ``atr_slice``, each 158.166 um by 236.25 um (slice run r8),
-in one row along its north edge. The block takes primitive setup data on one
+675.648 um by 422.28 um outline (1.6:1, top run r13). It holds four copies of
+the hardened slice ``atr_slice``, each 158.166 um by 236.25 um (slice run r12),
+in one row along its north edge. The slices are placed in R0 at x = 6.48,
+174.672, 342.864 and 511.056 um and y = 184.95 um, so the channels between
+them are 10.03 um wide. The block takes primitive setup data on one
 256-bit stream and quads from the rasterizer, and sends 32-lane attribute
 waves to the four quarters of its shader array. Every pin is on the south
 edge, and the block is placed with that edge toward setup, the rasterizer and
@@ -22,9 +24,10 @@ the shader array.
 The ports, formats and ordering rules are specified in the *Calistoga-ATR
 Interface Specification*, and the design, floorplan and clocking in the
 *Calistoga-ATR Specification*. This note lists what the chip must provide and
-what it receives. The block is not signed off yet (section 10), and the
-views described here are those of the last complete builds, top run r10 on
-slice run r8.
+what it receives. Its figures come from the latest databases, slice run
+r12, which signs off, and top run r13 on it, which is routed but does not
+sign off (section 10). The hand-off views have not been written from these
+two runs yet (section 8).
 
 2. Neighbours
 =============
@@ -108,10 +111,13 @@ away from that mean shifts the budget by the difference, which the chip must
 take from its own share. The handed SDC names one reference register for
 all three corners (section 8.2).
 
-The port registers of top run r10 are clocked within 84.3 ps of the mean at
-SS (31 of 1,836 port registers beyond the 47.2 ps that the port skew check
-allows), and the chip should allow for that spread until it is repaired
-(section 10).
+In the sign-off of top run r13 the port registers are clocked within
+65.5 ps of the mean at SS, and 31 of the top's 3,099 port registers lie
+beyond the 47.2 ps that the port skew check allows. The worst of them is a
+shader port register that is clocked 65.5 ps ahead of the mean. At TT one
+spare flop on a chain that ends at a port is clocked 51.2 ps after the mean,
+and at FF every port register lies within 45.0 ps. The chip should allow
+for that spread until it is repaired (section 10).
 
 3. Clock and Reset
 ==================
@@ -121,26 +127,27 @@ allows), and the chip should allow for that spread until it is repaired
 
 The block has one clock, ``clk``, at 1.06 GHz (0.943 ns) in ``func`` mode and
 100 MHz in ``shift`` mode, and no asynchronous input. Setup timing is checked
-at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold timing at SS and FF
-with 8 ps. The chip's tree should balance its registers on the block's
-interfaces against the block's mean register clock arrival. The following
-table gives it for top run r10 on slice run r8, measured by the views of
-section 8 with sign-off's extraction. Sign-off of top run r10 reads the same
-means at SS, TT and FF in its port skew check.
+at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold timing at SS, TT
+and FF with 8 ps. The chip's tree should balance its registers on the
+block's interfaces against the block's mean register clock arrival. The
+following table gives it for top run r13 on slice run r12.
 
-======= ============================== ============================
-Corner  Mean clock arrival, top (ps)   Slice insertion delay (ps)
-======= ============================== ============================
-SS      529.8                          261.4
-TT      398.7                          197.1
-FF      325.2                          160.7
-======= ============================== ============================
+======= ================================ ================================
+Corner  Mean clock arrival, top r13 (ps) Slice insertion delay, r12 (ps)
+======= ================================ ================================
+SS      528.5                            257.0
+TT      395.2                            193.0
+FF      320.2                            156.9
+======= ================================ ================================
 
-The top's figure is the mean over its own 7,821 registers, from ``clk`` at
-the top's pin. The slice's figure is the mean over its registers from its own
-``clk`` pin, written by the flow with the slice's timing views (slice run r8,
-section 6). The top's tree is balanced against the slice's insertion delay
-in those views.
+The top's figure is the mean over its own registers, from ``clk`` at the
+top's pin, as the port skew check of top run r13's sign-off reads it on
+sign-off's extraction. The views of section 8 write this mean into
+``atr_top_clock.txt``, and they have not been written for top run r13. The
+slice's figure is the mean over its registers from its own ``clk`` pin,
+written by the flow with the slice's timing views (slice run r12, section
+6). The top's tree is balanced against the slice's insertion delay in those
+views.
 
 3.2 Reset
 ---------
@@ -160,8 +167,11 @@ so the setup unit and the rasterizer need no idle cycle after reset.
 
 The ready and valid registers of every port take ``rst_n`` directly, and the
 top sends each slice a registered copy. ``rst_n`` has the 470 ps budget of
-section 2.4. In the sign-off of top run r10 its worst setup slack is
-+51.2 ps at SS and its worst hold slack +7.0 ps at FF, in ``func`` mode.
+section 2.4. In the sign-off of top run r13, the endpoints whose worst
+path starts at ``rst_n`` (10 in setup and 12 in hold) have a worst setup
+slack of +56.6 ps at SS and a worst hold slack of +24.4 ps at SS and
++17.7 ps at FF, in ``func`` mode. Paths from ``rst_n`` to endpoints whose
+worst path starts elsewhere are not reported on their own.
 
 4. Scan
 =======
@@ -172,18 +182,22 @@ their test enable. ``scan_en`` must be low in ``func`` mode. Shift runs at
 runs from ``scan_in[i]`` through chain i of ``u_slice0``, ``u_slice1``,
 ``u_slice2`` and ``u_slice3`` in that order, then through the top's own flops,
 and ends on the 16 top flops nearest ``scan_out[i]``. The scan flop has only
-an inverted output, so every flop inverts the shifted data. The chains of top
-run r10 on slice run r8 are given in the following table, as the scan shift
-simulation of the final netlists counted them.
+an inverted output, so every flop inverts the shifted data. The scan shift
+simulation of the final netlists of top run r13 and slice run r12 passes
+through all four chains at both levels. The chains as it counted them are
+given in the following table.
 
 ======= ================ ================= ============= =====================
 Chain   Slice flops      Top flops         Total flops   scan_in to scan_out
 ======= ================ ================= ============= =====================
-0       4 x 3,047        1,955             14,143        inverted
-1       4 x 3,047        1,955             14,143        inverted
-2       4 x 3,047        1,955             14,143        inverted
-3       4 x 3,047        1,956             14,144        not inverted
+0       4 x 2,991        1,975             13,939        inverted
+1       4 x 2,991        1,976             13,940        not inverted
+2       4 x 2,991        1,975             13,939        inverted
+3       4 x 2,992        1,976             13,944        not inverted
 ======= ================ ================= ============= =====================
+
+Each slice holds 11,965 scan flops and the top 7,902 of its own, all of them
+on the chains.
 
 In ``func`` mode the block's SDC has no setup check from the ``scan_in``
 ports, because they reach only scan inputs that ``scan_en`` deselects. Hold
@@ -193,7 +207,7 @@ from them stays timed. A chip-level SDC should carry the same exception.
 =======
 
 All 1,835 signal pins lie on the south edge, 918 on M5 and 917 on M7, at an
-average pitch of 0.37 um along the 673.5 um core edge (top run r10). Under
+average pitch of 0.37 um along the 673.5 um core edge (top run r13). Under
 each slice the die edge carries that slice's two quad ports and its shader
 port, in slice order from west to east. The setup, status, clock, reset and
 scan pins are placed in the middle. The order follows the bit order of the
@@ -208,18 +222,20 @@ over unchanged, and they hold for both steppings.
 The top reads each slice as a LEF abstract and one Liberty timing view a
 corner. These views are handed over with the slice, so that the chip can
 time the block flat or with the slice as a macro. The abstract of slice run
-r8 is given in the following table.
+r12, which top run r13 reads, is given in the following table.
 
 =========================== ====================================================
-Item                        Slice run r8
+Item                        Slice run r12
 =========================== ====================================================
 Outline                     158.166 x 236.25 um, ``CLASS BLOCK``, placed in R0
-Signal pins                 590 on the south edge, 295 on M3 and 295 on M5,
-                            between x = 1.2 and 157.0 um
+Signal pins                 590 on the south edge (267 inputs, 323 outputs),
+                            295 on M3 and 295 on M5, between x = 1.2 and
+                            157.0 um
 Supply pins                 ``VDD`` and ``VSS``, 15 M7 straps each, 0.544 um
-                            wide at a 10.8 um pitch, over the full height
-Obstructions                M1 to M7 over the outline, short of its north,
-                            east and west edges by less than 1 um
+                            wide at a 10.8 um pitch, from y = 1.07 to 235.18 um
+Obstructions                M1 to M7 over the outline, short of its west and
+                            east edges by 0.13 and 0.46 um and of its north
+                            edge by 1.02 um
 Timing views                SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V,
                             0 C), one file a corner, library name ``atr_slice``
 =========================== ====================================================
@@ -231,7 +247,7 @@ clock-to-output arcs and the clock tree's insertion delay, as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The slice's own
 ports are budgeted at 470 ps in ``func`` mode and 4,000 ps in ``shift``
 mode, from its mean clock arrival, and the top closes those paths. The
-views were written on the flow's own extraction of slice run r8 and with
+views were written on the flow's own extraction of slice run r12 and with
 the SRAMs' typical-only timing views, so they are estimates.
 
 7. Power
@@ -239,15 +255,21 @@ the SRAMs' typical-only timing views, so they are estimates.
 
 The block's supply is an M8 and M9 mesh over the whole outline, fed from the
 chip's bump array. The top routes signals on M2 to M7, and M8 and M9 over the
-block carry only the mesh. Each slice's M7 straps are its supply pins, which
-the mesh reaches through the top's own M7 straps.
+block carry only the mesh. The mesh has 1.6 um straps every 5.4 um a rail
+on both layers, and each register file has its own grid from its pins up to
+the mesh (section 3 of the run record Top Power Grid). Each slice's M7
+straps are its supply pins, and the mesh's M8 straps join them through V7
+arrays.
 
 The top's IR analysis feeds the mesh at the bumps of
-``signoff/atr_top.bumps.toml``, which the sign-off of top run r10 read. They
-are 144 on ``VDD`` and 135 on ``VSS``, 16 um pads on every second M9 strap of
-their rail, in rows 43.2 um apart. The chip's
-bump array must give at least these feed points, or the top's figures below
-no longer hold.
+``signoff/atr_top.bumps.toml``, which the flow writes from the top's grid and
+which the sign-off of top run r13 read. They are 160 on ``VDD`` and 135 on
+``VSS``. Each is a 16 um pad that feeds the three M9 straps of its rail under
+it, at three points 6 um apart on each, so sign-off reads 1,440 feed points
+on ``VDD`` and 1,215 on ``VSS``. Each rail has a bump every 43.2 um in both
+directions, the two rails are offset by half that pitch, and the outer rows
+and columns lie within 17 um of the die edges. The chip's bump array must
+give at least these feed points, or the top's figures below no longer hold.
 
 The static IR-drop limit is 3% of the supply on each rail, from the bumps to
 every cell of the block. It is split as 2.2% at the top and 0.8% inside each
@@ -258,17 +280,21 @@ worst drop measured on each rail.
 ========== ========= ======================================= =====================
 Level      Share     Measured, VDD and VSS                   Run
 ========== ========= ======================================= =====================
-atr_slice  0.8%      0.514%, 0.493%                          slice r8, sign-off
-atr_top    2.2%      8.18%, 5.69%                            top r10, sign-off
-atr_top    2.2%      4.78%, 3.73%, worst at a register file  top r10, own check
-atr_top    2.2%      1.52%, 1.07%                            new grid on a copy
-                                                             of top r10, sign-off
+atr_slice  0.8%      0.512%, 0.491%                          slice r12, sign-off
+atr_top    2.2%      1.50%, 1.06%                            top r13, sign-off
+atr_top    2.2%      0.695%, 0.642%, worst at a register     top r13, own check
+                     file
 ========== ========= ======================================= =====================
 
-The top's grid of run r10 misses its share. The new grid (M8 and M9 every
-5.4 um, own grids over the register files) is judged on a copy of r10 and
-is not in a built top yet. The analysis uses the following macro powers and
-each slice's power from its own sign-off (80.5 mW, slice run r8).
+Both levels meet their shares. In the sign-off of top run r13 the worst
+drop lies at the slices' supply terminals (``u_slice3`` on ``VDD``,
+``u_slice1`` on ``VSS``). The own check draws each slice over its M7 pins,
+and there the worst slice pin reads 0.152% on ``VDD`` and 0.356% on
+``VSS``. The analysis uses the following macro powers and each slice's
+power from its own sign-off (79.3 mW, slice run r12). The top's sign-off
+reads 386.4 mW for the block on the sustained workload at TT (top run r13).
+The register files and SRAMs have no power model beyond their Liberty views
+and these figures, so every power and drop figure here is an estimate.
 
 =================== ============ ========= ==================
 Macro               Power (mW)   Count     Total (mW)
@@ -292,9 +318,11 @@ stepping. The A1 views are taken from the runs ``<top run>a1`` and
 views are left out and the folder's README says so. The README is
 generated, lists every file with its source and status, and holds the
 results of the SDC check of section 8.2. ``SHA256SUMS`` holds a checksum of
-every file. The views are never committed. The files of one level and
-stepping are given in the following table, with ``LEVEL`` standing for
-``atr_slice`` or ``atr_top``.
+every file. The views are never committed. ``make views`` has not been run
+on slice run r12 and top run r13, so no hand-off views of these databases
+exist yet. The files that it writes for one level and stepping are given in
+the following table, with ``LEVEL`` standing for ``atr_slice`` or
+``atr_top``.
 
 ============================ ============== =================================================
 File                         Levels         Content and source
@@ -319,8 +347,11 @@ kit's one rules file, so the three SPEF files of a level are identical. The
 views of the top are checked against the slice views that the top's
 sign-off read. A database that sign-off has not extracted, or a missing file
 of A0, stops the target. The views hold no RTL. The RTL of A0 is ``rtl/`` at
-the commit that built the views' runs (0611e8a for top run r10, b77ea47 for
-slice run r8), and that of A1 is the same with the patches in ``eco/``.
+the commit that built the views' runs, and that of A1 is the same with the
+patches in ``eco/``. Slice run r12 was built from commit 622754c and top run
+r13 from commit 64b11bc, and ``rtl/`` is the same at both. It holds the
+changes to the top's shader port buffer and the slice's quad queue that
+followed RTL freeze, which keep every port.
 
 8.2 Constraints
 ---------------
@@ -342,9 +373,11 @@ database at the same corner within 1.0 ps. The check runs at SS and FF in
 both modes. Both sessions read the kit's sequential Liberty with the
 conditions on the clock gates' clock arcs removed, as sign-off does,
 because OpenSTA otherwise stops the clock at every gate whose test enable
-``scan_en`` holds at 1. The results for top run r10 on slice run r8
-(``build/views_test/r10``) are given in the following table. The slacks rest
-on the typical-only SRAM views and are estimates.
+``scan_en`` holds at 1. The check has not been run on slice run r12 and top
+run r13. Its last run was on the views of top run r10 and slice run r8, with
+the views scripts unchanged since, and its results are given in the
+following table. The slacks rest on the typical-only SRAM views and are
+estimates.
 
 ============== ============ =================== =================== =============
 Level and run  Mode, corner Project SDC (ps)    Handed SDC (ps)     Largest
@@ -360,17 +393,22 @@ atr_top r10    shift, SS    5,448.036 / -7.386  5,447.817 / -7.386  0.313 ps
 atr_top r10    shift, FF    5,636.477 / -30.653 5,636.363 / -30.653 0.847 ps
 ============== ============ =================== =================== =============
 
-Every check passes, on 25,487 constrained endpoints of the slice and 18,100
-of the top. The project's SDC gives sign-off's worst slacks on these
-databases. The largest differences lie on port paths, because the handed
-SDC's one reference register and the one that the project's SDC picks at
-each corner differ in clock arrival by up to 0.85 ps at FF.
+Every check passed, on 25,487 constrained endpoints of the slice and 18,100
+of the top. The project's SDC gave sign-off's worst slacks on these
+databases. The largest differences lay on port paths, because the handed
+SDC's one reference register and the one that the project's SDC picked at
+each corner differed in clock arrival by up to 0.85 ps at FF.
 
 Each bad input of ``tests/cases/views_bad_inputs.sh`` must fail the views
-script: an SDC with one input budget 20 ps short, an SDC that sources the
-sign-off helper, a slice run without a final database and a final database
-that sign-off has not extracted. Run on ``build/views_test/r10``, each
-failed with its expected reason (``build/views_test/r10_cases``).
+script:
+
+* an SDC with one input budget 20 ps short,
+* an SDC that sources the sign-off helper,
+* a slice run without a final database,
+* a final database that sign-off has not extracted.
+
+On the views of top run r10 each failed with its expected reason. These
+cases have not been run on slice run r12 and top run r13.
 
 9. Stepping A1
 ==============
@@ -399,45 +437,69 @@ The forced write bounds how long a coefficient write waits in a slice, which
 A0 leaves to the quad traffic, and it moves no quad outside the 20-cycle
 window, because A0's admission rule already allows one withheld read cycle in
 every four. A1's netlist, Liberty views and SPEF differ from A0's, and its
-GDS differs from V1 up. The A1 views of both levels are handed over beside
-A0's (section 8) once their databases are built. For top run r10 on slice
-run r8 neither A1 database exists yet (``build/atr_slice/r8a1`` and
-``build/atr_top/r10a1`` hold no final database), so the views of
-``build/views_test/r10`` have no A1 folder and their README lists both as
-not built.
+GDS must differ from A0's only from V1 up. The A1 views of both levels are
+handed over beside A0's (section 8) once their databases are built and
+signed off. No A1 view has been written yet. The slice's A1 (run r12a1, on
+slice run r12) is mapped onto spare cells and routed, but it does not sign
+off and its new V1 vias still change M1 (section 10). The top's A1 has not
+been run on top run r13.
 
 10. Open Items
 ==============
 
-The block is not signed off. The following items are open at the time of
-writing, and each miss of sign-off stands with its figure in the project's
-list of pending items.
+The slice signs off (slice run r12, SIGNOFF PASS with 29 checks passed).
+The block does not, because top run r13 and stepping A1 do not. The
+following items are open at the time of writing, and each miss of sign-off
+stands with its figure in the project's list of pending items.
 
-* Slice run r8 misses setup at SS by 107.8 ps on 55 endpoints and the slew
-  limit on 19 hold-buffer inputs, and 558 of its registers are not yet
-  proved equal to the RTL. The ECO stage repaired setup to +11.2 ps on
-  sign-off's parasitics (run r8f), but its routing has not converged.
-* Top run r10 misses setup at SS by 30.2 ps on 267 endpoints (from
-  ``shd_ready``), hold by 30.7 ps at FF on 453 endpoints, 13.9 ps at TT and
-  7.4 ps at SS, the slew limit on 25 pins, the clock slew limit on 27 of
-  7,821 clock pins (92.6 ps against 60 ps at TT) and the port skew limit
-  (section 2.4). Its IR drop misses the top's share (section 7).
-* Flat timing of top run r10 on slice run r8 adds a setup miss of 13.5 ps at
-  SS on the scan link from slice 3 into the top's chain segment.
-* The shader port buffer of the top and the slice's quad queue were changed
-  after RTL freeze and are in no built database yet, so the views of top run
-  r10 and slice run r8 carry the frozen RTL. The changes keep every port.
-* The next builds take the slice with its one-entry quad queue, the top
-  with the new shader port buffer and the new power grid, and then the A1
-  changes on those databases.
-* Stepping A1 is mapped onto spare cells of copies of slice run r8 and top
-  run r10 but not routed, proved equivalent or signed off, and has no views.
+* The sign-off of top run r13 ends in SIGNOFF FAIL with 26 checks passed,
+  electrical failed, and slack, clocks and record open. Electrical failed
+  only because its pending row still stood with nothing failing under it,
+  and the row has since been removed. Routing, drc, lvs and ir pass, and no
+  pin misses the slew limit.
+* Top run r13 misses setup at SS by 31.6 ps on 64 endpoints. All of them
+  start at the ``quad_ready[0]`` output of slice 0, 1 or 3 and end in the
+  top's quad queue of that slice.
+* Top run r13 misses hold by 16.6 ps at SS on 21 endpoints, by 7.1 ps at
+  TT on 13 and by 6.8 ps at FF on 19, the worst inside a quad queue of the
+  top.
+* Top run r13 misses the clock slew limit on 6 of 7,902 clock pins (85.5 ps
+  against 60 ps at TT, worst a spare flop left on a trunk net of the tree)
+  and the port skew limit (section 2.4).
+* The first ECO round on top run r13 that reached a routed database (run
+  r13e) met hold and clock slew in its sign-off. Its routing of the changed
+  nets kept no corner spacing or end-of-line rule against the held wires,
+  so its routing and drc checks fail (119 corner-spacing and 15 end-of-line
+  markers, 89 drc markers). Its hold cells on ``setup_data[1]`` also left 4 endpoints
+  27.8 ps short of setup at SS, and port skew stayed at 31 registers. Top
+  run r13 therefore stays the top's database, and every timing figure of
+  the top in this note is r13's until an ECO round on it signs off.
+* Flat timing of top run r13 on slice run r12 (both final netlists on
+  sign-off's parasitics) fails. Setup misses by 22.5 ps at SS on 52
+  endpoints, and by 21.8 ps on the slice-to-top ``quad_ready`` links. Hold
+  misses by 16.6 ps at SS inside the top and by 8.7 ps at FF on a
+  top-to-slice link, which the top's sign-off
+  does not show because it times the slice by its Liberty view. Inside the
+  slices the worst setup slack is +9.0 ps at SS and the worst hold slack
+  +2.6 ps at FF.
+* Stepping A1 of the slice (run r12a1) is mapped on 21 spare cells of slice
+  run r12 and its changed nets are routed with every other net held. Its
+  sign-off ends in SIGNOFF FAIL with 25 checks passed. Its netlist is
+  proved equivalent to the patched RTL, and the testbench passes on it. It
+  misses setup at SS by 114.2 ps in the best of three mappings, its new V1
+  vias change M1 (the layer XOR of the first mapping finds 181 small M1
+  shapes, with front end and V0 equal), and its routing and drc checks
+  find corner-spacing markers between routed and held wires.
+* The top's A1 has not been run on top run r13.
+* ``make views`` has not been run on slice run r12 and top run r13, so the
+  hand-off views and their SDC check (section 8) do not exist for these
+  databases.
 * The SRAM macros and register files have typical timing views only. Every
   timing view and figure that rests on them is an estimate.
 * The slice's Liberty views rest on the flow's own extraction, and its
   SPEF on sign-off's. Both come from the same final database.
 * The handed SDC names one reference register for all corners. Its port
   slacks differ from sign-off's by at most the check's largest difference
-  in section 8.2.
+  in section 8.2 (0.85 ps on top run r10).
 * The bump positions over the block, which the top's IR analysis assumes,
   are still to be agreed with chip integration.
