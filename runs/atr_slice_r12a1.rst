@@ -98,7 +98,41 @@ status bit 15 (``eco/a1_tb.patch``): v1's run failed the ``ring`` and
   such marker).
 * Setup: see section 2.
 
-4. Open
+4. Repair Passes on v3
+======================
+
+In a later session the routing of v3's changed nets was run again with
+the repair passes of ``flow/common/eco_hold.tcl`` (commit 6120b4e). After
+each routing, the router's own rule check (``drt::check_drc``) runs in
+windows around the new wires of the spliced design, and the nets on both
+sides of each marker are routed again with the rest held.
+
+.. code-block:: text
+
+   make a1-slice-route A1_SLICE_FROM=r12 THREADS=4
+
+The passes gave the following figures.
+
+============ ================= ============================= ============
+Pass         Nets routed       Markers of the rule check     Routing (s)
+                               after it
+============ ================= ============================= ============
+0            146               53 (Corner Spacing 37)        605
+1            90                73 (Corner Spacing 53)        842
+2            110               108 (Corner Spacing 65)       1,809
+============ ================= ============================= ============
+
+The markers grew with every pass, because each net routed again meets
+other held wires with the same blind spot, and the run was stopped in
+pass 3. The database of v3 (section 2) was left as it was, since the stage
+had not reached its splice. In a small case the router's check gave no
+corner marker where the corner lay on a fixed shape (a pin), and held
+wires are fixed shapes in the scratch session
+(``tests/cases/eco_check_corner.def``). Repair passes therefore do not
+close corner spacing for A1. The top's A0 round routes every net instead
+(``ECO_ROUTE=full``), which A1's frozen layers do not allow.
+
+5. Open
 =======
 
 * Setup of A1 at SS: no mapping met it. The spares are x1 gates and the
