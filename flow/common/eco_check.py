@@ -25,6 +25,10 @@
 #   ECO_CHECK_REPORT  summary, appended
 #   NUM_CORES         threads
 #   ECO_CHECK_TILE    window size in um (default 20)
+#   ECO_CHECK_MOVABLE optional: nets that may be routed again (the round's
+#                     routed nets). Then only those nets of each marker are
+#                     listed, and ECO_CHECK_BLOCKAGES gets a blockage round
+#                     each such marker for the next routing.
 
 import os
 import re
@@ -176,6 +180,14 @@ if os.path.exists(scratch):
 # reported). Those are counted and left alone.
 supplies = {net.getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
 routed_now = set(names)
+movable = None
+blockages = []
+if os.environ.get("ECO_CHECK_MOVABLE", ""):
+    with open(os.environ["ECO_CHECK_MOVABLE"]) as f:
+        movable = {line.strip() for line in f if line.strip()}
+    if not os.environ.get("ECO_CHECK_BLOCKAGES", ""):
+        sys.exit("ECO check: ECO_CHECK_MOVABLE needs ECO_CHECK_BLOCKAGES")
+held_only = 0
 release = set()
 kinds = {}
 without_net = 0
@@ -191,6 +203,13 @@ with open(markers_path, "w") as f:
             held_single += 1
             continue
         kinds[marker["type"]] = kinds.get(marker["type"], 0) + 1
+        if movable is not None:
+            nets = [name for name in nets if name in movable]
+            if not nets:
+                held_only += 1
+            else:
+                layer, bx0, by0, bx1, by1 = marker["box"]
+                blockages.append((layer, bx0 - 0.03, by0 - 0.03, bx1 + 0.03, by1 + 0.03))
         release.update(nets)
         layer, bx0, by0, bx1, by1 = marker["box"]
         f.write(f"violation type: {marker['type']}\n\tsrcs: {' '.join(marker['srcs'])}\n"
@@ -198,6 +217,12 @@ with open(markers_path, "w") as f:
 with open(out_list, "w") as f:
     for name in sorted(release):
         f.write(name + "\n")
+if movable is not None:
+    with open(os.environ["ECO_CHECK_BLOCKAGES"], "a") as f:
+        for layer, bx0, by0, bx1, by1 in blockages:
+            f.write(f"{layer} {bx0:.4f} {by0:.4f} {bx1:.4f} {by1:.4f}\n")
+    note(f"rule check: {len(blockages)} blockages for the next routing, "
+         f"{held_only} markers between held nets only")
 summary = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none"
 note(f"rule check around {len(names)} nets in {len(windows)} windows ({time.time() - started:.0f} s): "
      f"{len(found) - held_single} markers ({summary}); {len(release)} signal nets to route again; "

@@ -166,6 +166,25 @@ note(f"held as special: {held} nets, {shapes} shapes")
 note(f"to route: {len(changed)} nets, {len(released)} of them for wires over "
      f"{len(cell_names)} changed cells")
 
+# Blockages round the markers of an earlier pass (eco_check.py), which keep
+# the nets routed again from the corners that the router cannot see
+blockage_file = os.environ.get("ECO_HOLD_BLOCKAGES", "")
+if blockage_file and os.path.exists(blockage_file):
+    count = 0
+    tech_db = block.getDataBase().getTech()
+    with open(blockage_file) as f:
+        for line in f:
+            fields = line.split()
+            if not fields:
+                continue
+            layer = tech_db.findLayer(fields[0])
+            if layer is None or len(fields) != 5:
+                sys.exit(f"ECO hold: unparsed blockage line: {line.strip()}")
+            box = [int(round(float(value) * block.getDbUnitsPerMicron())) for value in fields[1:]]
+            odb.dbObstruction_create(block, layer, *box)
+            count += 1
+    note(f"blockages round earlier markers: {count}")
+
 # ----------------------------------------------------------------------------
 # Global and detailed routing of the changed nets alone
 # ----------------------------------------------------------------------------

@@ -18,6 +18,11 @@ set eco_base [file rootname $::env(ECO_OUT)]
 set eco_dir  [file dirname [info script]]
 set lefs     [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 set passes   [expr {[info exists ::env(ECO_FIX_PASSES)] ? $::env(ECO_FIX_PASSES) : 4}]
+# ECO_FIX_MODE=routed routes again only the nets that the round has routed,
+# with blockages round the markers, and leaves every held net as it was
+# (both: each marker's nets on both sides; on the A1 slice the markers then
+# grew from pass to pass)
+set fix_mode [expr {[info exists ::env(ECO_FIX_MODE)] && $::env(ECO_FIX_MODE) ne "" ? $::env(ECO_FIX_MODE) : "both"}]
 
 proc eco_python {script label} {
   global eco_dir
@@ -55,6 +60,7 @@ set ::env(ECO_HOLD_ROUTED_NETS) ${eco_base}_routed_nets.txt
 set ::env(ECO_HOLD_REPORT)      $::env(ECO_REPORT)
 set ::env(ECO_HOLD_DRC)         $::env(REPORTS_DIR)/5_eco_drc_pass0.rpt
 set ::env(ECO_HOLD_DESTROY)     0
+unset -nocomplain ::env(ECO_HOLD_BLOCKAGES) ::env(ECO_CHECK_MOVABLE) ::env(ECO_CHECK_BLOCKAGES)
 foreach file [glob -nocomplain ${eco_base}_routed*.def ${eco_base}_fix*.txt \
                 $::env(REPORTS_DIR)/5_eco_drc*.rpt $::env(REPORTS_DIR)/5_eco_check*.rpt] {
   file delete -force $file
@@ -76,6 +82,12 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
   set ::env(ECO_CHECK_OUT)     ${eco_base}_fix${pass}.txt
   set ::env(ECO_CHECK_MARKERS) $::env(REPORTS_DIR)/5_eco_check${pass}.rpt
   set ::env(ECO_CHECK_REPORT)  $::env(ECO_REPORT)
+  if {$fix_mode eq "routed"} {
+    eco_write_list ${eco_base}_fix_movable.txt $all_routed
+    set ::env(ECO_CHECK_MOVABLE)   ${eco_base}_fix_movable.txt
+    set ::env(ECO_CHECK_BLOCKAGES) ${eco_base}_fix_blockages.txt
+    set ::env(ECO_HOLD_BLOCKAGES)  ${eco_base}_fix_blockages.txt
+  }
   eco_python eco_check.py "rule check $pass"
   set release [eco_read_list ${eco_base}_fix${pass}.txt]
   set channel [open $::env(ECO_CHECK_MARKERS)]
