@@ -51,6 +51,15 @@ proc eco_find_iterm {name} {
   error "ECO: no pin $name"
 }
 
+# The flow's cells barred from use (the platform's *xp* hold cells among
+# them): run r13h's round put an HB4xp67 on setup_valid that sign-off read
+# at 188 ps on its new wire, 83 ps over the setup limit
+proc eco_dont_use {} {
+  if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+}
+
 set eco_pre [file rootname $::env(ECO_OUT)]_pre.odb
 set eco_dir [file dirname [info script]]
 if {[info exists ::env(ECO_START)] && $::env(ECO_START) eq "splice"} {
@@ -107,6 +116,7 @@ set_false_path -from [get_ports scan_en]
 
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
+eco_dont_use
 
 proc eco_figures {label} {
   global report
@@ -174,7 +184,11 @@ if {[info exists ::env(ECO_SKEW_MARGIN)] && $::env(ECO_SKEW_MARGIN) ne ""} {
   source $eco_dir/clock_ports.tcl
   source $eco_dir/port_skew.tcl
   set skew_limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
-  port_skew_repair [port_skew_registers] $skew_limit $::env(ECO_SKEW_MARGIN) \
+  set port_registers [port_skew_registers]
+  port_skew_resize_steps $port_registers $skew_limit $::env(ECO_SKEW_MARGIN) \
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L} $report
+  port_skew_repair $port_registers $skew_limit $::env(ECO_SKEW_MARGIN) \
     BUFx2_ASAP7_75t_L $report
   eco_figures skew
 }

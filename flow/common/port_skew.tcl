@@ -193,3 +193,61 @@ proc port_skew_repair {registers limit_ps margin_ps master_name report} {
   flush $report
   return $added
 }
+
+# Delay steps of an earlier round (eco_skew_*) are sized up while every
+# register behind them stays within limit_ps - margin_ps ahead of the mean,
+# so that the group lies as early as the limit allows. Top run r13h's
+# BUFx2 steps, each driving 22 shader select copies, added 55 to 80 ps on
+# sign-off's extraction where the round had counted about 28 ps without the
+# new net's wire, and the shader data outputs then missed setup by 39.9 ps.
+proc port_skew_resize_steps {registers limit_ps margin_ps masters report} {
+  set block [ord::get_db_block]
+  set bound [expr {-($limit_ps - $margin_ps)}]
+  set wanted {}
+  foreach name $registers { dict set wanted $name 1 }
+  foreach step [$block getInsts] {
+    if {![string match eco_skew_* [$step getName]]} continue
+    # registers behind the step, through later steps in front of it
+    set sinks {}
+    set nets [list [[$step findITerm Y] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match eco_skew_* [$inst getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[dict exists $wanted [$inst getName]]} {
+          lappend sinks [$inst getName]
+        }
+      }
+    }
+    if {![llength $sinks]} continue
+    set start [[$step getMaster] getName]
+    set index [lsearch -exact $masters $start]
+    if {$index < 0} continue
+    while {$index + 1 < [llength $masters]} {
+      set kept [[$step getMaster] getName]
+      $step swapMaster [[ord::get_db] findMaster [lindex $masters [expr {$index + 1}]]]
+      set earliest 1e9
+      dict for {corner data} [port_skew_offsets $sinks] {
+        set earliest [expr {min($earliest, [lindex $data 1 0 1])}]
+      }
+      if {$earliest < $bound} {
+        $step swapMaster [[ord::get_db] findMaster $kept]
+        break
+      }
+      incr index
+    }
+    set earliest 1e9
+    set latest -1e9
+    dict for {corner data} [port_skew_offsets $sinks] {
+      set earliest [expr {min($earliest, [lindex $data 1 0 1])}]
+      set latest [expr {max($latest, [lindex $data 1 end 1])}]
+    }
+    puts $report [format "port skew: %s %s -> %s, %d registers from %+.1f to %+.1f ps" \
+      [$step getName] $start [[$step getMaster] getName] [llength $sinks] $earliest $latest]
+  }
+  flush $report
+}
