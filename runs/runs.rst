@@ -66,6 +66,8 @@ atr_top     r12    final, GDS           -29.2     -0.06      -22.8/-26.6  0     
 atr_slice   r12a1  A1 final, GDS        -146.7    -14.01     n/a / 1.4    0          15     10,007     68,003   atr_slice_r12a1.rst
 atr_top     r13    final, GDS           -31.6     -0.82      -16.6/-6.8   0          0      8,504      59,739   atr_top_r13.rst
 atr_top     r13e   ECO final, GDS       -27.8     -0.06      met          0          89     n/a        59,813   atr_top_r13e.rst
+atr_top     r13f   ECO repair, stopped  11.9      n/a        -0.0/-9.4    n/a        n/a    n/a        n/a      atr_top_r13f.rst
+atr_top     r13h   ECO final, GDS       -83.2     -0.80      -31.1/-18.0  0          0      8,512      n/a      atr_top_r13h.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -94,7 +96,10 @@ top r13 sign-off's on its final database (SIGNOFF FAIL, 26 checks pass;
 cells are the core cells of its globally routed database, taps and
 spares included). The row of top r13e gives sign-off's figures after the
 ECO round on r13 (DRC: markers of judged rules between routed and held
-wires; cells after the round).
+wires; cells after the round). The row of r13f gives its ECO session's
+figures before routing (stopped), and that of r13h sign-off's on its final
+database (every net routed again, SIGNOFF OPEN, 27 checks pass; hold at SS
+and FF).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros
