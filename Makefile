@@ -215,6 +215,8 @@ ECO_SKEW_MARGIN ?= 10
 ECO_FIX_PASSES ?= 4
 # File of nets to route again whole (the nets of a sign-off's routing markers)
 ECO_RELEASE ?=
+# ECO_ROUTE=swap mends the last hold misses by threshold-voltage swaps
+# alone (eco_swap.tcl), with no wire changed and no routing.
 # ECO_ROUTE=held routes the changed nets with every other wire held
 # (eco_hold.tcl, then the splice); ECO_ROUTE=full routes every net again on
 # its guides (eco_full_route.tcl), for a stepping whose frozen table allows
@@ -249,12 +251,15 @@ eco = $(if $(filter repair,$(ECO_START)), \
         cp -al build/$(1)/$(RUN)/results build/$(1)/$(ECO_RUN)/ && \
         find build/$(1)/$(ECO_RUN)/results \( -name '5_route*' -o -name '5_3_*' -o -name '6_*' \
           -o -name '$(1).lef' -o -name '$(1)_*.lib' -o -name '$(1)_clock_*.txt' \) -delete && \
-        $(call eco_session,$(1),eco,5_eco,repair) &&) \
+        $(if $(filter swap,$(ECO_ROUTE)), \
+          $(call eco_session,$(1),eco_swap,5_eco_swap,repair) &&, \
+          $(call eco_session,$(1),eco,5_eco,repair) &&)) \
       $(if $(filter pre,$(ECO_STOP)),true, \
+        $(if $(filter swap,$(ECO_ROUTE)),, \
         $(if $(filter full,$(ECO_ROUTE)), \
           $(call eco_session,$(1),eco_full_route,5_eco_route,route) &&, \
           $(if $(filter splice,$(ECO_START)),,$(call eco_session,$(1),eco_hold,5_eco_hold,route) &&) \
-          $(call eco_session,$(1),eco,5_eco_splice,splice) &&) \
+          $(call eco_session,$(1),eco,5_eco_splice,splice) &&)) \
         $(call orfs,$(1),$(ECO_RUN)) do-finish do-gds)
 
 .PHONY: slice-eco top-eco
