@@ -381,23 +381,27 @@ ci-flow:
 # Both levels from the checkout to GDS, the sign-off command on each, then
 # the project's own checks. It takes hours and runs outside CI.
 # The slice signs off as routed (run r12) and the top reads its final
-# views; the top's ECO round on sign-off's extraction (RUN plus 'e') is its
-# last stage, and every check of the top reads that run.
+# views. The top then takes three ECO rounds on sign-off's extraction, as
+# top run r13 did (r13h, r13i, r13j): two that repair and route every net
+# again, and one that mends the last hold misses by swaps alone. Every
+# check of the top reads the last round, RUN plus 'g'.
 signoff:
 	$(MAKE) slice-final RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) slice-views-only RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) top-final RUN=$(RUN) SLICE_RUN=$(RUN) THREADS=$(THREADS)
 	$(MAKE) top-eco RUN=$(RUN) ECO_RUN=$(RUN)e SLICE_RUN=$(RUN) THREADS=$(THREADS)
-	$(MAKE) bumps RUN=$(RUN)e
+	$(MAKE) top-eco RUN=$(RUN)e ECO_RUN=$(RUN)f SLICE_RUN=$(RUN) THREADS=$(THREADS)
+	$(MAKE) top-eco RUN=$(RUN)f ECO_RUN=$(RUN)g SLICE_RUN=$(RUN) THREADS=$(THREADS) ECO_ROUTE=swap
+	$(MAKE) bumps RUN=$(RUN)g
 	status=0; \
 	signoff run signoff/atr_slice.toml -D run=$(RUN) || status=1; \
-	signoff run signoff/atr_top.toml -D run=$(RUN)e -D slice_run=$(RUN) || status=1; \
-	$(MAKE) check-plan RUN=$(RUN)e SLICE_RUN=$(RUN) STAGE=6_final || status=1; \
+	signoff run signoff/atr_top.toml -D run=$(RUN)g -D slice_run=$(RUN) || status=1; \
+	$(MAKE) check-plan RUN=$(RUN)g SLICE_RUN=$(RUN) STAGE=6_final || status=1; \
 	$(MAKE) check-reserve RUN=$(RUN) STAGE=6_final || status=1; \
-	$(MAKE) scan-sim RUN=$(RUN)e SLICE_RUN=$(RUN) STAGE=6_final THREADS=4 || status=1; \
+	$(MAKE) scan-sim RUN=$(RUN)g SLICE_RUN=$(RUN) STAGE=6_final THREADS=4 || status=1; \
 	$(MAKE) xstate || status=1; \
-	$(MAKE) flat-timing RUN=$(RUN)e SLICE_RUN=$(RUN) || status=1; \
-	$(MAKE) top-ir RUN=$(RUN)e SLICE_RUN=$(RUN) THREADS=2 || status=1; \
+	$(MAKE) flat-timing RUN=$(RUN)g SLICE_RUN=$(RUN) || status=1; \
+	$(MAKE) top-ir RUN=$(RUN)g SLICE_RUN=$(RUN) THREADS=2 || status=1; \
 	exit $$status
 
 # Top IR drop with each slice drawn over its M7 supply pins. It reads

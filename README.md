@@ -9,69 +9,70 @@ a top level, `atr_top`, and four copies of the hardened slice `atr_slice`, with
 floorplan and clocking), `interface.rst` (ports, formats and ordering rules),
 `design_review.rst` and `integration.rst`.
 
-![Top routed, run r13: four slices in one row along the north edge, the top's logic in the band below, M8 and M9 mesh over all](runs/r13_atr_top_6_final.png)
+![Top routed, run r13j: four slices in one row along the north edge, the top's logic in the band below, M8 and M9 mesh over all](runs/r13j_atr_top_6_final.png)
 
-The routed slice of run r12, which signs off, is `runs/r12_atr_slice_6_final.png`; the top's floorplan picture (cell density, clock tree, worst path) is `runs/r13_atr_top_floorplan.png`, its congestion map `runs/r13_atr_top_congestion.png` and its drop map `runs/r13_atr_top_ir.png`.
+The routed slice of run r12, which signs off, is `runs/r12_atr_slice_6_final.png`; the top's floorplan picture (cell density, clock tree, worst path) is `runs/r13j_atr_top_floorplan.png` (run r13j), its congestion map `runs/r13_atr_top_congestion.png` and its drop map `runs/r13_atr_top_ir.png`.
 
 ## Status
 
-The design is not signed off: the slice is, the top is not, and stepping A1
-is not. Figures below name their run; the runs of this checkout's last
-session were built from commit 64b11bc (top r13, flow of 1607a06) and from
-622754c (slice r12, whose inputs are unchanged since).
+Both levels of stepping A0 end in SIGNOFF PASS (slice run r12, top run
+r13j), but the design is not signed off: the project's flat timing of the
+two levels fails on three top port paths, and stepping A1 is not signed
+off. Figures below name their run. The slice was built from commit 622754c,
+the top from 64b11bc (r13), and its ECO rounds from 7c05311 and 6eae852
+(r13h), 84449e5 (r13i) and 5c07dde (r13j).
 
 - Slice run r12 ends in `SIGNOFF PASS atr_slice` (`signoff run
-  signoff/atr_slice.toml -D run=r12 -j 6`, `runs/atr_slice_r12.rst`). It
-  was built again from the checkout on a new machine (`make slice-final
-  RUN=r12 THREADS=8`, then `make slice-views-only RUN=r12 THREADS=8`) and
-  repeated its figures: setup +2.6 ps at SS, hold +1.6 ps at FF, no slew
-  miss, clock slew 45.1 ps, port skew 34.0 ps, IR drop 0.51%, 0 routing
-  markers. The plan check and the A1 reserve (224.2 ps) pass on it.
-- Top run r13 (commit 64b11bc) is built from the start on slice r12's
-  final views and routed with no marker (`runs/atr_top_r13.rst`). Its
-  sign-off (`signoff run signoff/atr_top.toml -D run=r13 -D slice_run=r12
-  -j 14`) ends in SIGNOFF FAIL with 26 checks passed: drc, macros, levels,
-  ir, lvs and routing pass, and electrical failed only on its pending row
-  (no slew miss; the row is now removed). Open are slack (setup -31.6 ps
-  at SS on 64 endpoints from the slices' `quad_ready` outputs into the
-  top's quad queues; hold -16.6 ps at SS on 21, -6.8 ps at FF on 19),
-  clocks (clock slew 85.5 ps at TT on 6 pins, worst a spare flop left on
-  a trunk net of the tree; port skew 65.5 ps at SS on 31 of 3,099) and
-  record. Against r12 it carries four fixes: grid via arrays that
-  overhung a strap end are removed after pdngen
-  (`flow/common/pdn_vias.tcl`, the cause of r12's 15 V7.AUX.1 markers),
-  leaf repeaters from 50 ps of estimated clock slew, a 25 ps hold margin
-  at global routing, and 100 ps more setup margin in the flow on the 32
-  endpoints after `setup_valid` (r12's setup misses, now met). The own
-  top IR check passes (0.695%).
-- Top run r13e is the first ECO round to reach a routed top
-  (`runs/atr_top_r13e.rst`, `make top-eco RUN=r13 ECO_RUN=r13e
-  SLICE_RUN=r12 THREADS=8`, commits 88cec5e and 4efe642): on sign-off's
-  parasitics it repaired setup to +3.8 ps at SS and hold to +5.0 ps at FF
-  with 14 cells changed, two clock leaf repeaters and 74 new nets; 615
-  nets were routed with 59,979 held, to 0 markers in 808 s, and the other
-  60,048 nets are unchanged. Its sign-off (`--out
-  build/signoff/atr_top_r13e`) ended in SIGNOFF FAIL with 24 checks passed: hold met at every corner,
-  clock slew met, setup -27.8 ps at SS on 4 endpoints through the round's
-  own hold cells on `setup_data[1]`, port skew 65.0 ps on 31; routing
-  (119 corner-spacing and 15 end-of-line markers) and drc (89 markers)
-  fail between routed and held wires, as on the A1 slice. Top run r13
-  stays the top's reference database.
-- Top run r12 (commit 622754c, on slice r12's clock-tree views) ended in
-  SIGNOFF FAIL with 22 checks passed (`runs/atr_top_r12.rst`).
+  signoff/atr_slice.toml -D run=r12 -j 6`, `runs/atr_slice_r12.rst`):
+  setup +2.6 ps at SS, hold +1.6 ps at FF, no slew miss, clock slew
+  45.1 ps, port skew 34.0 ps, IR drop 0.51%, 0 routing markers. The plan
+  check and the A1 reserve (224.2 ps) pass on it.
+- Top run r13j ends in `SIGNOFF PASS atr_top` (`signoff run signoff/atr_top.toml
+  -D run=r13j -D slice_run=r12 -j 14 --record`, `runs/atr_top_r13j.rst`).
+  It is top run r13 (built on slice r12's final views, routed with no
+  marker) after three scripted ECO rounds on sign-off's extraction, each
+  recorded under `runs/`: r13h repaired setup, hold, clock slew and port
+  skew and routed every net again; r13i mended what r13h's own new cells
+  broke and routed every net again; r13j mended the last hold misses
+  (-3.4 ps at FF on three scan links) by threshold-voltage swaps of six
+  registers, with no wire changed. Sign-off passed 29 checks:
+  setup +10.7 ps at SS (output setup +14.8 ps), hold +13.5, +8.1 and
+  +3.5 ps at SS, TT and FF, clock slew 54.7 ps at TT, port skew 44.8 ps at
+  SS against 47.2 ps, IR drop 1.50%, 0 routing and 0 DRC markers; its
+  figures are recorded in `runs/signoff.csv`. The plan check, the scan shift
+  simulation (on r13i, the same netlist before the swaps) and the own top IR
+  check (0.695%) pass on it.
+- The ECO stage (`make top-eco`) reads sign-off's extraction before the
+  SDC, as sign-off does, so that its figures before repair equal
+  sign-off's (r13h: hold -16.6, -7.1 and -6.8 ps at SS, TT and FF, as
+  sign-off read r13). It repairs clock slew, port skew (delay steps on
+  early port registers sized to the bound, a level up for late ones,
+  `flow/common/port_skew.tcl`), setup and hold with the flow's barred
+  cells, and routes every net again on its guides
+  (`flow/common/eco_full_route.tcl`). Routing only the changed nets with
+  the rest held (run r13e) left 119 corner-spacing and 15 end-of-line
+  markers between new and held wires, because the router checks no corner
+  that lies on a fixed shape. `ECO_ROUTE=swap` mends the last hold misses
+  without routing (`flow/common/eco_swap.tcl`).
+- Flat timing of both levels (`make flat-timing RUN=r13j SLICE_RUN=r12`)
+  fails: setup -12.8 ps at SS on 3 top port
+  paths, whose budgets the flat session counts from a slice register (the
+  mean over all 55,792 registers) where the top's sign-off counts from its
+  own; all 11 slice-to-slice, slice-to-top and top-to-slice links pass
+  (worst setup +30.1 ps, hold +47.8 ps at SS), and hold passes. Its shift
+  sessions did not run, because the slice's sign-off parasitics were
+  missing from `build/signoff/atr_slice` at that time; that is a miss of
+  this run, not a pass.
 - Stepping A1 of the slice (run r12a1, `runs/atr_slice_r12a1.rst`) is
-  mapped on 21 spare cells of slice r12, and its changed nets (137 to 146)
-  are routed with every other net held in about ten minutes to 0 router
-  markers, every other net unchanged against A0. Sign-off ends in SIGNOFF
-  FAIL with 25 checks passed, equiv, rtl and bench among them; open are
-  frozen (layer M1: the new V1 vias sit on M1; the own layer XOR finds
-  181 M1 shapes of 0.033 um2 in all, front end and V0 equal), routing and
-  drc (corner spacing between routed and held wires: 21 and 11 markers in the second mapping, 24 and 15 in the third),
-  and setup at SS (-114.2 ps at best). The top's A1 has not run.
-- The ECO stage's held-wire routing now reaches a routed database: the
-  splice reads the spliced DEF whole (`read_def -incremental` took no
-  wires), and supply nets are compared by their wiring
-  (`flow/common/eco_compare.py`). No A0 ECO round has run with it yet.
+  mapped on 21 spare cells of slice r12, its changed nets routed with
+  every other net held. Its sign-off (on the second of three mappings)
+  ends in SIGNOFF FAIL with 25 checks passed, equiv, rtl and bench among
+  them; open are frozen (layer M1: every new V1 via sits on M1), routing
+  and drc (corner spacing between routed and held wires) and setup at SS
+  (-114.2 ps at best). Repair passes on both nets of each marker made the
+  markers grow (53, 73, 108); passes on the round's own nets with
+  blockages round the markers brought them down (53, 21, 8 and 2 markers over four passes, with every other net unchanged; not signed off again). The top's A1
+  has not run.
 
 Earlier runs (slice r8, r10, r11; top r10, r11) are in their records under
 `runs/` and in `runs/runs.rst`.
@@ -92,10 +93,10 @@ measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice r12: +2.6 ps at SS, met at every corner and in shift; top r13: -31.6 ps at SS on 64 endpoints (the slices' `quad_ready` outputs into the top's quad queues; r12: -29.2 ps on 9 from `setup_valid`, now met), output setup met, met in shift ; after the ECO round r13e: -27.8 ps on 4 (through the round's hold cells on `setup_data[1]`) | slice r12, top r13, r13e | slice met; top open |
-| Hold at SS and FF | slack at least 0 | slice r12: +19.1 ps at SS, +11.3 ps at TT, +1.6 ps at FF; top r13: -16.6 ps at SS (21), -7.1 ps at TT (13), -6.8 ps at FF (19), worst inside a quad queue (r12: -26.6 ps at FF on 266) ; after the ECO round r13e: met at every corner, but r13e fails routing and drc | slice r12, top r13, r13e | slice met; top open |
+| Setup at SS, 0.943 ns | slack at least 0 | slice r12: +2.6 ps at SS; top r13j: +10.7 ps at SS, output setup +14.8 ps, met in shift (r13: -31.6 ps on 64) | slice r12, top r13j | met |
+| Hold at SS and FF | slack at least 0 | slice r12: +19.1 / +11.3 / +1.6 ps at SS / TT / FF; top r13j: +13.5 / +8.1 / +3.5 ps (r13: -16.6 / -7.1 / -6.8 ps) | slice r12, top r13j | met |
 | Scan shift, 100 MHz | timed in mode `shift` | slice met in shift; top hold as func; shift simulation (`make scan-sim RUN=r13 SLICE_RUN=r12 STAGE=6_final`, and on r12) passes through all four chains at both levels (slice chains of 2,991 and 2,992 flops, top chains of 13,939 to 13,944) | slice r12, top r13 | top hold open |
-| Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; slice port skew 34.0 ps; top port skew 65.5 ps at SS on 31 of 3,099 port registers against 47.2 ps (worst `g_slice_path[0].u_shd_buffer.entry0_selected[132]`, early), 51.2 ps at TT on 1 spare flop (r12: 67.7 ps on 54) | slice r12, top r13 | slice met; top skew open |
+| Port budgets | 380 / 425 / 470 ps, slice 470 ps | constrained and sdc checks pass at both levels; slice port skew 34.0 ps; top r13j 44.8 ps at SS against 47.2 ps, met at every corner (r13: 65.5 ps on 31) | slice r12, top r13j | met |
 | Sustained rate | wave_cycles x LANES at most 384 | 48 x 8 = 384 on every slice | bench `+test=workload` | met |
 | Twelve-component window | complete within 20 cycles | last write in cycle 19 with A0 traffic, and at most 19 in the unit tests' A1 modes (their force is now applied at every falling edge); on the A1 RTL the arbiter's unit bench under the worst read pattern withholds one read in four and the window assertion holds | slice assertion, `tests/unit/slice`, `make a1-bench` | met in simulation |
 | Slice outline | about 1.5:1 at 50% | 158.2 x 236.2 um die, 1.494, 51.6% routed (plan check) | slice r12 | met |
@@ -103,21 +104,21 @@ measured result.
 | Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r12, top r13 | met |
 | SLVT share | at most 25% of cells | slice 13.1%, top 7.1% (plan check) | slice r12, top r13 | met |
 | Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.99%, 10.9 um; top 2.76%, 18.9 um; all spare flops on chains and on buffer-driven clock nets (plan check; one top spare flop hangs on a trunk net, see Clock slew) | slice r12, top r13 | met |
-| Flat timing | both levels flat, every link, both modes | top r13 on slice r12 (`make flat-timing RUN=r13 SLICE_RUN=r12`): FAIL, setup -22.5 ps at SS (slice-to-top, the `quad_ready` paths), hold -16.6 ps at SS inside the top and -8.7 ps at FF on a top-to-slice link; inside the slices setup +9.0 ps, hold +2.6 ps at FF | top r13, slice r12 | open |
+| Flat timing | both levels flat, every link, both modes | top r13j on slice r12: FAIL, setup -12.8 ps at SS on 3 top port paths (budgets counted from a slice register in the flat session), all 11 links pass; shift sessions not run (slice parasitics missing at the time) | top r13j, slice r12 | open |
 | Static IR drop | 0.8% slice, 2.2% top | slice r12 0.51%; top r13: sign-off's ir item passes, and the own check (`make top-ir RUN=r13 SLICE_RUN=r12`, each slice drawn over its M7 pins) reads 0.695% on VDD and 0.642% on VSS, worst at a register file, worst slice pin 0.356% (`runs/r13_atr_top_ir.png`) | slice r12, top r13 | met |
-| Clock slew | 60 ps at TT | slice r12 45.1 ps; top r13 85.5 ps on 6 of 7,902 pins, worst a spare flop on a trunk net of the tree (r12: 61.3 ps on 7) ; after the ECO round r13e: met, but r13e fails routing and drc | slice r12, top r13, r13e | slice met; top open |
+| Clock slew | 60 ps at TT | slice r12 45.1 ps; top r13j 54.7 ps (r13: 85.5 ps on 6) | slice r12, top r13j | met |
 | DRC, LVS, GDS | clean | sign-off's drc (judged rules, on the deck's sampled windows) and lvs (metal traced to cell pins; the kit has no LVS deck) pass at both levels; top r12's 15 V7.AUX.1 markers are gone with the grid via clean-up | slice r12, top r13 | met |
 | A1 grant and pop reserve (R13) | 200 ps | 224.2 ps (`make check-reserve`, extracted final database; r10: 235.3 ps) | slice r12 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,349 a slice (66,244 before the tree's hold cells; r8: 84,073), 59,739 top core cells at global routing (r12: 56,365 counted without taps and spares) | slice r12, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
 | A1 stepping | metal-only, equivalent, signed off | slice: 21 spares, routed with every other net held, equiv, rtl and bench pass; frozen M1 (V1 vias on M1), corner spacing (21 routing and 11 drc markers in the second mapping) and setup (-114.2 ps at SS in the second, -146.7 ps in the third) miss; top: not run | slice r12a1 | open |
 
-Open work, in order: held-wire ECO routing that keeps corner spacing and
-end-of-line rules against the held wires (r13e: 119 markers; A1 slice:
-21 to 24), then the top's ECO round again on r13 with the hold repair
-kept off the setup margin (r13e closed hold and clock slew, and broke 4
-input paths); the spare flops left on trunk nets of the tree; port skew; the A1 slice's setup and M1 (its new V1 vias sit on
-M1); then the top's A1 on r13, the hand-off views and release 1.0.
+Open work, in order: flat timing's three top port paths (the flat
+session's budget reference against the top's; a setup margin of 25 ps on
+the top's input paths in the ECO round, or one reference for both) and
+its shift sessions; the A1 slice's setup and M1 (its new V1 vias sit on
+M1), and its sign-off after the blockage passes; then the top's A1 on
+r13j, the hand-off views and release 1.0.
 
 ## Using the repository
 
@@ -139,10 +140,12 @@ line `ci: N passed, M failed`. `make help` lists the flow targets, each with
 across checkouts (`flow/common/stamp.sh`), and `make slice-step` or `make
 top-step` with `STEP=...` reruns one stage from the previous database.
 `make slice-eco RUN=name` (or `top-eco`) runs the ECO stage on a routed
-database into run `namee`, from sign-off's own parasitics of it, and
-routes only the nets it changed, with every other wire held.
-`make signoff RUN=name` builds both levels from the checkout to GDS, with
-the slice's views taken from its ECO run, runs the
+database into run `namee` (or `ECO_RUN=...`), from sign-off's own
+parasitics of it. The slice's round routes only the nets it changed, with
+every other wire held; the top's routes every net again
+(`ECO_ROUTE=full`), and `ECO_ROUTE=swap` mends hold by threshold-voltage
+swaps alone. `make signoff RUN=name` builds both levels from the checkout
+to GDS, the top's ECO round included, runs the
 sign-off command on each and then the project's own checks, which also run
 alone: `make check-plan STAGE=6_final` (floorplan, scan, spare and layer
 targets), `make check-reserve STAGE=6_final` (the arbiter's 200 ps reserve
