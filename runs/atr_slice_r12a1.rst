@@ -132,6 +132,17 @@ wires are fixed shapes in the scratch session
 close corner spacing for A1. The top's A0 round routes every net instead
 (``ECO_ROUTE=full``), which A1's frozen layers do not allow.
 
+A second run (commit a6ddfda, ``ECO_FIX_MODE=routed``) routed
+again only the round's own nets, with a blockage round each marker, and
+left every held net as it was. Its rule check read 53, 21, 8 and 2
+markers after passes 0 to 3 (19, 6 and 1 nets routed again), and the
+splice found every other net unchanged against A0. That database has not
+been signed off.
+
+.. code-block:: text
+
+   make a1-slice-route A1_SLICE_FROM=r12 THREADS=4 ECO_FIX_MODE=routed
+
 5. Open
 =======
 
