@@ -11,11 +11,12 @@ Calistoga-ATR Chip Integration Notes
 
 Calistoga-ATR is the pixel attribute router of one shader engine, and the chip
 holds eight copies, one per engine. Each copy is the hard block ``atr_top``, a
-675.648 um by 422.28 um outline (1.6:1, top run r13). It holds four copies of
-the hardened slice ``atr_slice``, each 158.166 um by 236.25 um (slice run r12),
-in one row along its north edge. The slices are placed in R0 at x = 6.48,
-174.672, 342.864 and 511.056 um and y = 184.95 um, so the channels between
-them are 10.03 um wide. The block takes primitive setup data on one
+675.648 um by 422.28 um outline (1.6:1). It holds four copies of the hardened
+slice ``atr_slice``, each 158.166 um by 236.25 um (slice run r12), in one row
+along its north edge. The slices are placed in R0 at x = 6.48, 174.672,
+342.864 and 511.056 um and y = 184.95 um, so the channels between them are
+10.03 um wide. The outline and the slice places were set by top run r13 and
+are kept by top run r13j. The block takes primitive setup data on one
 256-bit stream and quads from the rasterizer, and sends 32-lane attribute
 waves to the four quarters of its shader array. Every pin is on the south
 edge, and the block is placed with that edge toward setup, the rasterizer and
@@ -25,9 +26,11 @@ The ports, formats and ordering rules are specified in the *Calistoga-ATR
 Interface Specification*, and the design, floorplan and clocking in the
 *Calistoga-ATR Specification*. This note lists what the chip must provide and
 what it receives. Its figures come from the latest databases, slice run
-r12, which signs off, and top run r13 on it, which is routed but does not
-sign off (section 10). The hand-off views have not been written from these
-two runs yet (section 8).
+r12 and top run r13j on it, which both sign off (section 10). Top run r13j
+is top run r13 after three ECO rounds, the first of them on r13's routed
+database, so its outline, pins, power grid, scan chains and bumps are
+r13's. The hand-off views have not been written from these two runs yet
+(section 8).
 
 2. Neighbours
 =============
@@ -111,13 +114,13 @@ away from that mean shifts the budget by the difference, which the chip must
 take from its own share. The handed SDC names one reference register for
 all three corners (section 8.2).
 
-In the sign-off of top run r13 the port registers are clocked within
-65.5 ps of the mean at SS, and 31 of the top's 3,099 port registers lie
-beyond the 47.2 ps that the port skew check allows. The worst of them is a
-shader port register that is clocked 65.5 ps ahead of the mean. At TT one
-spare flop on a chain that ends at a port is clocked 51.2 ps after the mean,
-and at FF every port register lies within 45.0 ps. The chip should allow
-for that spread until it is repaired (section 10).
+In the sign-off of top run r13j all 3,099 port registers of the top are
+clocked within the 47.2 ps that the port skew check allows, at every
+corner. The worst is a register of the top's quad queue for slice 1
+(``g_slice_path[1].u_quad_queue.port_valid_q[0]``), which is clocked
+44.8 ps after the mean at SS, 36.2 ps at TT and 31.0 ps at FF. Sign-off
+times each port path to the clock of its own register, so the slacks of
+section 10 include that spread.
 
 3. Clock and Reset
 ==================
@@ -130,20 +133,20 @@ The block has one clock, ``clk``, at 1.06 GHz (0.943 ns) in ``func`` mode and
 at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold timing at SS, TT
 and FF with 8 ps. The chip's tree should balance its registers on the
 block's interfaces against the block's mean register clock arrival. The
-following table gives it for top run r13 on slice run r12.
+following table gives it for top run r13j on slice run r12.
 
-======= ================================ ================================
-Corner  Mean clock arrival, top r13 (ps) Slice insertion delay, r12 (ps)
-======= ================================ ================================
-SS      528.5                            257.0
-TT      395.2                            193.0
-FF      320.2                            156.9
-======= ================================ ================================
+======= ================================= ================================
+Corner  Mean clock arrival, top r13j (ps) Slice insertion delay, r12 (ps)
+======= ================================= ================================
+SS      528.5                             257.0
+TT      395.1                             193.0
+FF      320.1                             156.9
+======= ================================= ================================
 
 The top's figure is the mean over its own registers, from ``clk`` at the
-top's pin, as the port skew check of top run r13's sign-off reads it on
+top's pin, as the port skew check of top run r13j's sign-off reads it on
 sign-off's extraction. The views of section 8 write this mean into
-``atr_top_clock.txt``, and they have not been written for top run r13. The
+``atr_top_clock.txt``, and they have not been written for top run r13j. The
 slice's figure is the mean over its registers from its own ``clk`` pin,
 written by the flow with the slice's timing views (slice run r12, section
 6). The top's tree is balanced against the slice's insertion delay in those
@@ -167,10 +170,10 @@ so the setup unit and the rasterizer need no idle cycle after reset.
 
 The ready and valid registers of every port take ``rst_n`` directly, and the
 top sends each slice a registered copy. ``rst_n`` has the 470 ps budget of
-section 2.4. In the sign-off of top run r13, the endpoints whose worst
-path starts at ``rst_n`` (10 in setup and 12 in hold) have a worst setup
-slack of +56.6 ps at SS and a worst hold slack of +24.4 ps at SS and
-+17.7 ps at FF, in ``func`` mode. Paths from ``rst_n`` to endpoints whose
+section 2.4. In the sign-off of top run r13j, the endpoints whose worst
+path starts at ``rst_n`` (10 in setup and 13 in hold at SS) have a worst
+setup slack of +54.7 ps at SS and a worst hold slack of +21.1 ps at SS and
++17.6 ps at FF, in ``func`` mode. Paths from ``rst_n`` to endpoints whose
 worst path starts elsewhere are not reported on their own.
 
 4. Scan
@@ -183,9 +186,10 @@ runs from ``scan_in[i]`` through chain i of ``u_slice0``, ``u_slice1``,
 ``u_slice2`` and ``u_slice3`` in that order, then through the top's own flops,
 and ends on the 16 top flops nearest ``scan_out[i]``. The scan flop has only
 an inverted output, so every flop inverts the shifted data. The scan shift
-simulation of the final netlists of top run r13 and slice run r12 passes
-through all four chains at both levels. The chains as it counted them are
-given in the following table.
+simulation passes through all four chains at both levels on the final
+netlists of slice run r12 and top run r13i. The netlist of top run r13j is
+r13i's except for six cell masters of the same function. The chains as the
+simulation counted them are given in the following table.
 
 ======= ================ ================= ============= =====================
 Chain   Slice flops      Top flops         Total flops   scan_in to scan_out
@@ -207,11 +211,11 @@ from them stays timed. A chip-level SDC should carry the same exception.
 =======
 
 All 1,835 signal pins lie on the south edge, 918 on M5 and 917 on M7, at an
-average pitch of 0.37 um along the 673.5 um core edge (top run r13). Under
-each slice the die edge carries that slice's two quad ports and its shader
-port, in slice order from west to east. The setup, status, clock, reset and
-scan pins are placed in the middle. The order follows the bit order of the
-rasterizer and the shader array. It is written with the RTL in
+average pitch of 0.37 um along the 673.5 um core edge (top run r13, kept
+by r13j). Under each slice the die edge carries that slice's two quad ports
+and its shader port, in slice order from west to east. The setup, status,
+clock, reset and scan pins are placed in the middle. The order follows the
+bit order of the rasterizer and the shader array. It is written with the RTL in
 ``flow/atr_top/pin_order.cfg`` (and ``flow/atr_slice/pin_order.cfg`` for the
 slice), fixed at RTL freeze, and held from then on. Both files are handed
 over unchanged, and they hold for both steppings.
@@ -222,7 +226,7 @@ over unchanged, and they hold for both steppings.
 The top reads each slice as a LEF abstract and one Liberty timing view a
 corner. These views are handed over with the slice, so that the chip can
 time the block flat or with the slice as a macro. The abstract of slice run
-r12, which top run r13 reads, is given in the following table.
+r12, which top run r13j reads, is given in the following table.
 
 =========================== ====================================================
 Item                        Slice run r12
@@ -263,7 +267,7 @@ arrays.
 
 The top's IR analysis feeds the mesh at the bumps of
 ``signoff/atr_top.bumps.toml``, which the flow writes from the top's grid and
-which the sign-off of top run r13 read. They are 160 on ``VDD`` and 135 on
+which the sign-off of top run r13j read. They are 160 on ``VDD`` and 135 on
 ``VSS``. Each is a 16 um pad that feeds the three M9 straps of its rail under
 it, at three points 6 um apart on each, so sign-off reads 1,440 feed points
 on ``VDD`` and 1,215 on ``VSS``. Each rail has a bump every 43.2 um in both
@@ -281,18 +285,18 @@ worst drop measured on each rail.
 Level      Share     Measured, VDD and VSS                   Run
 ========== ========= ======================================= =====================
 atr_slice  0.8%      0.512%, 0.491%                          slice r12, sign-off
-atr_top    2.2%      1.50%, 1.06%                            top r13, sign-off
-atr_top    2.2%      0.695%, 0.642%, worst at a register     top r13, own check
+atr_top    2.2%      1.50%, 1.06%                            top r13j, sign-off
+atr_top    2.2%      0.695%, 0.642%, worst at a register     top r13j, own check
                      file
 ========== ========= ======================================= =====================
 
-Both levels meet their shares. In the sign-off of top run r13 the worst
+Both levels meet their shares. In the sign-off of top run r13j the worst
 drop lies at the slices' supply terminals (``u_slice3`` on ``VDD``,
 ``u_slice1`` on ``VSS``). The own check draws each slice over its M7 pins,
 and there the worst slice pin reads 0.152% on ``VDD`` and 0.356% on
 ``VSS``. The analysis uses the following macro powers and each slice's
 power from its own sign-off (79.3 mW, slice run r12). The top's sign-off
-reads 386.4 mW for the block on the sustained workload at TT (top run r13).
+reads 386.5 mW for the block on the sustained workload at TT (top run r13j).
 The register files and SRAMs have no power model beyond their Liberty views
 and these figures, so every power and drop figure here is an estimate.
 
@@ -319,7 +323,7 @@ views are left out and the folder's README says so. The README is
 generated, lists every file with its source and status, and holds the
 results of the SDC check of section 8.2. ``SHA256SUMS`` holds a checksum of
 every file. The views are never committed. ``make views`` has not been run
-on slice run r12 and top run r13, so no hand-off views of these databases
+on slice run r12 and top run r13j, so no hand-off views of these databases
 exist yet. The files that it writes for one level and stepping are given in
 the following table, with ``LEVEL`` standing for ``atr_slice`` or
 ``atr_top``.
@@ -349,9 +353,10 @@ sign-off read. A database that sign-off has not extracted, or a missing file
 of A0, stops the target. The views hold no RTL. The RTL of A0 is ``rtl/`` at
 the commit that built the views' runs, and that of A1 is the same with the
 patches in ``eco/``. Slice run r12 was built from commit 622754c and top run
-r13 from commit 64b11bc, and ``rtl/`` is the same at both. It holds the
-changes to the top's shader port buffer and the slice's quad queue that
-followed RTL freeze, which keep every port.
+r13 from commit 64b11bc. Its ECO rounds were run from commits 7c05311 and
+6eae852 (r13h), 84449e5 (r13i) and 5c07dde (r13j). ``rtl/`` is the same at
+all of these commits. It holds the changes to the top's shader port buffer
+and the slice's quad queue that followed RTL freeze, which keep every port.
 
 8.2 Constraints
 ---------------
@@ -374,7 +379,7 @@ both modes. Both sessions read the kit's sequential Liberty with the
 conditions on the clock gates' clock arcs removed, as sign-off does,
 because OpenSTA otherwise stops the clock at every gate whose test enable
 ``scan_en`` holds at 1. The check has not been run on slice run r12 and top
-run r13. Its last run was on the views of top run r10 and slice run r8, with
+run r13j. Its last run was on the views of top run r10 and slice run r8, with
 the views scripts unchanged since, and its results are given in the
 following table. The slacks rest on the typical-only SRAM views and are
 estimates.
@@ -408,7 +413,7 @@ script:
 * a final database that sign-off has not extracted.
 
 On the views of top run r10 each failed with its expected reason. These
-cases have not been run on slice run r12 and top run r13.
+cases have not been run on slice run r12 and top run r13j.
 
 9. Stepping A1
 ==============
@@ -441,57 +446,77 @@ GDS must differ from A0's only from V1 up. The A1 views of both levels are
 handed over beside A0's (section 8) once their databases are built and
 signed off. No A1 view has been written yet. The slice's A1 (run r12a1, on
 slice run r12) is mapped onto spare cells and routed, but it does not sign
-off and its new V1 vias still change M1 (section 10). The top's A1 has not
-been run on top run r13.
+off and its new V1 vias still change M1 (section 10). The top's A1 on top
+run r13j has not been signed off.
 
-10. Open Items
-==============
+10. Sign-Off and Open Items
+===========================
 
-The slice signs off (slice run r12, SIGNOFF PASS with 29 checks passed).
-The block does not, because top run r13 and stepping A1 do not. The
-following items are open at the time of writing, and each miss of sign-off
-stands with its figure in the project's list of pending items.
+Both levels of stepping A0 sign off. Slice run r12 ends in SIGNOFF PASS with
+29 checks passed, and top run r13j on it ends in SIGNOFF PASS with 29 checks
+passed, where frozen, antenna, rebuilt, faults and record do not apply. Top
+run r13h was an ECO round on the routed database of r13, and r13i one on
+that of r13h. They repaired setup, hold, clock slew and port skew, and each
+routed every signal net again. Run r13j then swapped six shader beat
+registers of r13i to another threshold-voltage flavour to mend its last
+hold misses, and changed no wire. The worst slacks of top run r13j are
+given in the following table, in ps.
 
-* The sign-off of top run r13 ends in SIGNOFF FAIL with 26 checks passed,
-  electrical failed, and slack, clocks and record open. Electrical failed
-  only because its pending row still stood with nothing failing under it,
-  and the row has since been removed. Routing, drc, lvs and ir pass, and no
-  pin misses the slew limit.
-* Top run r13 misses setup at SS by 31.6 ps on 64 endpoints. All of them
-  start at the ``quad_ready[0]`` output of slice 0, 1 or 3 and end in the
-  top's quad queue of that slice.
-* Top run r13 misses hold by 16.6 ps at SS on 21 endpoints, by 7.1 ps at
-  TT on 13 and by 6.8 ps at FF on 19, the worst inside a quad queue of the
-  top.
-* Top run r13 misses the clock slew limit on 6 of 7,902 clock pins (85.5 ps
-  against 60 ps at TT, worst a spare flop left on a trunk net of the tree)
-  and the port skew limit (section 2.4).
-* The first ECO round on top run r13 that reached a routed database (run
-  r13e) met hold and clock slew in its sign-off. Its routing of the changed
-  nets kept no corner spacing or end-of-line rule against the held wires,
-  so its routing and drc checks fail (119 corner-spacing and 15 end-of-line
-  markers, 89 drc markers). Its hold cells on ``setup_data[1]`` also left 4 endpoints
-  27.8 ps short of setup at SS, and port skew stayed at 31 registers. Top
-  run r13 therefore stays the top's database, and every timing figure of
-  the top in this note is r13's until an ECO round on it signs off.
-* Flat timing of top run r13 on slice run r12 (both final netlists on
-  sign-off's parasitics) fails. Setup misses by 22.5 ps at SS on 52
-  endpoints, and by 21.8 ps on the slice-to-top ``quad_ready`` links. Hold
-  misses by 16.6 ps at SS inside the top and by 8.7 ps at FF on a
-  top-to-slice link, which the top's sign-off
-  does not show because it times the slice by its Liberty view. Inside the
-  slices the worst setup slack is +9.0 ps at SS and the worst hold slack
-  +2.6 ps at FF.
+======= ================= ================= ================= =================
+Corner  Setup, ``func``   Output setup,     Hold, ``func``    Setup, ``shift``
+                          ``func``          and ``shift``
+======= ================= ================= ================= =================
+SS      +10.7             +14.8             +13.5             +5,392.3
+TT      +142.8            +117.0            +8.1              +5,560.0
+FF      +187.4            +167.8            +3.5              +5,655.1
+======= ================= ================= ================= =================
+
+The worst setup path at SS runs from ``quad_valid[0]`` into the top's quad
+queue for slice 0, and the worst hold path at FF is a scan link inside the
+top's shader port buffer for slice 0. The worst clock slew is 54.7 ps at TT
+against the limit of 60 ps, and no pin misses the slew or capacitance limit.
+Sign-off finds 0 routing and 0 DRC markers. The project's plan check and
+its own IR check (section 7) pass on top run r13j.
+
+Flat timing of top run r13j on slice run r12 passes in both modes at SS
+and FF (``make flat-timing``, both final netlists on sign-off's
+parasitics). It times the links between the slices and the top, which the
+top's sign-off takes from the slice's Liberty view, and counts the top's
+port budgets from the same reference register as the top's sign-off. All
+11 links have timed paths. The worst figures are given in the following
+table, in ps.
+
+=========== ============ ============ ============ ============ ============
+Mode,       Setup        Hold         Top to       Slice to     Slice to
+corner                                slice hold   top hold     slice hold
+=========== ============ ============ ============ ============ ============
+func, SS    +9.0         +13.5        +91.2        +47.8        +338.4
+func, FF    +167.8       +2.6         +5.4         +35.5        +125.7
+shift, SS   +5,339.5     +13.5        +91.2        +47.8        +338.4
+shift, FF   +5,602.7     +2.6         +5.4         +35.5        +125.7
+=========== ============ ============ ============ ============ ============
+
+The worst setup at SS and hold at FF lie inside the slices, on the paths
+that the slice's own sign-off reads. The hold of the links from the top into
+the slices at FF (+5.4 ps) is the smallest margin at the boundary.
+
+Stepping A1 is not signed off, so the block is not released. The following
+items are open.
+
 * Stepping A1 of the slice (run r12a1) is mapped on 21 spare cells of slice
-  run r12 and its changed nets are routed with every other net held. Its
-  sign-off ends in SIGNOFF FAIL with 25 checks passed. Its netlist is
-  proved equivalent to the patched RTL, and the testbench passes on it. It
-  misses setup at SS by 114.2 ps in the best of three mappings, its new V1
-  vias change M1 (the layer XOR of the first mapping finds 181 small M1
-  shapes, with front end and V0 equal), and its routing and drc checks
-  find corner-spacing markers between routed and held wires.
-* The top's A1 has not been run on top run r13.
-* ``make views`` has not been run on slice run r12 and top run r13, so the
+  run r12, and its changed nets are routed with every other net held. Its
+  netlist is proved equivalent to the patched RTL, and the testbench,
+  gate-level simulation, DRC and LVS pass on it. Its sign-off ends in
+  SIGNOFF FAIL with 26 checks passed. It misses setup at SS by 114.2 ps in
+  the best of three mappings and by 141.8 ps in the last, which was
+  routed again with repair passes. The new logic lies on the pop cone
+  into the job tables, which A0 meets by 2.6 ps. The frozen check of
+  layer M1 counts every new V1 via as an M1 change, and the layer XOR
+  finds 181 small M1 shapes where a via's enclosure overhangs a pin, with
+  front end and V0 equal. The routing check finds one corner-spacing
+  marker on M2 between a routed and a held wire.
+* The top's A1 on top run r13j has not been signed off.
+* ``make views`` has not been run on slice run r12 and top run r13j, so the
   hand-off views and their SDC check (section 8) do not exist for these
   databases.
 * The SRAM macros and register files have typical timing views only. Every

@@ -56,10 +56,27 @@ puts $report "held count top bit QN [$held_n getName], first beat [$first getNam
 # ----------------------------------------------------------------------------
 # next = flag | (valid & first & held), as OAI22(valid_first_n, held_n,
 # flag_n, flag_n). The tie's output is left open like a spare's.
+# Both gates come from the free spare group nearest to the mean place of
+# the cells that the new nets join: the four drivers and the reset gate.
+set sum_x 0
+set sum_y 0
+set joined [list $flag_gate $flag $held_top $first_inverter [a1_driver $valid BUF*]]
+foreach inst $joined {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set group [a1_nearest_group_at [expr {$sum_x / [llength $joined]}] [expr {$sum_y / [llength $joined]}] \
+             {nand2_0 NAND2x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R} {} "the flag's cells"]
+foreach inst $joined {
+  puts $report "joined [$inst getName] at [$inst getLocation]"
+}
+puts $report "spare group $group"
+
 [a1_pin $tie L] disconnect
 a1_mark $flag_next
-set first_n [a1_gate spare_182_nand2_0 NAND2x1_ASAP7_75t_R [list A $valid B $first] a1_first_waiting_n]
-a1_gate spare_182_oai22 OAI22x1_ASAP7_75t_R \
+set first_n [a1_gate ${group}_nand2_0 NAND2x1_ASAP7_75t_R [list A $valid B $first] a1_first_waiting_n]
+a1_gate ${group}_oai22 OAI22x1_ASAP7_75t_R \
   [list A1 $first_n A2 $held_n B1 $flag_n B2 $flag_n] [$flag_next getName]
 
 # ----------------------------------------------------------------------------

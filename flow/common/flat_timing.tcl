@@ -4,8 +4,9 @@
 # sta -no_init -no_splash -exit flow/common/flat_timing.tcl, from the project
 # root, with FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_SPEF and
 # FLAT_SLICE_SPEF. A SPEF variable names one file for both corners, or holds
-# "slow FILE fast FILE". FLAT_OUT, FLAT_MODES, FLAT_CORNERS, FLAT_THREADS and
-# FLAT_TIMEOUT (seconds a session) are optional. FLAT_CLOCKS=ideal times a
+# "slow FILE fast FILE". FLAT_SDC_DIR (the top's MODE.sdc files), FLAT_OUT,
+# FLAT_MODES, FLAT_CORNERS, FLAT_THREADS and FLAT_TIMEOUT (seconds a
+# session) are optional. FLAT_CLOCKS=ideal times a
 # database that has no clock tree yet, and such a run never passes.
 
 set project [file normalize [file join [file dirname [info script]] .. ..]]
@@ -54,6 +55,7 @@ set modes   [setting FLAT_MODES "func shift"]
 set corners [setting FLAT_CORNERS "slow fast"]
 set clocks  [setting FLAT_CLOCKS propagated]
 set out     [file normalize [setting FLAT_OUT build/flat_timing]]
+set sdc_dir [file normalize [setting FLAT_SDC_DIR $project/constraints/atr_top]]
 if {$clocks ni {propagated ideal}} {
   puts "flat timing: FAIL FLAT_CLOCKS is $clocks, not propagated or ideal"
   exit 1
@@ -77,7 +79,7 @@ if {![info exists ::env(FLAT_SESSION)]} {
       need_file [spef_for FLAT_SLICE_SPEF $corner]
     }
     foreach mode $modes {
-      need_file $project/constraints/atr_top/$mode.sdc
+      need_file $sdc_dir/$mode.sdc
     }
     need_file [file normalize [setting FLAT_TOP_NETLIST]]
     need_file [file normalize [setting FLAT_SLICE_NETLIST]]
@@ -327,6 +329,33 @@ proc open_gates {} {
   }
 }
 
+# Wraps sign-off's register latencies (sdc.tcl) so that the mean clock
+# arrival is the top's: registers inside the slices and the SRAMs are left
+# out, as sign-off of the top leaves its macros out.
+set reference_installed 0
+set reference_count 0
+proc top_reference {} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    fail "sign-off's sdc.tcl defines no ::clock_arrival::latencies"
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::flat_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set macros {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
+    set kept {}
+    set ::reference_count 0
+    dict for {clock pins} [flat_latencies [concat $skip $macros]] {
+      dict for {pin corners} $pins {
+        if {[::owner $pin] eq "top"} {
+          dict set kept $clock $pin $corners
+          incr ::reference_count
+        }
+      }
+    }
+    return $kept
+  }
+  set ::reference_installed 1
+}
+
 proc ps {seconds} {
   format %.1f [sta::time_sta_ui $seconds]
 }
@@ -548,9 +577,32 @@ if {[catch {
     ::sdc_set_case_analysis {*}$args
     open_gates
   }
-  read_sdc [need_file $project/constraints/atr_top/$mode.sdc]
+  # The top's port budgets count from the mean clock arrival at the top's
+  # registers. Sign-off of the top reads each slice and SRAM as a macro and
+  # leaves macros out of that mean (sign-off's sdc.tcl, ::clock_arrival::
+  # macros, which finds them only in an OpenROAD database). Read flat in
+  # sta, the same SDC would count the 55,000 registers inside the slices and
+  # the SRAMs' clock pins, and so move the top's reference by some tens of
+  # ps. The budgets are the top's contract with the chip outside, so the
+  # flat session keeps the top's reference: once the SDC has sourced
+  # sdc.tcl, the register latencies that the mean is taken over leave out
+  # every pin inside a slice and every SRAM.
+  rename ::source ::flat_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[string match */signoff/sdc.tcl [lindex $args end]]} {
+      top_reference
+    }
+    return $result
+  }
+  read_sdc [need_file $sdc_dir/$mode.sdc]
+  rename ::source {}
+  rename ::flat_source ::source
   rename ::set_case_analysis {}
   rename ::sdc_set_case_analysis ::set_case_analysis
+  if {!$::reference_installed} {
+    fail "the SDC did not source sign-off's sdc.tcl, so the top's reference was not kept"
+  }
 
   set stopped 0
   foreach pin [dict keys $gate_pins] {
@@ -578,10 +630,18 @@ if {[catch {
     set_propagated_clock [all_clocks]
   }
 
-  # The flat design counts the slices' registers into the mean arrival,
-  # which the top's own sign-off leaves out, so the reference is shown.
-  foreach reference [array names ::clock_arrival::chosen] {
-    puts "flat check: $mode/$corner port budgets count from $reference"
+  # The reference must be one of the top's own registers
+  set references [array names ::clock_arrival::chosen]
+  if {$clocks eq "propagated" && ![llength $references]} {
+    problem "the SDC chose no reference pin for the port budgets"
+  }
+  foreach reference $references {
+    set pin $::clock_arrival::chosen($reference)
+    puts "flat check: $mode/$corner port budgets count from $reference\
+      ([format %.1f [get_property $pin arrival_max_rise]] ps late, over $::reference_count top register clock pins)"
+    if {[owner $pin] ne "top"} {
+      problem "the port budgets count from $reference, inside [owner $pin]"
+    }
   }
 
   # The top's SDC names its register files only. The slices' SRAMs have a
@@ -632,6 +692,8 @@ if {[catch {
     dict set results ${check}_wns     [ps $worst]
     dict set results ${check}_tns     [ps [sta::total_negative_slack_cmd $side]]
     dict set results ${check}_failing [sta::endpoint_violation_count $side]
+    # The chip's worst path of the check, named in the log and the report
+    worst_slack chip $side
   }
 
   # --------------------------------------------------------------------------

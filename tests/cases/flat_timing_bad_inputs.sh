@@ -72,6 +72,16 @@ expect_fail gate_enable_tied "see no rising clock edge" FLAT_SLICE_NETLIST="$wor
 expect_reason gate_enable_tied "are held at 1 and stop the rising clock edge"
 expect_reason gate_enable_tied "path on link u_slice0>u_slice1"
 
+# The top's SDC with sign-off's sdc.tcl sourced under another name, so
+# that the port budgets' reference would be taken over every register of
+# the flat design, the slices' too, and not over the top's own
+mkdir -p "$work/sdc"
+cp /opt/signoff/sdc.tcl "$work/sdc/own_arrival.tcl"
+for mode in func shift; do
+  sed "s#^source /opt/signoff/sdc.tcl#source $work/sdc/own_arrival.tcl#" constraints/atr_top/$mode.sdc > "$work/sdc/$mode.sdc"
+done
+expect_fail reference_over_slices "did not source sign-off's sdc.tcl" FLAT_SDC_DIR="$work/sdc"
+
 if [ $failures -ne 0 ]; then
   echo "FAIL $failures bad-input cases were not caught"
   exit 1

@@ -16,9 +16,9 @@ The routed slice of run r12, which signs off, is `runs/r12_atr_slice_6_final.png
 ## Status
 
 Both levels of stepping A0 end in SIGNOFF PASS (slice run r12, top run
-r13j), but the design is not signed off: the project's flat timing of the
-two levels fails on three top port paths, and stepping A1 is not signed
-off. Figures below name their run. The slice was built from commit 622754c,
+r13j), and the project's flat timing of the two levels passes in both
+modes (top r13j on slice r12). The design is not released, because
+stepping A1 is not signed off. Figures below name their run. The slice was built from commit 622754c,
 the top from 64b11bc (r13), and its ECO rounds from 7c05311 and 6eae852
 (r13h), 84449e5 (r13i) and 5c07dde (r13j).
 
@@ -54,15 +54,14 @@ the top from 64b11bc (r13), and its ECO rounds from 7c05311 and 6eae852
   markers between new and held wires, because the router checks no corner
   that lies on a fixed shape. `ECO_ROUTE=swap` mends the last hold misses
   without routing (`flow/common/eco_swap.tcl`).
-- Flat timing of both levels (`make flat-timing RUN=r13j SLICE_RUN=r12`)
-  fails: setup -12.8 ps at SS on 3 top port
-  paths, whose budgets the flat session counts from a slice register (the
-  mean over all 55,792 registers) where the top's sign-off counts from its
-  own; all 11 slice-to-slice, slice-to-top and top-to-slice links pass
-  (worst setup +30.1 ps, hold +47.8 ps at SS), and hold passes. Its shift
-  sessions did not run, because the slice's sign-off parasitics were
-  missing from `build/signoff/atr_slice` at that time; that is a miss of
-  this run, not a pass.
+- Flat timing of both levels (`make flat-timing RUN=r13j SLICE_RUN=r12`,
+  `runs/atr_top_r13j.rst` section 4) passes: func setup +9.0 ps at SS and
+  hold +2.6 ps at FF (both inside the slices), shift likewise; all 11
+  links timed, top-to-slice hold +5.4 ps at FF. The flat session now counts
+  the top's port budgets from the top's registers, as the top's sign-off
+  does (the same reference pin at SS); its first run on r13j counted the
+  slices' registers into the mean and read -12.8 ps on three `quad_valid`
+  paths.
 - Stepping A1 of the slice (run r12a1, `runs/atr_slice_r12a1.rst`) is
   mapped on 21 spare cells of slice r12, its changed nets routed with
   every other net held. Its sign-off (on the second of three mappings)
@@ -104,7 +103,7 @@ measured result.
 | Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r12, top r13 | met |
 | SLVT share | at most 25% of cells | slice 13.1%, top 7.1% (plan check) | slice r12, top r13 | met |
 | Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.99%, 10.9 um; top 2.76%, 18.9 um; all spare flops on chains and on buffer-driven clock nets (plan check; one top spare flop hangs on a trunk net, see Clock slew) | slice r12, top r13 | met |
-| Flat timing | both levels flat, every link, both modes | top r13j on slice r12: FAIL, setup -12.8 ps at SS on 3 top port paths (budgets counted from a slice register in the flat session), all 11 links pass; shift sessions not run (slice parasitics missing at the time) | top r13j, slice r12 | open |
+| Flat timing | both levels flat, every link, both modes | top r13j on slice r12: PASS in func and shift at SS and FF; setup +9.0 ps at SS, hold +2.6 ps at FF (inside the slices), top-to-slice hold +5.4 ps at FF, all 11 links timed | top r13j, slice r12 | met |
 | Static IR drop | 0.8% slice, 2.2% top | slice r12 0.51%; top r13: sign-off's ir item passes, and the own check (`make top-ir RUN=r13 SLICE_RUN=r12`, each slice drawn over its M7 pins) reads 0.695% on VDD and 0.642% on VSS, worst at a register file, worst slice pin 0.356% (`runs/r13_atr_top_ir.png`) | slice r12, top r13 | met |
 | Clock slew | 60 ps at TT | slice r12 45.1 ps; top r13j 54.7 ps (r13: 85.5 ps on 6) | slice r12, top r13j | met |
 | DRC, LVS, GDS | clean | sign-off's drc (judged rules, on the deck's sampled windows) and lvs (metal traced to cell pins; the kit has no LVS deck) pass at both levels; top r12's 15 V7.AUX.1 markers are gone with the grid via clean-up | slice r12, top r13 | met |
@@ -113,12 +112,10 @@ measured result.
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
 | A1 stepping | metal-only, equivalent, signed off | slice: 21 spares, routed with every other net held, equiv, rtl and bench pass; frozen M1 (V1 vias on M1), corner spacing (21 routing and 11 drc markers in the second mapping) and setup (-114.2 ps at SS in the second, -146.7 ps in the third) miss; top: not run | slice r12a1 | open |
 
-Open work, in order: flat timing's three top port paths (the flat
-session's budget reference against the top's; a setup margin of 25 ps on
-the top's input paths in the ECO round, or one reference for both) and
-its shift sessions; the A1 slice's setup and M1 (its new V1 vias sit on
-M1), and its sign-off after the blockage passes; then the top's A1 on
-r13j, the hand-off views and release 1.0.
+Open work, in order: the A1 slice's setup (a new slice build with spare
+gates at the request tree or slack on the pop cone's paths), its new V1
+vias' M1 enclosures and its corner-spacing marker; the top's A1
+sign-off; the hand-off views and release 1.0.
 
 ## Using the repository
 
