@@ -3,6 +3,7 @@
 # ============================================================================
 
 set ::a1_changed {}
+set ::a1_open    {}
 set ::a1_taken   {}
 
 proc a1_fail {message} {
@@ -307,8 +308,17 @@ proc a1_write {report} {
   }
   puts $report "nets changed: [llength $::a1_changed], wires taken out: $destroyed"
 
+  # New nets on an open output: one driver, no load, nothing to route
+  foreach name $::a1_open {
+    set net [a1_net $name]
+    if {[llength [$net getITerms]] != 1 || ![[lindex [$net getITerms] 0] isOutputSignal]} {
+      a1_fail "open net $name has other pins than its driver"
+    }
+  }
+  puts $report "open nets: [llength $::a1_open]"
+
   set list [open $results/a1_nets.txt w]
-  foreach name $::a1_changed { puts $list $name }
+  foreach name [concat $::a1_changed $::a1_open] { puts $list $name }
   close $list
   # The spares taken: held wires on the pin layers over them are routed
   # again with the changed nets (flow/common/eco_hold.py)

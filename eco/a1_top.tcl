@@ -55,7 +55,7 @@ puts $report "held count top bit QN [$held_n getName], first beat [$first getNam
 # New logic
 # ----------------------------------------------------------------------------
 # next = flag | (valid & first & held), as OAI22(valid_first_n, held_n,
-# flag_n, flag_n). The tie's output is left open like a spare's.
+# flag_n, flag_n).
 # Both gates come from the free spare group nearest to the mean place of
 # the cells that the new nets join: the four drivers and the reset gate.
 set sum_x 0
@@ -73,7 +73,12 @@ foreach inst $joined {
 }
 puts $report "spare group $group"
 
+# The tie's output keeps a net of its own with no load, so that the cell
+# stays in the netlist as it stays in the layout.
+set tie_open [a1_new_net a1_slot_exhausted_tie_open]
 [a1_pin $tie L] disconnect
+[a1_pin $tie L] connect $tie_open
+lappend ::a1_open [$tie_open getName]
 a1_mark $flag_next
 set first_n [a1_gate ${group}_nand2_0 NAND2x1_ASAP7_75t_R [list A $valid B $first] a1_first_waiting_n]
 a1_gate ${group}_oai22 OAI22x1_ASAP7_75t_R \

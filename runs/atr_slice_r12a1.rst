@@ -143,7 +143,49 @@ been signed off.
 
    make a1-slice-route A1_SLICE_FROM=r12 THREADS=4 ECO_FIX_MODE=routed
 
-5. Open
+5. Sign-Off After the Repair Passes
+===================================
+
+The database of the routed-mode passes (section 4, third mapping) was
+signed off again.
+
+.. code-block:: text
+
+   signoff run signoff/atr_slice_a1.toml -D run=r12a1 -D from=r12 -j 6 --out build/signoff/atr_slice_a1
+   SIGNOFF FAIL atr_slice-a1 (not signed off): 26 passed; failed: frozen, routing, slack, record
+
+The following table compares it with the second mapping's sign-off.
+
+============================= ===================== =====================
+Item                          v2 (section 3)        v3 after the passes
+============================= ===================== =====================
+Checks passed                 25                    26
+Setup at SS (ps)              -114.2 (151)          -141.8 (176)
+Worst hold (ps)               met                   +1.4
+routing markers               21                    1 (M2 corner spacing)
+drc                           fail (11 markers)     pass
+frozen, layer M1              123 changes           123 changes
+============================= ===================== =====================
+
+The remaining routing marker lies between ``_033517_`` and ``_036112_``
+at (98.177, 55.521) um. The worst setup path runs from ``granted[11]`` to
+``job_wave[1][0]``.
+
+The M1 differences were looked at again on this database. The layer XOR
+against r12 finds M1 different in 211 shapes (0.0387 um2), front end and
+V0 equal. Of the 883 VIA12 vias in the 146 routed nets, 778 lie with their
+M1 enclosure on A0's M1. The other 105 add M1: the router placed each on
+the edge of a pin's bar, so that the cut itself lies partly off A0's M1
+in 104 of them, and no via of another enclosure fits. The other 106
+shapes are M1 that A1 lost, the enclosures of A0's vias on the nets that
+were routed again over the spares. The cause given in section 3 (an
+enclosure 2 nm beyond a horizontal bar) is therefore not what the XOR
+finds. A script that gave such vias a turned enclosure changed none of
+them on a copy of this database and was not kept. Keeping M1 needs the
+routing of the round to land every new via on A0's access points and to
+leave the released nets' vias where they were, which is not done.
+
+6. Open
 =======
 
 * Setup of A1 at SS: no mapping met it. The spares are x1 gates and the

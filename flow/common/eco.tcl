@@ -78,6 +78,22 @@ if {[info exists ::env(ECO_START)] && $::env(ECO_START) eq "splice"} {
   read_def $routed_def
   read_sdc [file rootname $eco_pre].sdc
   set block [ord::get_db_block]
+
+  # A DEF carries no core area, so read_def takes the rows' extent. The
+  # top's rows end below the slices (A1 top r13ja1: core 174.69 um high
+  # against 421.2), so the core comes back from the database before the
+  # round.
+  set pre_db [odb::dbDatabase_create]
+  odb::read_db $pre_db $eco_pre
+  set pre_core [[[$pre_db getChip] getBlock] getCoreArea]
+  set core [$block getCoreArea]
+  if {[$core xMin] != [$pre_core xMin] || [$core yMin] != [$pre_core yMin]
+      || [$core xMax] != [$pre_core xMax] || [$core yMax] != [$pre_core yMax]} {
+    puts "ECO: core area [$core xMin] [$core yMin] [$core xMax] [$core yMax] from the DEF's rows,\
+      set back to [$pre_core xMin] [$pre_core yMin] [$pre_core xMax] [$pre_core yMax]"
+    $block setCoreArea $pre_core
+  }
+  odb::dbDatabase_destroy $pre_db
   set report [open $::env(ECO_REPORT) a]
   source $eco_dir/eco_route.tcl
   exit

@@ -94,7 +94,9 @@ for name in names:
         sys.exit(f"ECO check: net {name} is not in {spliced_def}")
     wire = net.getWire()
     if wire is None:
-        unrouted.append(name)
+        # A net with one pin (a cell's open output) has nothing to route
+        if len(net.getITerms()) + len(net.getBTerms()) > 1:
+            unrouted.append(name)
         continue
     for item in wire_shapes(wire):
         if item[0] == "rect":

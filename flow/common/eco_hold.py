@@ -204,8 +204,10 @@ limit += f" -drc_report_iter_step {int(os.environ.get('ECO_HOLD_DRC_STEP', '8'))
 design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1{limit}")
 note(f"detailed routing: {time.time() - started:.0f} s")
 
+# A net with one pin (a cell's open output) has nothing to route
 unrouted = [name for name in changed
-            if block.findNet(name).getWire() is None]
+            if block.findNet(name).getWire() is None
+            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     sys.exit(f"ECO hold: {len(unrouted)} changed nets left without wires, first {unrouted[0]}")
 design.evalTclString(f"write_def {scratch_def}")

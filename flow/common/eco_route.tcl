@@ -48,7 +48,10 @@ foreach name $eco_nets {
   if {$net eq "NULL"} {
     error "ECO: routed net $name is not in the database"
   }
-  if {[$net getWire] eq "NULL"} { incr unrouted }
+  # A net with one pin (a cell's open output) has nothing to route
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
 }
 if {$unrouted} {
   error "ECO: $unrouted changed nets have no wires after the splice"
