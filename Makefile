@@ -402,6 +402,29 @@ signoff:
 	$(MAKE) xstate || status=1; \
 	$(MAKE) flat-timing RUN=$(RUN)g SLICE_RUN=$(RUN) || status=1; \
 	$(MAKE) top-ir RUN=$(RUN)g SLICE_RUN=$(RUN) THREADS=2 || status=1; \
+	$(MAKE) signoff-a1 RUN=$(RUN) THREADS=$(THREADS) || status=1; \
+	$(MAKE) views RUN=$(RUN)g SLICE_RUN=$(RUN) VIEWS_A1_RUN=$(RUN)ga1 VIEWS_A1_SLICE_RUN=$(RUN)a1 || status=1; \
+	exit $$status
+
+# Stepping A1 of both levels on the A0 databases of 'make signoff', its
+# sign-off and the layer XOR below V1 against A0
+a1_slice_gds = build/atr_slice/$(RUN)$(1)/results/asap7/atr_slice/base/6_final.gds
+a1_top_gds   = build/atr_top/$(RUN)g$(1)/results/asap7/atr_top/base/6_final.gds
+.PHONY: signoff-a1
+signoff-a1:
+	$(MAKE) a1-bench THREADS=4
+	$(MAKE) a1-slice-synth a1-top-synth A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=$(THREADS)
+	$(MAKE) a1-slice-map A1_SLICE_FROM=$(RUN) THREADS=1
+	$(MAKE) a1-slice-route A1_SLICE_FROM=$(RUN) THREADS=$(THREADS) ECO_FIX_MODE=routed
+	$(MAKE) a1-slice-views A1_SLICE_FROM=$(RUN) THREADS=$(THREADS)
+	$(MAKE) a1-top-map A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=1
+	$(MAKE) a1-top-route A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=$(THREADS) ECO_FIX_MODE=routed
+	status=0; \
+	signoff run signoff/atr_slice_a1.toml -D run=$(RUN)a1 -D from=$(RUN) --out build/signoff/atr_slice_a1 || status=1; \
+	signoff run signoff/atr_top_a1.toml -D run=$(RUN)ga1 -D from=$(RUN)g -D slice_run=$(RUN)a1 \
+	  --out build/signoff/atr_top_a1 || status=1; \
+	$(PYTHON_EXE) flow/common/layer_xor.py $(call a1_slice_gds,) $(call a1_slice_gds,a1) || status=1; \
+	$(PYTHON_EXE) flow/common/layer_xor.py $(call a1_top_gds,) $(call a1_top_gds,a1) || status=1; \
 	exit $$status
 
 # Top IR drop with each slice drawn over its M7 supply pins. It reads
@@ -447,8 +470,8 @@ views:
 # of rtl/, and the mapping scripts put the new logic on spare cells of a copy
 # of A0's final database in the A1 run folder (A0's run plus 'a1'). Routing the
 # changed nets is a stage of its own.
-A1_SLICE_FROM  ?= r8
-A1_TOP_FROM    ?= r10
+A1_SLICE_FROM  ?= r12
+A1_TOP_FROM    ?= r13j
 A1_SLICE_A0    ?= build/atr_slice/$(A1_SLICE_FROM)/results/asap7/atr_slice/base/6_final.odb
 A1_TOP_A0      ?= build/atr_top/$(A1_TOP_FROM)/results/asap7/atr_top/base/6_final.odb
 A1_SLICE_WORK  ?= build/atr_slice/$(A1_SLICE_FROM)a1

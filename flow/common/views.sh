@@ -45,7 +45,8 @@ need() {
 signoff_folder() {
   local level=$1 revision=$2 run=$3 odb=$4 config=$1 folder corner
   [ "$revision" = A1 ] && config=$level-a1
-  for folder in "build/signoff/$config" "build/signoff/${config}_${run}_spef" "build/signoff/${level}_${run}_spef"; do
+  for folder in "build/signoff/$config" "build/signoff/${config//-/_}" "build/signoff/${config}_${run}_spef" \
+                "build/signoff/${level}_${run}_spef"; do
     [ -f "$folder/layout/final.odb" ] || continue
     cmp -s "$folder/layout/final.odb" "$odb" || continue
     for corner in $corners; do
