@@ -111,8 +111,8 @@ clock pin of the register whose arrival lies nearest that mean
 arrival (section 3.1) gets the whole budget for its clock-to-output and wire
 at an input, and for wire and setup at an output. A chip register clocked
 away from that mean shifts the budget by the difference, which the chip must
-take from its own share. The handed SDC names one reference register for
-all three corners (section 8.2).
+take from its own share. The handed SDC of each corner names the
+reference register of that corner (section 8.2).
 
 In the sign-off of top run r13j all 3,099 port registers of the top are
 clocked within the 47.2 ps that the port skew check allows, at every
@@ -322,9 +322,13 @@ stepping. The A1 views are taken from the runs ``<top run>a1`` and
 views are left out and the folder's README says so. The README is
 generated, lists every file with its source and status, and holds the
 results of the SDC check of section 8.2. ``SHA256SUMS`` holds a checksum of
-every file. The views are never committed. ``make views`` has not been run
-on slice run r12 and top run r13j, so no hand-off views of these databases
-exist yet. The files that it writes for one level and stepping are given in
+every file. The views are never committed. The views of slice run r12,
+top run r13j and their A1 runs r12a1 and r13ja1 were written by ``make
+views RUN=r13j SLICE_RUN=r12 VIEWS_A1_RUN=r13ja1 VIEWS_A1_SLICE_RUN=r12a1``.
+Its README marks slice r12's files as not signed off, because the sign-off
+folder that it read held a later partial run (the extraction only), while
+slice r12 signs off in its own record, and top r13ja1's as having no
+sign-off report, because that sign-off was still running. The files that it writes for one level and stepping are given in
 the following table, with ``LEVEL`` standing for ``atr_slice`` or
 ``atr_top``.
 
@@ -363,11 +367,14 @@ and the slice's quad queue that followed RTL freeze, which keep every port.
 
 The project's SDC of each mode reads the sign-off command's helper for its
 mean clock arrival, which is not part of the hand-off. The handed SDC is
-therefore written out resolved. The views session reads the final database
-with SS, TT and FF and sign-off's extraction of each, sources the project's
-SDC as sign-off does, and writes it with OpenROAD's ``write_sdc``. The
-reference register is then the one nearest the mean arrival at all three
-corners, while sign-off picks one a corner.
+therefore written out resolved, one file a mode and corner
+(``LEVEL_MODE_CORNER.sdc``). Each is written in a session that reads the
+final database with that corner alone and sign-off's extraction of it,
+sources the project's SDC as sign-off does, and writes it with OpenROAD's
+``write_sdc``. The reference register is then the one that sign-off picks
+at that corner. One SDC for all three corners named the register nearest
+the mean over SS, TT and FF, which lay 2.4 ps from the SS choice on top
+run r13j and failed the check below.
 
 Each written SDC must be read by a Tcl interpreter that knows only SDC
 commands, so any other command, a variable or a file read fails it. It is
@@ -378,31 +385,30 @@ database at the same corner within 1.0 ps. The check runs at SS and FF in
 both modes. Both sessions read the kit's sequential Liberty with the
 conditions on the clock gates' clock arcs removed, as sign-off does,
 because OpenSTA otherwise stops the clock at every gate whose test enable
-``scan_en`` holds at 1. The check has not been run on slice run r12 and top
-run r13j. Its last run was on the views of top run r10 and slice run r8, with
-the views scripts unchanged since, and its results are given in the
-following table. The slacks rest on the typical-only SRAM views and are
-estimates.
+``scan_en`` holds at 1. The results of the views above are given in the
+following table, in ps. The slacks rest on the typical-only SRAM views and
+are estimates.
 
-============== ============ =================== =================== =============
-Level and run  Mode, corner Project SDC (ps)    Handed SDC (ps)     Largest
-                            setup / hold        setup / hold        difference
-============== ============ =================== =================== =============
-atr_slice r8   func, SS     -107.834 / 7.275    -107.834 / 7.275    0.163 ps
-atr_slice r8   func, FF     202.449 / 2.449     202.037 / 2.449     0.551 ps
-atr_slice r8   shift, SS    5,509.545 / 7.275   5,509.685 / 7.275   0.163 ps
-atr_slice r8   shift, FF    5,729.448 / 2.449   5,729.036 / 2.449   0.551 ps
-atr_top r10    func, SS     -30.224 / -7.386    -30.443 / -7.386    0.313 ps
-atr_top r10    func, FF     109.477 / -30.653   109.364 / -30.653   0.847 ps
-atr_top r10    shift, SS    5,448.036 / -7.386  5,447.817 / -7.386  0.313 ps
-atr_top r10    shift, FF    5,636.477 / -30.653 5,636.363 / -30.653 0.847 ps
-============== ============ =================== =================== =============
+=============== ============ =================== =================== =============
+Level and run   Mode, corner Project SDC         Handed SDC          Largest
+                             setup / hold        setup / hold        difference
+=============== ============ =================== =================== =============
+atr_slice r12   func, SS     2.594 / 19.073      2.594 / 19.073      0.000
+atr_slice r12   func, FF     194.194 / 1.557     194.194 / 1.557     0.000
+atr_slice r12   shift, SS    5,529.594 / 19.073  5,529.594 / 19.073  0.000
+atr_slice r12   shift, FF    5,721.194 / 1.557   5,721.194 / 1.557   0.000
+atr_top r13j    func, SS     10.696 / 13.511     10.696 / 13.511     0.000
+atr_top r13j    func, FF     167.805 / 3.455     167.805 / 3.455     0.000
+atr_top r13j    shift, SS    5,392.347 / 13.511  5,392.347 / 13.511  0.000
+atr_top r13j    shift, FF    5,655.090 / 3.455   5,655.090 / 3.455   0.000
+atr_slice r12a1 func, SS     -141.760 / 18.730   -141.760 / 18.730   0.000
+atr_slice r12a1 func, FF     142.711 / 1.380     142.711 / 1.380     0.000
+atr_top r13ja1  func, SS     -21.806 / 13.511    -21.806 / 13.511    0.000
+atr_top r13ja1  func, FF     167.805 / 3.455     167.805 / 3.455     0.000
+=============== ============ =================== =================== =============
 
-Every check passed, on 25,487 constrained endpoints of the slice and 18,100
-of the top. The project's SDC gave sign-off's worst slacks on these
-databases. The largest differences lay on port paths, because the handed
-SDC's one reference register and the one that the project's SDC picked at
-each corner differed in clock arrival by up to 0.85 ps at FF.
+Every check passed, on 25,048 constrained endpoints of slice r12 and
+18,261 of top r13j, and the shift checks of both A1 runs passed too.
 
 Each bad input of ``tests/cases/views_bad_inputs.sh`` must fail the views
 script:
@@ -413,7 +419,7 @@ script:
 * a final database that sign-off has not extracted.
 
 On the views of top run r10 each failed with its expected reason. These
-cases have not been run on slice run r12 and top run r13j.
+cases have not been run since the SDC was split by corner.
 
 9. Stepping A1
 ==============
@@ -444,10 +450,9 @@ window, because A0's admission rule already allows one withheld read cycle in
 every four. A1's netlist, Liberty views and SPEF differ from A0's, and its
 GDS must differ from A0's only from V1 up. The A1 views of both levels are
 handed over beside A0's (section 8) once their databases are built and
-signed off. No A1 view has been written yet. The slice's A1 (run r12a1, on
-slice run r12) is mapped onto spare cells and routed, but it does not sign
-off and its new V1 vias still change M1 (section 10). The top's A1 on top
-run r13j has not been signed off.
+signed off. The A1 views of runs r12a1 and r13ja1 are written (section 8)
+and marked as not signed off. Neither A1 run signs off, and both change
+M1 with their new V1 vias (section 10).
 
 10. Sign-Off and Open Items
 ===========================
@@ -515,16 +520,20 @@ items are open.
   finds 181 small M1 shapes where a via's enclosure overhangs a pin, with
   front end and V0 equal. The routing check finds one corner-spacing
   marker on M2 between a routed and a held wire.
-* The top's A1 on top run r13j has not been signed off.
-* ``make views`` has not been run on slice run r12 and top run r13j, so the
-  hand-off views and their SDC check (section 8) do not exist for these
-  databases.
+* Stepping A1 of the top (run r13ja1, on top run r13j and the A1 slice
+  views) takes two spare gates and routes 18 nets with every other net
+  held. Its sign-off ends in SIGNOFF FAIL with 27 checks passed, among
+  them routing, drc, lvs, ir, equivalence with the patched RTL and the
+  goals of no added, removed, moved or resized cell. It misses setup at
+  SS by 21.8 ps from ``reset_n_q`` into the A1 slice's ``rst_n``, whose
+  setup in the A1 view is 177.7 ps because the slice's A1 joins the bank
+  reset into its lost-write count. The frozen check counts 14 new V1 vias
+  on M1, and the layer XOR finds 857 M1 shapes (0.157 um2) over the
+  top's logic band, which have not been traced. The levels check fails
+  because the A1 slice does not sign off.
 * The SRAM macros and register files have typical timing views only. Every
   timing view and figure that rests on them is an estimate.
 * The slice's Liberty views rest on the flow's own extraction, and its
   SPEF on sign-off's. Both come from the same final database.
-* The handed SDC names one reference register for all corners. Its port
-  slacks differ from sign-off's by at most the check's largest difference
-  in section 8.2 (0.85 ps on top run r10).
 * The bump positions over the block, which the top's IR analysis assumes,
   are still to be agreed with chip integration.

@@ -71,6 +71,7 @@ atr_top     r13h   ECO final, GDS       -83.2     -0.80      -31.1/-18.0  0     
 atr_top     r13i   ECO final, GDS       met       0.0        6.7/-3.4     0          n/a    n/a        n/a      atr_top_r13i.rst
 atr_top     r13j   ECO swaps, PASS      10.7      0.0        13.5/3.5     0          0      n/a        n/a      atr_top_r13j.rst
 atr_slice   r12a1  A1 passes, sign-off  -141.8    -13.07     n/a / 1.4    0          0      10,007     n/a      atr_slice_r12a1.rst
+atr_top     r13ja1 A1 final, GDS        -21.8     -0.02      met          0          0      8,515      n/a      atr_top_r13ja1.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -105,7 +106,8 @@ database (every net routed again, SIGNOFF OPEN, 27 checks pass; hold at SS
 and FF), as does that of r13i (setup and hold from a fresh session on
 sign-off's extraction, the same as sign-off's worst hold at FF), and that of r13j sign-off's on its
 final database (SIGNOFF PASS atr_top). The second row of slice r12a1 gives
-sign-off's figures after the routed-mode repair passes (26 checks pass).
+sign-off's figures after the routed-mode repair passes (26 checks pass),
+and that of top r13ja1 sign-off's on its A1 database (27 checks pass).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

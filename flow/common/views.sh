@@ -184,18 +184,28 @@ constrain() {
 
   for mode in func shift; do
     name=${level}_${revision}_$mode
-    echo "views: $level $revision $mode, writing the SDC"
-    if ! session openroad "$work/$name.write.log" "${common[@]}" VIEWS_SESSION=write VIEWS_MODE=$mode \
-         VIEWS_CORNERS="$corners" VIEWS_ODB="$odb" VIEWS_SDC="$dest/${level}_$mode.sdc" ||
-       ! grep -q "^views write:" "$work/$name.write.log"; then
-      fail "$level $revision $mode SDC not written: $(grep -m 1 'FAIL\|Error' "$work/$name.write.log")"
-    fi
-    references+=("$level $revision $mode: $(grep -m 1 '^views reference:' "$work/$name.write.log" | cut -d' ' -f3-)")
 
-    # The top's mean register clock arrival, which the chip balances
-    # against. The slice's comes with its timing views.
+    # One SDC a corner, each written with that corner alone, as sign-off
+    # reads the project's SDC: the register nearest one corner's mean
+    # clock arrival can lie 2.4 ps from another corner's (top r13j at SS),
+    # more than the check's tolerance.
+    rm -f "$dest/atr_top_clock.txt"
+    for corner in $corners; do
+      echo "views: $level $revision $mode $corner, writing the SDC"
+      if ! session openroad "$work/${name}_$corner.write.log" "${common[@]}" VIEWS_SESSION=write VIEWS_MODE=$mode \
+           VIEWS_CORNERS=$corner VIEWS_ODB="$odb" VIEWS_SDC="$dest/${level}_${mode}_$corner.sdc" ||
+         ! grep -q "^views write:" "$work/${name}_$corner.write.log"; then
+        fail "$level $revision $mode $corner SDC not written: $(grep -m 1 'FAIL\|Error' "$work/${name}_$corner.write.log")"
+      fi
+      references+=("$level $revision $mode $corner: $(grep -m 1 '^views reference:' "$work/${name}_$corner.write.log" | cut -d' ' -f3-)")
+
+      # The top's mean register clock arrival, which the chip balances
+      # against. The slice's comes with its timing views.
+      if [ "$level" = atr_top ] && [ $mode = func ]; then
+        grep '^views clock:' "$work/${name}_$corner.write.log" | cut -d' ' -f3- >> "$dest/atr_top_clock.txt"
+      fi
+    done
     if [ "$level" = atr_top ] && [ $mode = func ]; then
-      grep '^views clock:' "$work/$name.write.log" | cut -d' ' -f3- > "$dest/atr_top_clock.txt"
       [ "$(wc -l < "$dest/atr_top_clock.txt")" -eq 3 ] || fail "no clock arrival of atr_top $revision at every corner"
     fi
 
@@ -206,7 +216,7 @@ constrain() {
       session openroad "$log.original.log" "${common[@]}" VIEWS_SESSION=original VIEWS_MODE=$mode \
         VIEWS_CORNERS=$corner VIEWS_ODB="$odb" VIEWS_SLACKS="$log.original.tsv"
       session sta "$log.handed.log" "${common[@]}" VIEWS_SESSION=handed VIEWS_MODE=$mode \
-        VIEWS_CORNERS=$corner VIEWS_NETLIST="$dest/$level.v" VIEWS_SDC="$dest/${level}_$mode.sdc" \
+        VIEWS_CORNERS=$corner VIEWS_NETLIST="$dest/$level.v" VIEWS_SDC="$dest/${level}_${mode}_$corner.sdc" \
         VIEWS_SLACKS="$log.original.tsv" VIEWS_HANDED_SLACKS="$log.handed.tsv"
       line=$(cat "$log.original.log" "$log.handed.log" | grep "^views check:" | tail -n 1)
       [ -n "$line" ] || line="views check: FAIL $level $revision $mode $corner: no result (see $log.handed.log)"
@@ -289,7 +299,10 @@ rows_of() {
     row "$key/${level}_$corner.spef" "parasitics at $corner" "$state" "run $run, sign-off's extraction"
   done
   for mode in func shift; do
-    row "$key/${level}_$mode.sdc" "standalone constraints of mode $mode" "$state" "constraints/$level/$mode.sdc, resolved on run $run"
+    for corner in $corners; do
+      row "$key/${level}_${mode}_$corner.sdc" "standalone constraints of mode $mode at $corner" "$state" \
+        "constraints/$level/$mode.sdc, resolved on run $run"
+    done
   done
 }
 
@@ -357,9 +370,10 @@ spef_note() {
   echo "## Standalone SDC"
   echo
   echo "Each SDC was written by OpenROAD from the project's constraints of its mode"
-  echo "on the final database with SS, TT and FF loaded, and names no file or"
+  echo "on the final database with its one corner loaded, and names no file or"
   echo "procedure outside this folder. Port delays count from the register clock"
-  echo "pin nearest the mean clock arrival over the three corners (-reference_pin)."
+  echo "pin nearest the mean clock arrival at that corner (-reference_pin), as"
+  echo "sign-off reads the project's SDC one corner at a time."
   echo "Each SDC was read back in a fresh OpenSTA session with only this folder's"
   echo "netlist, SPEF and slice Liberty and the kit's Liberty, and every endpoint's"
   echo "worst setup and hold slack was compared with the project's SDC on the final"

@@ -148,11 +148,8 @@ if {[catch {
   # --------------------------------------------------------------------------
   # Write: every corner in one session
   # --------------------------------------------------------------------------
-  # With the three corners loaded, the SDC's reference pin is the register
-  # nearest the mean clock arrival at all three, and the handed SDC names
-  # that one pin. Sign-off picks one a corner, so each corner's port budgets
-  # can differ by the pin's distance from that corner's mean, which the
-  # check below bounds.
+  # views.sh writes one SDC a corner with that corner alone loaded, so that
+  # the reference pin is the one that sign-off picks at that corner.
   if {$session eq "write"} {
     define_corners {*}$corners
     foreach corner $corners {
@@ -179,7 +176,7 @@ if {[catch {
     puts $channel "# Written by flow/common/views.tcl from constraints/$level/$mode.sdc on the\
       final database of run [setting VIEWS_RUN]."
     puts $channel "# Port delays count from the clock arrival at the register named by\
-      -reference_pin, which lies nearest the mean arrival over SS, TT and FF."
+      -reference_pin, which lies nearest the mean arrival at [join $corners {, }]."
     puts $channel "set_units -time ps -capacitance fF"
     set body [open $written.body]
     puts -nonewline $channel [read $body]

@@ -20,7 +20,9 @@ r13j), and the project's flat timing of the two levels passes in both
 modes (top r13j on slice r12). The design is not released, because
 stepping A1 is not signed off. Figures below name their run. The slice was built from commit 622754c,
 the top from 64b11bc (r13), and its ECO rounds from 7c05311 and 6eae852
-(r13h), 84449e5 (r13i) and 5c07dde (r13j).
+(r13h), 84449e5 (r13i) and 5c07dde (r13j). Flat timing ran at 3a5325e, the
+A1 runs r12a1 (repair passes) at a6ddfda and r13ja1 at 6b1a72a, and the
+views at this document's commit.
 
 - Slice run r12 ends in `SIGNOFF PASS atr_slice` (`signoff run
   signoff/atr_slice.toml -D run=r12 -j 6`, `runs/atr_slice_r12.rst`):
@@ -64,14 +66,29 @@ the top from 64b11bc (r13), and its ECO rounds from 7c05311 and 6eae852
   paths.
 - Stepping A1 of the slice (run r12a1, `runs/atr_slice_r12a1.rst`) is
   mapped on 21 spare cells of slice r12, its changed nets routed with
-  every other net held. Its sign-off (on the second of three mappings)
-  ends in SIGNOFF FAIL with 25 checks passed, equiv, rtl and bench among
-  them; open are frozen (layer M1: every new V1 via sits on M1), routing
-  and drc (corner spacing between routed and held wires) and setup at SS
-  (-114.2 ps at best). Repair passes on both nets of each marker made the
-  markers grow (53, 73, 108); passes on the round's own nets with
-  blockages round the markers brought them down (53, 21, 8 and 2 markers over four passes, with every other net unchanged; not signed off again). The top's A1
-  has not run.
+  every other net held, then routed again in passes on the round's own
+  nets with blockages round the markers (53, 21, 8, 2 markers). Its
+  sign-off (`signoff run signoff/atr_slice_a1.toml -D run=r12a1 -D from=r12`)
+  ends in SIGNOFF FAIL with 26 checks passed, equiv, rtl, bench, gatesim,
+  drc and lvs among them. Open (signoff/pending): setup at SS (-141.8 ps;
+  -114.2 ps in the best of three mappings; the new gates lie on the pop
+  cone that A0 meets by 2.6 ps), frozen layer M1 (123 new V1 vias; the
+  layer XOR finds 211 M1 shapes, 0.0387 um2, from vias landed on pin-bar
+  edges and A0 vias lost on released nets) and 1 corner-spacing marker.
+- Stepping A1 of the top (run r13ja1, `runs/atr_top_r13ja1.rst`) puts the
+  slot exhaustion flag on two spare gates of top r13j and routes its 18
+  nets with every other net held (60,675 unchanged). Its sign-off on the
+  A1 slice views ends in SIGNOFF FAIL with 27 checks passed (routing, drc,
+  lvs, ir, equiv, bench and the goals of no added, removed, moved or
+  resized cell among them). Open: setup -21.8 ps at SS into the A1 slice's
+  `rst_n` (the slice's A1 reset gates), frozen layer M1 (14 new V1 vias;
+  the layer XOR finds 857 M1 shapes, 0.157 um2, not yet traced) and levels
+  (the A1 slice fails).
+- Hand-off views (`make views RUN=r13j SLICE_RUN=r12 VIEWS_A1_RUN=r13ja1
+  VIEWS_A1_SLICE_RUN=r12a1`, in `build/views/r13j`) are written for A0
+  and A1 of both levels, with one standalone SDC a mode and corner; all 16
+  checks of the handed SDC against the project's pass with a largest
+  difference of 0.000 ps. The A1 views are marked as not signed off.
 
 Earlier runs (slice r8, r10, r11; top r10, r11) are in their records under
 `runs/` and in `runs/runs.rst`.
@@ -110,12 +127,14 @@ measured result.
 | A1 grant and pop reserve (R13) | 200 ps | 224.2 ps (`make check-reserve`, extracted final database; r10: 235.3 ps) | slice r12 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,349 a slice (66,244 before the tree's hold cells; r8: 84,073), 59,739 top core cells at global routing (r12: 56,365 counted without taps and spares) | slice r12, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
-| A1 stepping | metal-only, equivalent, signed off | slice: 21 spares, routed with every other net held, equiv, rtl and bench pass; frozen M1 (V1 vias on M1), corner spacing (21 routing and 11 drc markers in the second mapping) and setup (-114.2 ps at SS in the second, -146.7 ps in the third) miss; top: not run | slice r12a1 | open |
+| A1 stepping | metal-only, equivalent, signed off | slice r12a1: 26 checks pass (equiv, rtl, bench, drc among them), setup -141.8 ps at SS (-114.2 ps at best of three mappings), frozen M1 (211 XOR shapes), 1 corner-spacing marker; top r13ja1: 27 checks pass, setup -21.8 ps into the A1 slice's `rst_n`, frozen M1 (857 XOR shapes), levels | slice r12a1, top r13ja1 | open |
 
 Open work, in order: the A1 slice's setup (a new slice build with spare
-gates at the request tree or slack on the pop cone's paths), its new V1
-vias' M1 enclosures and its corner-spacing marker; the top's A1
-sign-off; the hand-off views and release 1.0.
+gates at the request tree or slack on the pop cone's paths; the same
+build would take the A1 reset gates off the `rst_n` path that the top's
+A1 misses), new V1 vias landed on A0's access points so that M1 stays as
+drawn, the top A1 XOR's M1 shapes, and release 1.0 from one `make signoff`
+on a clean checkout (the whole chain has not run in one go).
 
 ## Using the repository
 
