@@ -528,9 +528,9 @@ items are open.
   SS by 21.8 ps from ``reset_n_q`` into the A1 slice's ``rst_n``, whose
   setup in the A1 view is 177.7 ps because the slice's A1 joins the bank
   reset into its lost-write count. The frozen check counts 14 new V1 vias
-  on M1, and the layer XOR finds 857 M1 shapes (0.157 um2) over the
-  top's logic band, which have not been traced. The levels check fails
-  because the A1 slice does not sign off.
+  on M1, and the layer XOR finds 857 M1 shapes (0.157 um2), 844 of them
+  the four A1 slices' 211 each and the rest the top's own new vias. The
+  levels check fails because the A1 slice does not sign off.
 * The SRAM macros and register files have typical timing views only. Every
   timing view and figure that rests on them is an estimate.
 * The slice's Liberty views rest on the flow's own extraction, and its

@@ -68,9 +68,11 @@ gate-level simulation, coverage and mutants pass, and so do the goals
 the A1 slice view asks 177.7 ps of setup on ``rst_n``, because the
 slice's A1 joins the bank reset into its lost-write count on x1 spare
 gates. The layer XOR against r13j's GDS finds front end and V0 equal and
-M1 different in 857 shapes (0.157 um2), spread over the top's logic band
-from (86.7, 1.1) to (648.4, 287.2) um. Eighteen routed nets do not explain
-that spread, and the shapes have not been traced.
+M1 different in 857 shapes (0.157 um2). A listing of the shapes puts them
+inside the slices (for example at (620.3, 251.5) um, in ``u_slice3``):
+the top's GDS holds the slice's, and the four A1 slices add their 211 M1
+shapes each (844, run r12a1). The other 13 lie at the top's own new vias
+beside ``spare_13``.
 
 4. Hand-Off Views
 =================

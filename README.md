@@ -82,7 +82,8 @@ views at this document's commit.
   lvs, ir, equiv, bench and the goals of no added, removed, moved or
   resized cell among them). Open: setup -21.8 ps at SS into the A1 slice's
   `rst_n` (the slice's A1 reset gates), frozen layer M1 (14 new V1 vias;
-  the layer XOR finds 857 M1 shapes, 0.157 um2, not yet traced) and levels
+  the layer XOR finds 857 M1 shapes, 0.157 um2, of which 844 are the four
+  A1 slices' 211 each) and levels
   (the A1 slice fails).
 - Hand-off views (`make views RUN=r13j SLICE_RUN=r12 VIEWS_A1_RUN=r13ja1
   VIEWS_A1_SLICE_RUN=r12a1`, in `build/views/r13j`) are written for A0
@@ -127,7 +128,7 @@ measured result.
 | A1 grant and pop reserve (R13) | 200 ps | 224.2 ps (`make check-reserve`, extracted final database; r10: 235.3 ps) | slice r12 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,349 a slice (66,244 before the tree's hold cells; r8: 84,073), 59,739 top core cells at global routing (r12: 56,365 counted without taps and spares) | slice r12, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
-| A1 stepping | metal-only, equivalent, signed off | slice r12a1: 26 checks pass (equiv, rtl, bench, drc among them), setup -141.8 ps at SS (-114.2 ps at best of three mappings), frozen M1 (211 XOR shapes), 1 corner-spacing marker; top r13ja1: 27 checks pass, setup -21.8 ps into the A1 slice's `rst_n`, frozen M1 (857 XOR shapes), levels | slice r12a1, top r13ja1 | open |
+| A1 stepping | metal-only, equivalent, signed off | slice r12a1: 26 checks pass (equiv, rtl, bench, drc among them), setup -141.8 ps at SS (-114.2 ps at best of three mappings), frozen M1 (211 XOR shapes), 1 corner-spacing marker; top r13ja1: 27 checks pass, setup -21.8 ps into the A1 slice's `rst_n`, frozen M1 (857 XOR shapes, 844 of them inside the four A1 slices), levels | slice r12a1, top r13ja1 | open |
 
 Open work, in order: the A1 slice's setup (a new slice build with spare
 gates at the request tree or slack on the pop cone's paths; the same
