@@ -24,9 +24,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          SLICE_VIEWS=$(CURDIR)/build/atr_slice/$(SLICE_RUN)/results/asap7/atr_slice/base
 
 # Finished stages are kept while their inputs' content is unchanged
-stamped = SLICE_RUN=$(SLICE_RUN) flow/common/stamp.sh restore $(1) $(2) && \
+stamp = SLICE_RUN=$(SLICE_RUN) STAMP_OPTIONS="$(DONT_USE)" flow/common/stamp.sh
+stamped = $(stamp) restore $(1) $(2) && \
           $(call orfs,$(1),$(2)) $(3) && \
-          SLICE_RUN=$(SLICE_RUN) flow/common/stamp.sh record $(1) $(2)
+          $(stamp) record $(1) $(2)
 
 SLICE_RESULTS = build/atr_slice/$(RUN)/results/asap7/atr_slice/base
 TOP_RESULTS   = build/atr_top/$(RUN)/results/asap7/atr_top/base
@@ -92,7 +93,7 @@ slice-final:
 # finish or gds)
 slice-step:
 	$(call orfs,atr_slice,$(RUN)) $(addprefix do-,$(STEP))
-	SLICE_RUN=$(SLICE_RUN) flow/common/stamp.sh record atr_slice $(RUN)
+	$(stamp) record atr_slice $(RUN)
 
 # Placed timing with scan_en held low, as sign-off reads it
 slice-report:
@@ -122,7 +123,7 @@ top-final:
 
 top-step:
 	$(call orfs,atr_top,$(RUN)) $(addprefix do-,$(STEP))
-	SLICE_RUN=$(SLICE_RUN) flow/common/stamp.sh record atr_top $(RUN)
+	$(stamp) record atr_top $(RUN)
 
 top-report:
 	$(call orfs,atr_top,$(RUN)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \

@@ -9,6 +9,9 @@
 # inputs. 'restore' walks the stages in order and, while the stored hash
 # matches, touches that stage's results so that make keeps them; it stops
 # at the first stage whose inputs changed, which make then rebuilds.
+# The options that the project's Makefile passes to the flow (its list of
+# cells kept out, STAMP_OPTIONS) count as synthesis inputs in place of the
+# Makefile itself, whose other targets do not touch a stage.
 set -euo pipefail
 
 action=$1
@@ -22,7 +25,7 @@ stage_inputs() {
   case $1 in
     1_synth)
       ls "$root"/rtl/*.sv
-      echo "$root/Makefile" "$root/flow/common/asap7.mk" "$root/flow/$level/config.mk"
+      echo "$root/flow/common/asap7.mk" "$root/flow/$level/config.mk"
       echo "$root/flow/$level/setup.tcl" "$root/flow/common/scan.tcl" "$root/constraints/$level/func.sdc"
       echo "$root/flow/common/synth_canonicalize.tcl" "$root/flow/common/synth_names.tcl"
       if [ "$level" = atr_top ]; then
@@ -59,7 +62,9 @@ moment=$(( $(date +%s) - 8 ))
 mkdir -p "$stamps"
 for stage in 1_synth 2_floorplan 3_place 4_cts 5_route 6_final; do
   files=$(stage_inputs $stage)
-  hash=$( { echo "$previous"; for file in $files; do
+  hash=$( { echo "$previous"
+             if [ $stage = 1_synth ]; then echo "options ${STAMP_OPTIONS:-}"; fi
+             for file in $files; do
              if [ -e "$file" ]; then sha256sum "$file"; else echo "absent $file"; fi
            done; } | sha256sum | cut -d' ' -f1)
   previous=$hash
