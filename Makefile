@@ -379,54 +379,154 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
-# Both levels from the checkout to GDS, the sign-off command on each, then
-# the project's own checks. It takes hours and runs outside CI.
-# The slice signs off as routed (run r12) and the top reads its final
-# views. The top then takes three ECO rounds on sign-off's extraction, as
-# top run r13 did (r13h, r13i, r13j): two that repair and route every net
-# again, and one that mends the last hold misses by swaps alone. Every
-# check of the top reads the last round, RUN plus 'g'.
-signoff:
-	$(MAKE) slice-final RUN=$(RUN) THREADS=$(THREADS)
-	$(MAKE) slice-views-only RUN=$(RUN) THREADS=$(THREADS)
-	$(MAKE) top-final RUN=$(RUN) SLICE_RUN=$(RUN) THREADS=$(THREADS)
-	$(MAKE) top-eco RUN=$(RUN) ECO_RUN=$(RUN)e SLICE_RUN=$(RUN) THREADS=$(THREADS)
-	$(MAKE) top-eco RUN=$(RUN)e ECO_RUN=$(RUN)f SLICE_RUN=$(RUN) THREADS=$(THREADS)
-	$(MAKE) top-eco RUN=$(RUN)f ECO_RUN=$(RUN)g SLICE_RUN=$(RUN) THREADS=$(THREADS) ECO_ROUTE=swap
-	$(MAKE) bumps RUN=$(RUN)g
-	status=0; \
-	signoff run signoff/atr_slice.toml -D run=$(RUN) || status=1; \
-	signoff run signoff/atr_top.toml -D run=$(RUN)g -D slice_run=$(RUN) || status=1; \
-	$(MAKE) check-plan RUN=$(RUN)g SLICE_RUN=$(RUN) STAGE=6_final || status=1; \
-	$(MAKE) check-reserve RUN=$(RUN) STAGE=6_final || status=1; \
-	$(MAKE) scan-sim RUN=$(RUN)g SLICE_RUN=$(RUN) STAGE=6_final THREADS=4 || status=1; \
-	$(MAKE) xstate || status=1; \
-	$(MAKE) flat-timing RUN=$(RUN)g SLICE_RUN=$(RUN) || status=1; \
-	$(MAKE) top-ir RUN=$(RUN)g SLICE_RUN=$(RUN) THREADS=2 || status=1; \
-	$(MAKE) signoff-a1 RUN=$(RUN) THREADS=$(THREADS) || status=1; \
-	$(MAKE) views RUN=$(RUN)g SLICE_RUN=$(RUN) VIEWS_A1_RUN=$(RUN)ga1 VIEWS_A1_SLICE_RUN=$(RUN)a1 || status=1; \
-	exit $$status
+# Both revisions of both levels from the checkout to GDS, the sign-off
+# command with its release bars on all four configurations, every own
+# check, and the hand-off views. It takes hours and runs outside CI:
+#
+#   make -j4 signoff RUN=name THREADS=8
+#
+# The slice signs off as routed. The top reads its final views and then
+# takes three ECO rounds on sign-off's extraction, as top run r13 did
+# (r13h, r13i, r13j): two that repair and route every net again, and one
+# that mends the last hold misses by swaps alone; every check of the top
+# reads the last round, RUN plus 'g'. A1 of each level is mapped on that
+# level's A0 database (RUN and RUN plus 'g').
+#
+# Branches run side by side as their inputs allow: the slice's sign-off
+# and its A1 beside the top's build, the top's sign-off and checks beside
+# the top's A1. Flow stages are kept by flow/common/stamp.sh, and every
+# other step by flow/common/once.sh while its command and the content of
+# its inputs are unchanged, so that a run stopped part way goes on in a
+# fresh checkout from the step that it reached. A build step that fails
+# stops its branch. A check's failure is its result: it is kept, the
+# other branches go on, and the last step lists every check and fails if
+# any failed or did not run.
+SIGNOFF_JOBS_SLICE ?= 4
+SIGNOFF_JOBS_TOP   ?= 8
+A1_THREADS         ?= 4
+SUBMAKE = $(MAKE) --no-print-directory -j1
+once    = flow/common/once.sh $(RUN)_$(1) $(2) --
+check   = -flow/common/once.sh -k $(RUN)_$(1) $(2) --
 
-# Stepping A1 of both levels on the A0 databases of 'make signoff', its
-# sign-off and the layer XOR below V1 against A0
-a1_slice_gds = build/atr_slice/$(RUN)$(1)/results/asap7/atr_slice/base/6_final.gds
-a1_top_gds   = build/atr_top/$(RUN)g$(1)/results/asap7/atr_top/base/6_final.gds
-.PHONY: signoff-a1
-signoff-a1:
-	$(MAKE) a1-bench THREADS=4
-	$(MAKE) a1-slice-synth a1-top-synth A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=$(THREADS)
-	$(MAKE) a1-slice-map A1_SLICE_FROM=$(RUN) THREADS=1
-	$(MAKE) a1-slice-route A1_SLICE_FROM=$(RUN) THREADS=$(THREADS) ECO_FIX_MODE=routed
-	$(MAKE) a1-slice-views A1_SLICE_FROM=$(RUN) THREADS=$(THREADS)
-	$(MAKE) a1-top-map A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=1
-	$(MAKE) a1-top-route A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=$(THREADS) ECO_FIX_MODE=routed
-	status=0; \
-	signoff run signoff/atr_slice_a1.toml -D run=$(RUN)a1 -D from=$(RUN) --out build/signoff/atr_slice_a1 || status=1; \
-	signoff run signoff/atr_top_a1.toml -D run=$(RUN)ga1 -D from=$(RUN)g -D slice_run=$(RUN)a1 \
-	  --out build/signoff/atr_top_a1 || status=1; \
-	$(PYTHON_EXE) flow/common/layer_xor.py $(call a1_slice_gds,) $(call a1_slice_gds,a1) || status=1; \
-	$(PYTHON_EXE) flow/common/layer_xor.py $(call a1_top_gds,) $(call a1_top_gds,a1) || status=1; \
-	exit $$status
+rel_slice     = build/atr_slice/$(RUN)/results/asap7/atr_slice/base
+rel_top       = build/atr_top/$(RUN)g/results/asap7/atr_top/base
+rel_slice_a1  = build/atr_slice/$(RUN)a1/results/asap7/atr_slice/base
+rel_top_a1    = build/atr_top/$(RUN)ga1/results/asap7/atr_top/base
+rel_top_round = build/atr_top/$(1)/results/asap7/atr_top/base/5_route.odb \
+                build/atr_top/$(1)/results/asap7/atr_top/base/6_final.odb
+rel_views     = $(addprefix $(1)/,atr_slice.lef atr_slice_slow.lib atr_slice_fast.lib atr_slice_typ.lib \
+                  atr_slice_clock_slow.txt 6_final.gds)
+rel_layout    = $(addprefix $(1)/,1_2_yosys.v 6_final.odb 6_final.gds)
+
+# What each kind of step reads from the checkout
+rel_common    = $(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.sh flow/common/*.mk)
+rel_signoff   = design.json designs rtl tb model constraints doc/spec.rst tests/cases \
+                $(wildcard signoff/*.toml) flow/atr_slice flow/atr_top
+rel_eco       = $(rel_common) flow/atr_top constraints/atr_top signoff/atr_top.toml signoff/atr_top.limits.toml
+rel_a1        = rtl tb eco tests/a1 tests/cases constraints designs design.json flow/atr_slice flow/atr_top \
+                $(rel_common)
+
+# The checks that the last step lists
+RELEASE_CHECKS = signoff_slice signoff_top plan reserve scan_sim xstate flat_timing top_ir \
+                 a1_bench signoff_slice_a1 signoff_top_a1 xor_slice xor_top views
+
+.PHONY: signoff signoff-a1 release-slice release-slice-signoff release-slice-a1 release-top \
+        release-top-signoff release-top-a1 release-checks release-views
+
+signoff: release-checks release-views
+	@failed=0; \
+	for step in $(RELEASE_CHECKS); do \
+	  stamp=build/steps/$(RUN)_$$step; \
+	  if [ -f $$stamp ]; then status=$$(sed -n 2p $$stamp); else status="did not run"; fi; \
+	  if [ "$$status" = 0 ]; then echo "pass $$step"; else echo "FAIL $$step ($$status)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# A0 slice: final database, then its views one corner a session
+release-slice:
+	$(SUBMAKE) slice-final RUN=$(RUN) THREADS=$(THREADS)
+	$(call once,slice_views,$(rel_slice)/6_final.odb $(rel_slice)/6_final.spef flow/common/abstract.tcl \
+	  flow/atr_slice constraints/atr_slice) $(SUBMAKE) slice-views-only RUN=$(RUN) THREADS=$(THREADS)
+
+release-slice-signoff: release-slice
+	$(call check,signoff_slice,$(rel_signoff) $(call rel_layout,$(rel_slice))) \
+	  signoff run signoff/atr_slice.toml -D run=$(RUN) -j $(SIGNOFF_JOBS_SLICE) --release --record
+
+# A0 top: final database on the slice's views, the three ECO rounds, bumps
+release-top: release-slice
+	$(SUBMAKE) top-final RUN=$(RUN) SLICE_RUN=$(RUN) THREADS=$(THREADS)
+	$(call once,top_eco_e,$(rel_eco) $(call rel_top_round,$(RUN)) $(call rel_views,$(rel_slice))) \
+	  $(SUBMAKE) top-eco RUN=$(RUN) ECO_RUN=$(RUN)e SLICE_RUN=$(RUN) THREADS=$(THREADS)
+	$(call once,top_eco_f,$(rel_eco) $(call rel_top_round,$(RUN)e) $(call rel_views,$(rel_slice))) \
+	  $(SUBMAKE) top-eco RUN=$(RUN)e ECO_RUN=$(RUN)f SLICE_RUN=$(RUN) THREADS=$(THREADS)
+	$(call once,top_eco_g,$(rel_eco) $(call rel_top_round,$(RUN)f) $(call rel_views,$(rel_slice))) \
+	  $(SUBMAKE) top-eco RUN=$(RUN)f ECO_RUN=$(RUN)g SLICE_RUN=$(RUN) THREADS=$(THREADS) ECO_ROUTE=swap
+	$(SUBMAKE) bumps RUN=$(RUN)g
+
+release-top-signoff: release-top release-slice
+	$(call check,signoff_top,$(rel_signoff) $(call rel_layout,$(rel_top)) $(call rel_views,$(rel_slice))) \
+	  signoff run signoff/atr_top.toml -D run=$(RUN)g -D slice_run=$(RUN) -j $(SIGNOFF_JOBS_TOP) \
+	  --release --record
+
+# The own checks of A0, on the databases and sign-off's reports of both levels
+release-checks: release-slice-signoff release-top-signoff
+	$(call check,plan,$(rel_common) flow/atr_slice flow/atr_top $(rel_slice)/6_final.odb $(rel_top)/6_final.odb) \
+	  $(SUBMAKE) check-plan RUN=$(RUN)g SLICE_RUN=$(RUN) STAGE=6_final THREADS=$(THREADS)
+	$(call check,reserve,$(rel_common) $(rel_slice)/6_final.odb $(rel_slice)/6_final.spef) \
+	  $(SUBMAKE) check-reserve RUN=$(RUN) STAGE=6_final THREADS=$(THREADS)
+	$(call check,scan_sim,$(rel_common) tests/scan $(rel_slice)/6_final.odb $(rel_top)/6_final.odb) \
+	  $(SUBMAKE) scan-sim RUN=$(RUN)g SLICE_RUN=$(RUN) STAGE=6_final THREADS=4
+	$(call check,xstate,rtl tests/xstate) $(SUBMAKE) xstate
+	$(call check,flat_timing,$(rel_common) constraints $(rel_slice)/6_final.v $(rel_top)/6_final.v \
+	  build/signoff/atr_slice/parasitics build/signoff/atr_top/parasitics) \
+	  $(SUBMAKE) flat-timing RUN=$(RUN)g SLICE_RUN=$(RUN) THREADS=$(THREADS)
+	$(call check,top_ir,$(rel_common) signoff/atr_top.toml signoff/atr_top.bumps.toml $(rel_top)/6_final.odb \
+	  build/signoff/atr_top/power build/signoff/atr_slice/report.json) \
+	  $(SUBMAKE) top-ir RUN=$(RUN)g SLICE_RUN=$(RUN) THREADS=2
+
+# A1 of the slice: bench, synthesis of the patched RTL, mapping on spares,
+# held routing with its repair passes, views, sign-off, layer XOR
+release-slice-a1: release-slice
+	$(call check,a1_bench,$(rel_a1)) $(SUBMAKE) a1-bench THREADS=4
+	$(call once,a1_slice_synth,$(rel_a1)) $(SUBMAKE) a1-slice-synth A1_SLICE_FROM=$(RUN) THREADS=$(A1_THREADS)
+	$(call once,a1_slice_map,$(rel_a1) $(rel_slice)/6_final.odb $(rel_slice_a1)/1_2_yosys.v) \
+	  $(SUBMAKE) a1-slice-map A1_SLICE_FROM=$(RUN) THREADS=1
+	$(call once,a1_slice_route,$(rel_a1) $(rel_slice)/6_final.odb $(rel_slice_a1)/a1_pre.odb) \
+	  $(SUBMAKE) a1-slice-route A1_SLICE_FROM=$(RUN) THREADS=$(A1_THREADS) ECO_FIX_MODE=routed
+	$(call once,a1_slice_views,$(rel_slice_a1)/6_final.odb $(rel_slice_a1)/6_final.spef flow/common/abstract.tcl \
+	  flow/atr_slice constraints/atr_slice) $(SUBMAKE) a1-slice-views A1_SLICE_FROM=$(RUN) THREADS=$(A1_THREADS)
+	$(call check,signoff_slice_a1,$(rel_signoff) $(rel_a1) build/a1 $(call rel_layout,$(rel_slice_a1)) \
+	  $(rel_slice)/6_final.odb) \
+	  signoff run signoff/atr_slice_a1.toml -D run=$(RUN)a1 -D from=$(RUN) -j $(SIGNOFF_JOBS_SLICE) \
+	  --release --out build/signoff/atr_slice_a1
+	$(call check,xor_slice,flow/common/layer_xor.py $(rel_slice)/6_final.gds $(rel_slice_a1)/6_final.gds) \
+	  $(PYTHON_EXE) flow/common/layer_xor.py $(rel_slice)/6_final.gds $(rel_slice_a1)/6_final.gds
+
+# A1 of the top, on the A1 slice's views
+release-top-a1: release-top release-slice-a1
+	$(call once,a1_top_synth,$(rel_a1) $(call rel_views,$(rel_slice_a1))) \
+	  $(SUBMAKE) a1-top-synth A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=$(THREADS)
+	$(call once,a1_top_map,$(rel_a1) $(rel_top)/6_final.odb $(rel_top_a1)/1_2_yosys.v) \
+	  $(SUBMAKE) a1-top-map A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=1
+	$(call once,a1_top_route,$(rel_a1) $(rel_top)/6_final.odb $(rel_top_a1)/a1_pre.odb \
+	  $(call rel_views,$(rel_slice_a1))) \
+	  $(SUBMAKE) a1-top-route A1_SLICE_FROM=$(RUN) A1_TOP_FROM=$(RUN)g THREADS=$(THREADS) ECO_FIX_MODE=routed
+	$(call check,signoff_top_a1,$(rel_signoff) $(rel_a1) build/a1 $(call rel_layout,$(rel_top_a1)) \
+	  $(rel_top)/6_final.odb $(call rel_views,$(rel_slice_a1))) \
+	  signoff run signoff/atr_top_a1.toml -D run=$(RUN)ga1 -D from=$(RUN)g -D slice_run=$(RUN)a1 \
+	  -j $(SIGNOFF_JOBS_TOP) --release --out build/signoff/atr_top_a1
+	$(call check,xor_top,flow/common/layer_xor.py $(rel_top)/6_final.gds $(rel_top_a1)/6_final.gds) \
+	  $(PYTHON_EXE) flow/common/layer_xor.py $(rel_top)/6_final.gds $(rel_top_a1)/6_final.gds
+
+# A1 of both levels alone, on A0 databases that exist (RUN and RUN plus 'g')
+signoff-a1: release-slice-a1 release-top-a1
+
+# Hand-off views of both revisions, once every sign-off has run
+release-views: release-slice-signoff release-top-signoff release-slice-a1 release-top-a1
+	$(call check,views,$(rel_common) constraints $(rel_slice) $(rel_top) $(rel_slice_a1) $(rel_top_a1) \
+	  build/signoff/atr_slice/parasitics build/signoff/atr_top/parasitics \
+	  build/signoff/atr_slice_a1/parasitics build/signoff/atr_top_a1/parasitics) \
+	  $(SUBMAKE) views RUN=$(RUN)g SLICE_RUN=$(RUN) VIEWS_A1_RUN=$(RUN)ga1 VIEWS_A1_SLICE_RUN=$(RUN)a1
 
 # Top IR drop with each slice drawn over its M7 supply pins. It reads
 # sign-off's power table of the top and the slice's report, so both
