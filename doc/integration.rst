@@ -418,8 +418,14 @@ script:
 * a slice run without a final database,
 * a final database that sign-off has not extracted.
 
-On the views of top run r10 each failed with its expected reason. These
-cases have not been run since the SDC was split by corner.
+On the views of top r13j (``tests/cases/views_bad_inputs.sh
+build/views/r13j``) each failed with its expected reason, the budget case
+with a 20.000 ps difference at ``coef_port_valid`` and the source case with
+``invalid command name "source"``. The script's first run after the SDC
+was split by corner still read the single SDC of the earlier layout; the
+budget case then failed for another reason and passed as caught, and the
+source case was missed. The script now takes the handed SDC of mode func
+at SS and stops when that file is missing.
 
 9. Stepping A1
 ==============

@@ -38,15 +38,22 @@ handed() {
     sta -no_init -no_splash -threads 1 -exit flow/common/views.tcl > "$cases/$case.log" 2>&1
 }
 
+# The handed SDC of the case's mode and corner
+good_sdc=$views/atr_slice/A0/atr_slice_func_SS.sdc
+if [ ! -s "$good_sdc" ]; then
+  echo "FAIL no handed SDC $good_sdc"
+  exit 1
+fi
+
 # One input budget changed by 20 ps
-sed -f tests/cases/views_sdc_budget.sed "$views/atr_slice/A0/atr_slice_func.sdc" > "$cases/sdc_budget.sdc"
-cmp -s "$cases/sdc_budget.sdc" "$views/atr_slice/A0/atr_slice_func.sdc" &&
+sed -f tests/cases/views_sdc_budget.sed "$good_sdc" > "$cases/sdc_budget.sdc"
+cmp -s "$cases/sdc_budget.sdc" "$good_sdc" &&
   echo "FAIL sdc_budget: the sed script changed nothing" && failures=$((failures + 1))
 handed sdc_budget "$cases/sdc_budget.sdc"
 verdict sdc_budget $? "differ by more than"
 
 # An SDC that sources a file from outside the hand-off
-sed -f tests/cases/views_sdc_source.sed "$views/atr_slice/A0/atr_slice_func.sdc" > "$cases/sdc_source.sdc"
+sed -f tests/cases/views_sdc_source.sed "$good_sdc" > "$cases/sdc_source.sdc"
 handed sdc_source "$cases/sdc_source.sdc"
 verdict sdc_source $? "does not stand alone"
 

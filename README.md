@@ -161,10 +161,18 @@ database into run `namee` (or `ECO_RUN=...`), from sign-off's own
 parasitics of it. The slice's round routes only the nets it changed, with
 every other wire held; the top's routes every net again
 (`ECO_ROUTE=full`), and `ECO_ROUTE=swap` mends hold by threshold-voltage
-swaps alone. `make signoff RUN=name` builds both levels from the checkout
-to GDS, the top's ECO round included, runs the
-sign-off command on each and then the project's own checks, which also run
-alone: `make check-plan STAGE=6_final` (floorplan, scan, spare and layer
+swaps alone. `make -j4 signoff RUN=name THREADS=8` builds both
+revisions of both levels from the checkout to GDS (the slice, the top with
+its three ECO rounds, A1 of each on spare cells), runs the sign-off command
+with `--release` on all four configurations, the layer XOR of each A1, the
+hand-off views, and the project's own checks. Branches that do not wait
+for each other run side by side (the slice's sign-off and A1 beside the
+top's build). It takes about ten hours, so a run stopped part way goes on
+from the step that it reached when the same command is given again, in a
+fresh checkout too: flow stages are kept by `flow/common/stamp.sh` and
+every other step by `flow/common/once.sh` while its command and its
+inputs' content are unchanged. The last step lists every check and fails
+if any failed or did not run. The own checks also run alone: `make check-plan STAGE=6_final` (floorplan, scan, spare and layer
 targets), `make check-reserve STAGE=6_final` (the arbiter's 200 ps reserve
 for A1), `make scan-sim` (shift through every chain, gate level), `make
 xstate` (no control output unknown after reset, Icarus), `make
