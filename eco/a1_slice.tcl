@@ -111,7 +111,7 @@ puts $report "grant tree roots: [lmap iterm $tree_roots {[$iterm getInst] getNam
 if {[info exists write_valid_reset]} {
   puts $report "write valid [$write_valid getName], with reset [$write_valid_reset getName]"
 } else {
-  puts $report "write valid [$write_valid getName], reset [$reset_bank_0 getName] (joined on spares)"
+  puts $report "write valid [$write_valid getName], reset [$reset_bank_0 getName] (on the count's next-state gates)"
 }
 
 # ----------------------------------------------------------------------------
@@ -150,22 +150,50 @@ set grant_n      [a1_gate ${grant_group}_nand2_0 NAND2x1_ASAP7_75t_R [list A $re
 set grant        [a1_gate ${grant_group}_inv_0   INVx1_ASAP7_75t_R   [list A $grant_n]                     read_grant]
 
 # Where the bank enables carry no write valid with reset (OA21 netlists),
-# it is made from the write valid and bank 0's reset net
+# the reset clears the count at the next-state gates below, one gate ahead
+# of the flops. It is taken from the reset buffer on the way to bank 0's
+# enable that lies nearest the count flops. Joined to the write valid at
+# bank 0's leaf instead (slice r12a1), it crossed four spare gates and set
+# the A1 slice's rst_n setup to 177.7 ps against A0's 69.3.
 if {![info exists write_valid_reset]} {
-  set valid_reset_n [a1_gate spare_81_nand2_1 NAND2x1_ASAP7_75t_R [list A $write_valid B $reset_bank_0] a1_write_valid_reset_n]
-  set write_valid_reset [a1_gate spare_81_inv_1 INVx1_ASAP7_75t_R [list A $valid_reset_n] a1_write_valid_reset]
+  lassign [$count_0 getLocation] count_x count_y
+  set reset_clear $reset_bank_0
+  set best_distance ""
+  set net $reset_bank_0
+  while 1 {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+    }
+    if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} break
+    lassign [[lindex $drivers 0] getLocation] x y
+    set distance [expr {abs($x - $count_x) + abs($y - $count_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set reset_clear $net
+    }
+    set net [a1_pin_net [lindex $drivers 0] A]
+  }
+  puts $report "count reset from [$reset_clear getName], driver [[a1_driver $reset_clear *] getName]"
 }
 
 # The conflict gate takes the request unless the write is forced, so its
 # output is the conflict that the write loses
 set lost_request [a1_gate spare_67_nor2_1  NOR2x1_ASAP7_75t_R  [list A $request_n B $force]               a1_lost_request]
-set lost_n       [a1_gate spare_67_nand2_1 NAND2x1_ASAP7_75t_R [list A $conflict B $write_valid_reset]    a1_write_lost_n]
-
-# Lost count: cleared by reset and by any cycle in which the write is not lost
-set count_0_q    [a1_gate spare_66_inv_0   INVx1_ASAP7_75t_R   [list A $count_0_n]                         a1_lost_count_0]
-set next_0       [a1_gate spare_66_nor2_0  NOR2x1_ASAP7_75t_R  [list A $lost_n B $count_0_q]               a1_lost_count_next_0]
+# Lost count: cleared by reset and by any cycle in which the write is not
+# lost. With the reset on the next-state gates, each takes a NAND2 of the
+# count term and the reset (low in reset) in place of an inverter.
 set carry        [a1_gate spare_66_xor2    XOR2x1_ASAP7_75t_R  [list A $count_0_n B $count_1_n]            a1_lost_count_carry]
-set carry_n      [a1_gate spare_66_inv_1   INVx1_ASAP7_75t_R   [list A $carry]                             a1_lost_count_carry_n]
+if {[info exists write_valid_reset]} {
+  set lost_n     [a1_gate spare_67_nand2_1 NAND2x1_ASAP7_75t_R [list A $conflict B $write_valid_reset]    a1_write_lost_n]
+  set count_0_q  [a1_gate spare_66_inv_0   INVx1_ASAP7_75t_R   [list A $count_0_n]                         a1_lost_count_0]
+  set carry_n    [a1_gate spare_66_inv_1   INVx1_ASAP7_75t_R   [list A $carry]                             a1_lost_count_carry_n]
+} else {
+  set lost_n     [a1_gate spare_67_nand2_1 NAND2x1_ASAP7_75t_R [list A $conflict B $write_valid]          a1_write_lost_n]
+  set count_0_q  [a1_gate spare_66_nand2_0 NAND2x1_ASAP7_75t_R [list A $count_0_n B $reset_clear]         a1_lost_count_0]
+  set carry_n    [a1_gate spare_66_nand2_1 NAND2x1_ASAP7_75t_R [list A $carry B $reset_clear]             a1_lost_count_carry_n]
+}
+set next_0       [a1_gate spare_66_nor2_0  NOR2x1_ASAP7_75t_R  [list A $lost_n B $count_0_q]               a1_lost_count_next_0]
 set next_1       [a1_gate spare_66_nor2_1  NOR2x1_ASAP7_75t_R  [list A $lost_n B $carry_n]                 a1_lost_count_next_1]
 a1_move [a1_pin $count_0 D] $next_0
 a1_move [a1_pin $count_1 D] $next_1
