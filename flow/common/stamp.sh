@@ -20,6 +20,8 @@ run=$3
 root=$(cd "$(dirname "$0")/../.." && pwd)
 results=$root/build/$level/$run/results/asap7/$level/base
 stamps=$root/build/$level/$run/stamps
+logs=$root/build/$level/$run/logs/asap7/$level/base
+reports=$root/build/$level/$run/reports/asap7/$level/base
 
 stage_inputs() {
   case $1 in
@@ -72,7 +74,12 @@ for stage in 1_synth 2_floorplan 3_place 4_cts 5_route 6_final; do
     restore)
       [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$hash" ] || exit 0
       moment=$((moment + 1))
-      (cd "$results" && for file in $(stage_results $stage); do [ -e "$file" ] && touch -d "@$moment" "$file"; done; true) ;;
+      (cd "$results" && for file in $(stage_results $stage); do [ -e "$file" ] && touch -d "@$moment" "$file"; done; true)
+      # The flow's logs and reports are targets too, made from the results
+      for folder in "$logs" "$reports"; do
+        [ -d "$folder" ] || continue
+        (cd "$folder" && for file in ${stage%%_*}_*; do [ -e "$file" ] && touch -d "@$moment" "$file"; done; true)
+      done ;;
     record)
       result=$results/$stage.odb
       # A routing stage stopped after global routing is kept by its first step
