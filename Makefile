@@ -380,7 +380,8 @@ ci-flow:
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 # Both revisions of both levels from the checkout to GDS, the sign-off
-# command with its release bars on all four configurations, every own
+# command on all four configurations, recorded and then with its release
+# bars, every own
 # check, and the hand-off views. It takes hours and runs outside CI:
 #
 #   make -j4 signoff RUN=name THREADS=8
@@ -431,13 +432,15 @@ rel_a1        = rtl $(rel_tb) eco tests/a1 tests/cases constraints designs desig
                 $(wildcard flow/common/synth_*.tcl)
 
 # The checks that the last step lists
-RELEASE_CHECKS = signoff_slice signoff_top plan reserve scan_sim xstate flat_timing top_ir \
-                 a1_bench signoff_slice_a1 signoff_top_a1 xor_slice xor_top views
+RELEASE_CHECKS = signoff_slice release_slice signoff_top release_top plan reserve scan_sim xstate \
+                 flat_timing top_ir a1_bench signoff_slice_a1 release_slice_a1 signoff_top_a1 \
+                 release_top_a1 xor_slice xor_top views
 
 .PHONY: signoff signoff-a1 release-slice release-slice-signoff release-slice-a1 release-top \
-        release-top-signoff release-top-a1 release-checks release-views
+        release-top-signoff release-top-a1 release-checks release-views release-top-release \
+        release-top-a1-release
 
-signoff: release-checks release-views
+signoff: release-checks release-views release-top-release release-top-a1-release
 	@failed=0; \
 	for step in $(RELEASE_CHECKS); do \
 	  stamp=build/steps/$(RUN)_$$step; \
@@ -452,9 +455,14 @@ release-slice:
 	$(call once,slice_views,$(rel_slice)/6_final.odb $(rel_slice)/6_final.spef flow/common/abstract.tcl \
 	  flow/atr_slice constraints/atr_slice) $(SUBMAKE) slice-views-only RUN=$(RUN) THREADS=$(THREADS)
 
+# A run that passes writes its figures to runs/signoff.csv (--record), and
+# the release run (--release) compares its own with them, so it comes second.
 release-slice-signoff: release-slice
 	$(call check,signoff_slice,$(rel_signoff) $(call rel_layout,$(rel_slice))) \
-	  signoff run signoff/atr_slice.toml -D run=$(RUN) -j $(SIGNOFF_JOBS_SLICE) --release --record
+	  signoff run signoff/atr_slice.toml -D run=$(RUN) -j $(SIGNOFF_JOBS_SLICE) --record
+	$(call check,release_slice,$(rel_signoff) $(call rel_layout,$(rel_slice))) \
+	  signoff run signoff/atr_slice.toml -D run=$(RUN) -j $(SIGNOFF_JOBS_SLICE) --release \
+	  --out build/signoff/atr_slice_release
 
 # A0 top: final database on the slice's views, the three ECO rounds, bumps
 release-top: release-slice
@@ -469,8 +477,7 @@ release-top: release-slice
 
 release-top-signoff: release-top release-slice
 	$(call check,signoff_top,$(rel_signoff) $(call rel_layout,$(rel_top)) $(call rel_views,$(rel_slice))) \
-	  signoff run signoff/atr_top.toml -D run=$(RUN)g -D slice_run=$(RUN) -j $(SIGNOFF_JOBS_TOP) \
-	  --release --record
+	  signoff run signoff/atr_top.toml -D run=$(RUN)g -D slice_run=$(RUN) -j $(SIGNOFF_JOBS_TOP) --record
 
 # The own checks of A0, on the databases and sign-off's reports of both levels
 release-checks: release-slice-signoff release-top-signoff
@@ -502,7 +509,11 @@ release-slice-a1: release-slice
 	$(call check,signoff_slice_a1,$(rel_signoff) $(rel_a1) build/a1 $(call rel_layout,$(rel_slice_a1)) \
 	  $(rel_slice)/6_final.odb) \
 	  signoff run signoff/atr_slice_a1.toml -D run=$(RUN)a1 -D from=$(RUN) -j $(SIGNOFF_JOBS_SLICE) \
-	  --release --out build/signoff/atr_slice_a1
+	  --record --out build/signoff/atr_slice_a1
+	$(call check,release_slice_a1,$(rel_signoff) $(rel_a1) build/a1 $(call rel_layout,$(rel_slice_a1)) \
+	  $(rel_slice)/6_final.odb) \
+	  signoff run signoff/atr_slice_a1.toml -D run=$(RUN)a1 -D from=$(RUN) -j $(SIGNOFF_JOBS_SLICE) \
+	  --release --out build/signoff/atr_slice_a1_release
 	$(call check,xor_slice,flow/common/layer_xor.py $(rel_slice)/6_final.gds $(rel_slice_a1)/6_final.gds) \
 	  $(PYTHON_EXE) flow/common/layer_xor.py $(rel_slice)/6_final.gds $(rel_slice_a1)/6_final.gds
 
@@ -518,9 +529,21 @@ release-top-a1: release-top release-slice-a1
 	$(call check,signoff_top_a1,$(rel_signoff) $(rel_a1) build/a1 $(call rel_layout,$(rel_top_a1)) \
 	  $(rel_top)/6_final.odb $(call rel_views,$(rel_slice_a1))) \
 	  signoff run signoff/atr_top_a1.toml -D run=$(RUN)ga1 -D from=$(RUN)g -D slice_run=$(RUN)a1 \
-	  -j $(SIGNOFF_JOBS_TOP) --release --out build/signoff/atr_top_a1
+	  -j $(SIGNOFF_JOBS_TOP) --record --out build/signoff/atr_top_a1
 	$(call check,xor_top,flow/common/layer_xor.py $(rel_top)/6_final.gds $(rel_top_a1)/6_final.gds) \
 	  $(PYTHON_EXE) flow/common/layer_xor.py $(rel_top)/6_final.gds $(rel_top_a1)/6_final.gds
+
+# The release runs of the top's two revisions, beside the views
+release-top-release: release-top-signoff
+	$(call check,release_top,$(rel_signoff) $(call rel_layout,$(rel_top)) $(call rel_views,$(rel_slice))) \
+	  signoff run signoff/atr_top.toml -D run=$(RUN)g -D slice_run=$(RUN) -j $(SIGNOFF_JOBS_TOP) --release \
+	  --out build/signoff/atr_top_release
+
+release-top-a1-release: release-top-a1
+	$(call check,release_top_a1,$(rel_signoff) $(rel_a1) build/a1 $(call rel_layout,$(rel_top_a1)) \
+	  $(rel_top)/6_final.odb $(call rel_views,$(rel_slice_a1))) \
+	  signoff run signoff/atr_top_a1.toml -D run=$(RUN)ga1 -D from=$(RUN)g -D slice_run=$(RUN)a1 \
+	  -j $(SIGNOFF_JOBS_TOP) --release --out build/signoff/atr_top_a1_release
 
 # A1 of both levels alone, on A0 databases that exist (RUN and RUN plus 'g')
 signoff-a1: release-slice-a1 release-top-a1
