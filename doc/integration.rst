@@ -523,8 +523,9 @@ items are open.
   routed again with repair passes. The new logic lies on the pop cone
   into the job tables, which A0 meets by 2.6 ps. The frozen check of
   layer M1 counts every new V1 via as an M1 change, and the layer XOR
-  finds 181 small M1 shapes where a via's enclosure overhangs a pin, with
-  front end and V0 equal. The routing check finds one corner-spacing
+  finds 211 small M1 shapes (105 new vias whose enclosure overhangs the
+  end of a pin bar, 106 enclosures of A0 vias lost on the nets routed
+  again), with front end and V0 equal. The routing check finds one corner-spacing
   marker on M2 between a routed and a held wire.
 * Stepping A1 of the top (run r13ja1, on top run r13j and the A1 slice
   views) takes two spare gates and routes 18 nets with every other net
@@ -537,6 +538,13 @@ items are open.
   on M1, and the layer XOR finds 857 M1 shapes (0.157 um2), 844 of them
   the four A1 slices' 211 each and the rest the top's own new vias. The
   levels check fails because the A1 slice does not sign off.
+* The release run (run rel1, one ``make -j4 signoff`` from a clean
+  checkout) was part way through when this note was written. Its slice
+  equals slice run r12 and signs off with the release bars. Its slice
+  A1 (rel1a1) takes the reset into the lost-write count at the count's
+  next-state gates, so that the A1 view's ``rst_n`` setup is 73.0 ps at
+  SS (A0 69.3 ps), and still misses setup on the pop cone by 144.4 ps.
+  The top's A1 has not run on that view.
 * The SRAM macros and register files have typical timing views only. Every
   timing view and figure that rests on them is an estimate.
 * The slice's Liberty views rest on the flow's own extraction, and its

@@ -72,6 +72,8 @@ atr_top     r13i   ECO final, GDS       met       0.0        6.7/-3.4     0     
 atr_top     r13j   ECO swaps, PASS      10.7      0.0        13.5/3.5     0          0      n/a        n/a      atr_top_r13j.rst
 atr_slice   r12a1  A1 passes, sign-off  -141.8    -13.07     n/a / 1.4    0          0      10,007     n/a      atr_slice_r12a1.rst
 atr_top     r13ja1 A1 final, GDS        -21.8     -0.02      met          0          0      8,515      n/a      atr_top_r13ja1.rst
+atr_slice   rel1   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0          0      10,007     68,349   release_rel1.rst
+atr_slice   rel1a1 A1 passes, sign-off  -144.4    -13.38     n/a / 1.5    0          1      10,007     n/a      release_rel1.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -108,6 +110,10 @@ sign-off's extraction, the same as sign-off's worst hold at FF), and that of r13
 final database (SIGNOFF PASS atr_top). The second row of slice r12a1 gives
 sign-off's figures after the routed-mode repair passes (26 checks pass),
 and that of top r13ja1 sign-off's on its A1 database (27 checks pass).
+The rows of rel1 and rel1a1 give sign-off's figures in the release run
+(``make -j4 signoff RUN=rel1``): slice rel1 equals r12 byte for byte and
+passes both its recorded and its release run, and rel1a1 is its A1 with
+the count's reset at its next-state gates (25 checks pass).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

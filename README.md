@@ -24,6 +24,20 @@ the top from 64b11bc (r13), and its ECO rounds from 7c05311 and 6eae852
 A1 runs r12a1 (repair passes) at a6ddfda and r13ja1 at 6b1a72a, and the
 views at this document's commit.
 
+Release 1.0 is not made. Its run, `make -j4 signoff RUN=rel1 THREADS=8`
+in a fresh clone with an empty `build/` (commits c1fdf0e to 29d3c90,
+`runs/release_rel1.rst`), was part way through when this document was
+written: slice rel1 rebuilt byte for byte equal to r12 and ends in
+`SIGNOFF PASS atr_slice` both recorded and with `--release` (29 checks);
+its A1 (rel1a1, with the count's reset moved to its next-state gates, so
+that the A1 view's `rst_n` setup is 73.0 ps against r12a1's 177.7) ends
+in SIGNOFF FAIL with 25 checks passed (setup -144.4 ps on the pop cone,
+frozen M1 120 vias, 2 routing markers, 1 DRC marker); the top's
+clock-tree database equals r13's and its detailed routing was running.
+The top's ECO rounds, sign-off, own checks, A1 and views of rel1 have not
+run yet. The run goes on from the step that it reached when the same
+command is given again.
+
 - Slice run r12 ends in `SIGNOFF PASS atr_slice` (`signoff run
   signoff/atr_slice.toml -D run=r12 -j 6`, `runs/atr_slice_r12.rst`):
   setup +2.6 ps at SS, hold +1.6 ps at FF, no slew miss, clock slew
@@ -135,7 +149,7 @@ gates at the request tree or slack on the pop cone's paths; the same
 build would take the A1 reset gates off the `rst_n` path that the top's
 A1 misses), new V1 vias landed on A0's access points so that M1 stays as
 drawn, the top A1 XOR's M1 shapes, and release 1.0 from one `make signoff`
-on a clean checkout (the whole chain has not run in one go).
+on a clean checkout (run rel1 is part way through).
 
 ## Using the repository
 
