@@ -114,8 +114,12 @@ frozen, layer M1              123 changes           120 changes
 The setup miss is the pop cone's, as in r12a1, and needs a new A0 slice
 build. The new routing marker lies beside the count gates, between a new
 wire and a held one, where the router keeps no corner spacing; a fifth
-repair pass was not tried. The release run of this configuration was
-running when this record was written.
+repair pass was not tried. Its release run (``--release --out
+build/signoff/atr_slice_a1_release``) ends in SIGNOFF FAIL with 25
+checks passed, the open items now counted as failures. The layer XOR
+against rel1 finds M1 different in 196 shapes (0.035875 um2; r12a1: 211),
+every other layer below V1 equal (``LAYER XOR FAIL 1 of 17 layers differ
+below V1``).
 
 4. Top
 ======
@@ -125,16 +129,17 @@ The top's clock-tree database equals top run r13's byte for byte
 r13's line for line, every figure included; only the database's hash
 differs (835583d4... against 64d106f5...), which was not traced. Global
 routing with its repair took 1 h 39 min (r13: 1 h 34 min). Detailed
-routing runs at eight threads (r13: ten), so the routed database will
-differ from r13's. The three ECO rounds, both sign-off runs, the own
-checks, the top's A1 and the views follow.
+routing took 1 h 11 min at eight threads (r13: 54 min at ten), and the
+final stage wrote the GDS. The first ECO round (rel1e) had started,
+with sign-off's extraction of rel1, when this record was written. The
+other two rounds, both sign-off runs, the own checks, the top's A1 and
+the views follow.
 
 5. Not Run Yet
 ==============
 
-Top A0 from detailed routing on, the top's ECO rounds, both top sign-off
-runs, the plan, reserve, scan, four-state, flat timing and top IR checks
-on rel1, the slice A1's release run and layer XOR, the top A1 and the
+The top's ECO rounds, both top sign-off runs, the plan, reserve, scan,
+four-state, flat timing and top IR checks on rel1, the top A1 and the
 views. The release is not made. The run goes on in a clone at the same
 path (its stage stamps hash absolute paths) with ``build/`` linked to the
 same folder, by the same command.

@@ -32,8 +32,9 @@ written: slice rel1 rebuilt byte for byte equal to r12 and ends in
 its A1 (rel1a1, with the count's reset moved to its next-state gates, so
 that the A1 view's `rst_n` setup is 73.0 ps against r12a1's 177.7) ends
 in SIGNOFF FAIL with 25 checks passed (setup -144.4 ps on the pop cone,
-frozen M1 120 vias, 2 routing markers, 1 DRC marker); the top's
-clock-tree database equals r13's and its detailed routing was running.
+frozen M1 120 vias, 2 routing markers, 1 DRC marker; layer XOR: M1
+differs in 196 shapes); the top's clock-tree database equals r13's, its
+final database and GDS are written, and its first ECO round had started.
 The top's ECO rounds, sign-off, own checks, A1 and views of rel1 have not
 run yet. The run goes on from the step that it reached when the same
 command is given again.
