@@ -420,13 +420,20 @@ rel_views     = $(addprefix $(1)/,atr_slice.lef atr_slice_slow.lib atr_slice_fas
 rel_layout    = $(addprefix $(1)/,1_2_yosys.v 6_final.odb 6_final.gds)
 
 # What each kind of step reads from the checkout
-rel_common    = $(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.sh flow/common/*.mk)
+# The ECO scripts are left out of the checks' list: the A1 steps list them
+rel_common    = $(filter-out flow/common/eco%,$(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.sh \
+                  flow/common/*.mk))
 rel_tb        = $(filter-out %.rst,$(wildcard tb/*))
 rel_signoff   = design.json designs rtl $(rel_tb) model constraints doc/spec.rst tests/cases \
                 $(wildcard signoff/*.toml) flow/atr_slice flow/atr_top
 rel_eco_code  = $(wildcard flow/common/eco*.tcl flow/common/eco*.py) flow/common/clock_ports.tcl \
                 flow/common/clock_slew.tcl flow/common/port_skew.tcl flow/common/asap7.mk
-rel_eco       = $(rel_eco_code) flow/atr_top constraints/atr_top signoff/atr_top.toml signoff/atr_top.limits.toml
+# The top's A0 rounds read only these (ECO_ROUTE full and swap; the held
+# routing's scripts serve A1)
+rel_eco_top   = flow/common/eco.tcl flow/common/eco_full_route.tcl flow/common/eco_swap.tcl \
+                flow/common/clock_ports.tcl flow/common/clock_slew.tcl flow/common/port_skew.tcl \
+                flow/common/asap7.mk
+rel_eco       = $(rel_eco_top) flow/atr_top constraints/atr_top signoff/atr_top.toml signoff/atr_top.limits.toml
 rel_a1        = rtl $(rel_tb) eco tests/a1 tests/cases constraints designs design.json flow/atr_slice flow/atr_top \
                 $(rel_eco_code) flow/common/abstract.tcl flow/common/scan.tcl \
                 $(wildcard flow/common/synth_*.tcl)

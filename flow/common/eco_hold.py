@@ -41,6 +41,13 @@ drc_report = setting("ECO_HOLD_DRC")
 cell_list = setting("ECO_HOLD_CELLS")
 routed_list = setting("ECO_HOLD_ROUTED_NETS")
 clearance_um = float(os.environ.get("ECO_HOLD_CLEARANCE", "0.2"))
+# Which held nets are routed again beside the changed cells: "cells" (any
+# wire on M1, V1 or M2 within the clearance of a changed cell's outline),
+# "pins" (only within the clearance of a changed cell's signal pins) or
+# "none"
+release_mode = os.environ.get("ECO_HOLD_RELEASE", "cells")
+if release_mode not in ("cells", "pins", "none"):
+    sys.exit(f"ECO hold: ECO_HOLD_RELEASE is {release_mode}, not cells, pins or none")
 
 report = open(report_path, "a")
 
@@ -60,6 +67,16 @@ changed_set = set(changed)
 # ----------------------------------------------------------------------------
 # Scratch design from the patched DEF
 # ----------------------------------------------------------------------------
+# ECO_HOLD_TRIM_PINS=1 (the default) routes on cell LEFs whose M1 pins are
+# cut back to where a V1 via's enclosure lies inside the drawn pin
+# (eco_pins.py), so that the new vias add no M1
+if os.environ.get("ECO_HOLD_TRIM_PINS", "1") == "1":
+    from eco_pins import trimmed_lefs  # noqa: E402
+    lefs, trim = trimmed_lefs(lefs, os.path.splitext(scratch_def)[0] + "_lef", setting("TECH_LEF"))
+    note(f"pins cut back to V1 enclosures: {trim['pins']} pins of {trim['macros']} cells; "
+         f"{len(trim['flat_only'])} pins of flat bars only, whose vias stand 2 nm out of M1")
+    for name in trim["no_fit"]:
+        note(f"pin with no place for a whole enclosure, kept as drawn: {name}")
 tech = openroad.Tech()
 for lef in lefs:
     tech.readLef(lef)
@@ -82,12 +99,19 @@ for name in cell_names:
     inst = block.findInst(name)
     if inst is None:
         sys.exit(f"ECO hold: changed cell {name} not in the DEF")
-    box = inst.getBBox()
-    area = (box.xMin() - clearance, box.yMin() - clearance,
-            box.xMax() + clearance, box.yMax() + clearance)
-    for tx in range(area[0] // tile, area[2] // tile + 1):
-        for ty in range(area[1] // tile, area[3] // tile + 1):
-            tiles.setdefault((tx, ty), []).append(area)
+    if release_mode == "none":
+        continue
+    if release_mode == "cells":
+        boxes = [inst.getBBox()]
+    else:
+        boxes = [iterm.getBBox() for iterm in inst.getITerms()
+                 if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
+    for box in boxes:
+        area = (box.xMin() - clearance, box.yMin() - clearance,
+                box.xMax() + clearance, box.yMax() + clearance)
+        for tx in range(area[0] // tile, area[2] // tile + 1):
+            for ty in range(area[1] // tile, area[3] // tile + 1):
+                tiles.setdefault((tx, ty), []).append(area)
 pin_layers = {"M1", "V1", "M2"}
 
 
