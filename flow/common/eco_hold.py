@@ -67,13 +67,24 @@ changed_set = set(changed)
 # ----------------------------------------------------------------------------
 # Scratch design from the patched DEF
 # ----------------------------------------------------------------------------
-# ECO_HOLD_TRIM_PINS=1 (the default) routes on cell LEFs whose M1 pins are
-# cut back to where a V1 via's enclosure lies inside the drawn pin
-# (eco_pins.py), so that the new vias add no M1
-if os.environ.get("ECO_HOLD_TRIM_PINS", "1") == "1":
+# M1 pins cut back to where a V1 via's enclosure lies inside the drawn pin
+# (eco_pins.py), so that new vias add no M1: on every cell
+# (ECO_HOLD_TRIM_PINS=all, the default), on the changed cells alone (cells)
+# or on none
+trim_mode = os.environ.get("ECO_HOLD_TRIM_PINS", "all")
+if trim_mode not in ("all", "cells", "none"):
+    sys.exit(f"ECO hold: ECO_HOLD_TRIM_PINS is {trim_mode}, not all, cells or none")
+trim = None
+if trim_mode == "all":
     from eco_pins import trimmed_lefs  # noqa: E402
     lefs, trim = trimmed_lefs(lefs, os.path.splitext(scratch_def)[0] + "_lef", setting("TECH_LEF"))
-    note(f"pins cut back to V1 enclosures: {trim['pins']} pins of {trim['macros']} cells; "
+elif trim_mode == "cells":
+    from eco_pins import renamed_copies, SUFFIX  # noqa: E402
+    cut_lef = os.path.splitext(scratch_def)[0] + "_cut.lef"
+    trim = renamed_copies(lefs, cut_lef, setting("TECH_LEF"))
+    lefs = lefs + [cut_lef]
+if trim:
+    note(f"pins cut back to V1 enclosures ({trim_mode}): {trim['pins']} pins of {trim['macros']} cells; "
          f"{len(trim['flat_only'])} pins of flat bars only, whose vias stand 2 nm out of M1")
     for name in trim["no_fit"]:
         note(f"pin with no place for a whole enclosure, kept as drawn: {name}")
@@ -99,6 +110,11 @@ for name in cell_names:
     inst = block.findInst(name)
     if inst is None:
         sys.exit(f"ECO hold: changed cell {name} not in the DEF")
+    if trim_mode == "cells":
+        master = block.getDataBase().findMaster(inst.getMaster().getName() + SUFFIX)
+        if master is None:
+            sys.exit(f"ECO hold: no cut-back copy of {inst.getMaster().getName()}")
+        inst.swapMaster(master)
     if release_mode == "none":
         continue
     if release_mode == "cells":

@@ -17,6 +17,8 @@
 #   - any wider shape is cut back by half the enclosure on each side.
 # Only the scratch session reads these copies; the routed wires are spliced
 # into the design with the drawn cells, whose M1 then holds every new via.
+# The copies either replace the kit's cells (every pin cut back) or stand
+# beside them under a suffixed name, which only the changed cells take.
 # No M1 wire is routed (the lowest routing layer is M2), so the parts cut
 # off are never taken by another net.
 
@@ -167,3 +169,43 @@ def trimmed_lefs(lefs, folder, tech_lef):
             f.write(trim_lef(text, summary))
         result.append(copy)
     return result, summary
+
+
+SUFFIX = "_ECO_CUT"
+
+
+def renamed_copies(lefs, path, tech_lef):
+    """One LEF of every cut-back CORE macro, each named with SUFFIX."""
+    summary = {"macros": 0, "pins": 0, "flat_only": [], "no_fit": []}
+    parts = []
+    for lef in lefs:
+        if os.path.abspath(lef) == os.path.abspath(tech_lef):
+            continue
+        text = trim_lef(open(lef).read(), summary)
+        macro = None
+        core = False
+        block = []
+        for line in text.split("\n"):
+            stripped = line.strip()
+            match = re.match(r"MACRO\s+(\S+)", stripped)
+            if match:
+                macro = match.group(1)
+                core = False
+                block = [line]
+                continue
+            if macro is None:
+                continue
+            block.append(line)
+            if re.match(r"CLASS\s+CORE\b", stripped):
+                core = True
+            if stripped == f"END {macro}":
+                if core:
+                    body = "\n".join(block)
+                    body = re.sub(rf"\b{re.escape(macro)}\b", macro + SUFFIX, body)
+                    parts.append(body)
+                macro = None
+    with open(path, "w") as f:
+        f.write("VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\n")
+        f.write("\n\n".join(parts))
+        f.write("\n\nEND LIBRARY\n")
+    return summary
