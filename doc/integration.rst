@@ -538,9 +538,15 @@ items are open.
   on M1, and the layer XOR finds 857 M1 shapes (0.157 um2), 844 of them
   the four A1 slices' 211 each and the rest the top's own new vias. The
   levels check fails because the A1 slice does not sign off.
-* The release run (run rel1, one ``make -j4 signoff`` from a clean
-  checkout) was part way through when this note was written. Its slice
-  equals slice run r12 and signs off with the release bars. Its slice
+* A slice A1 routed on pins cut back to where a V1 via's M1 enclosure
+  fits, with no held net released (run t2a1 on slice rel2), leaves the
+  layer XOR 63 M1 shapes: one 1 nm sliver added and 62 enclosures of A0
+  vias lost on the 41 nets that A1 routes again whole. The frozen check
+  counts 40 new V1 vias.
+* The release run (run rel1, then rel2 after rel1's build machine was
+  replaced, one ``make -j4 signoff`` from a clean checkout) was part way
+  through when this note was written. Its slice equals slice run r12 and
+  signs off (rel1 with the release bars too). Its slice
   A1 (rel1a1) takes the reset into the lost-write count at the count's
   next-state gates, so that the A1 view's ``rst_n`` setup is 73.0 ps at
   SS (A0 69.3 ps), and still misses setup on the pop cone by 144.4 ps.

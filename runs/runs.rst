@@ -74,6 +74,8 @@ atr_slice   r12a1  A1 passes, sign-off  -141.8    -13.07     n/a / 1.4    0     
 atr_top     r13ja1 A1 final, GDS        -21.8     -0.02      met          0          0      8,515      n/a      atr_top_r13ja1.rst
 atr_slice   rel1   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0          0      10,007     68,349   release_rel1.rst
 atr_slice   rel1a1 A1 passes, sign-off  -144.4    -13.38     n/a / 1.5    0          1      10,007     n/a      release_rel1.rst
+atr_slice   rel2   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0          0      10,007     68,349   release_rel2.rst
+atr_slice   t2a1   A1 pass 1, sign-off  -152.0    -15.02     19.0 / 1.5   0          9      10,007     n/a      atr_slice_t2a1.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier

@@ -45,7 +45,7 @@ clearance_um = float(os.environ.get("ECO_HOLD_CLEARANCE", "0.2"))
 # wire on M1, V1 or M2 within the clearance of a changed cell's outline),
 # "pins" (only within the clearance of a changed cell's signal pins) or
 # "none"
-release_mode = os.environ.get("ECO_HOLD_RELEASE", "cells")
+release_mode = os.environ.get("ECO_HOLD_RELEASE", "none")
 if release_mode not in ("cells", "pins", "none"):
     sys.exit(f"ECO hold: ECO_HOLD_RELEASE is {release_mode}, not cells, pins or none")
 
@@ -110,11 +110,6 @@ for name in cell_names:
     inst = block.findInst(name)
     if inst is None:
         sys.exit(f"ECO hold: changed cell {name} not in the DEF")
-    if trim_mode == "cells":
-        master = block.getDataBase().findMaster(inst.getMaster().getName() + SUFFIX)
-        if master is None:
-            sys.exit(f"ECO hold: no cut-back copy of {inst.getMaster().getName()}")
-        inst.swapMaster(master)
     if release_mode == "none":
         continue
     if release_mode == "cells":
@@ -154,6 +149,16 @@ def touches_changed_cell(found):
                     return True
     return False
 
+
+# The changed cells of the round take the cut-back copies, in the repair
+# passes too (ECO_HOLD_TRIM_CELLS, the round's first list)
+if trim_mode == "cells":
+    with open(os.environ.get("ECO_HOLD_TRIM_CELLS", "") or cell_list) as f:
+        for name in [line.strip() for line in f if line.strip()]:
+            inst = block.findInst(name)
+            master = inst and block.getDataBase().findMaster(inst.getMaster().getName() + SUFFIX)
+            if master is None or not inst.swapMaster(master):
+                sys.exit(f"ECO hold: no cut-back copy for cell {name}")
 
 # ----------------------------------------------------------------------------
 # Routed nets become special, their shapes special wiring

@@ -54,6 +54,7 @@ set ::env(ECO_HOLD_LEFS)        $lefs
 set ::env(ECO_HOLD_DEF)         ${eco_base}_pre.def
 set ::env(ECO_HOLD_NETS)        ${eco_base}_nets.txt
 set ::env(ECO_HOLD_CELLS)       ${eco_base}_cells.txt
+set ::env(ECO_HOLD_TRIM_CELLS)  ${eco_base}_cells.txt
 set ::env(ECO_HOLD_SCRATCH)     ${eco_base}_scratch.def
 set ::env(ECO_HOLD_OUT)         ${eco_base}_routed.def
 set ::env(ECO_HOLD_ROUTED_NETS) ${eco_base}_routed_nets.txt

@@ -24,20 +24,16 @@ the top from 64b11bc (r13), and its ECO rounds from 7c05311 and 6eae852
 A1 runs r12a1 (repair passes) at a6ddfda and r13ja1 at 6b1a72a, and the
 views at this document's commit.
 
-Release 1.0 is not made. Its run, `make -j4 signoff RUN=rel1 THREADS=8`
-in a fresh clone with an empty `build/` (commits c1fdf0e to 29d3c90,
-`runs/release_rel1.rst`), was part way through when this document was
-written: slice rel1 rebuilt byte for byte equal to r12 and ends in
-`SIGNOFF PASS atr_slice` both recorded and with `--release` (29 checks);
-its A1 (rel1a1, with the count's reset moved to its next-state gates, so
-that the A1 view's `rst_n` setup is 73.0 ps against r12a1's 177.7) ends
-in SIGNOFF FAIL with 25 checks passed (setup -144.4 ps on the pop cone,
-frozen M1 120 vias, 2 routing markers, 1 DRC marker; layer XOR: M1
-differs in 196 shapes); the top's clock-tree database equals r13's, its
-final database and GDS are written, and its first ECO round had started.
-The top's ECO rounds, sign-off, own checks, A1 and views of rel1 have not
-run yet. The run goes on from the step that it reached when the same
-command is given again.
+Release 1.0 is not made. Its first run, rel1 (`runs/release_rel1.rst`),
+was lost with its build machine before its top was signed off. Run rel2,
+`make -j4 signoff RUN=rel2 THREADS=8` in a fresh clone with an empty
+`build/` (commits bba2c81 to a2f28f2), was part way through when this
+document was written: slice rel2 rebuilt byte for byte equal to r12
+(`6_final.odb` SHA-1 56cfe33e...) and ends in `SIGNOFF PASS atr_slice`
+recorded; the top's clock tree was built and its routing had started,
+and the slice's A1 was in its repair passes. The run goes on from the
+step that it reached when the same command is given again on the same
+`build/`.
 
 - Slice run r12 ends in `SIGNOFF PASS atr_slice` (`signoff run
   signoff/atr_slice.toml -D run=r12 -j 6`, `runs/atr_slice_r12.rst`):
@@ -90,6 +86,14 @@ command is given again.
   cone that A0 meets by 2.6 ps), frozen layer M1 (123 new V1 vias; the
   layer XOR finds 211 M1 shapes, 0.0387 um2, from vias landed on pin-bar
   edges and A0 vias lost on released nets) and 1 corner-spacing marker.
+- The held routing of an A1 round now lands new V1 vias only where their
+  M1 enclosure lies inside the drawn pin (the scratch session routes on
+  pins cut back to that place, `flow/common/eco_pins.py`), and releases no
+  held net over the spare cells. On slice rel2 (run t2a1,
+  `runs/atr_slice_t2a1.rst`) the layer XOR then finds M1 different in 63
+  shapes (rel1a1: 196): one 1 nm sliver added, and 62 enclosures of A0
+  vias lost on the 41 nets that A1 routes again whole. Sign-off's frozen
+  item counts 40 new vias (rel1a1: 120).
 - Stepping A1 of the top (run r13ja1, `runs/atr_top_r13ja1.rst`) puts the
   slot exhaustion flag on two spare gates of top r13j and routes its 18
   nets with every other net held (60,675 unchanged). Its sign-off on the
@@ -143,14 +147,16 @@ measured result.
 | A1 grant and pop reserve (R13) | 200 ps | 224.2 ps (`make check-reserve`, extracted final database; r10: 235.3 ps) | slice r12 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,349 a slice (66,244 before the tree's hold cells; r8: 84,073), 59,739 top core cells at global routing (r12: 56,365 counted without taps and spares) | slice r12, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels on the present RTL (slice mutants 96.7% all, 95.0% control) | CI, slice and top r12 sign-off | met |
-| A1 stepping | metal-only, equivalent, signed off | slice r12a1: 26 checks pass (equiv, rtl, bench, drc among them), setup -141.8 ps at SS (-114.2 ps at best of three mappings), frozen M1 (211 XOR shapes), 1 corner-spacing marker; top r13ja1: 27 checks pass, setup -21.8 ps into the A1 slice's `rst_n`, frozen M1 (857 XOR shapes, 844 of them inside the four A1 slices), levels | slice r12a1, top r13ja1 | open |
+| A1 stepping | metal-only, equivalent, signed off | slice r12a1: 26 checks pass (equiv, rtl, bench, drc among them), setup -141.8 ps at SS (-114.2 ps at best of three mappings), frozen M1 (211 XOR shapes), 1 corner-spacing marker; top r13ja1: 27 checks pass, setup -21.8 ps into the A1 slice's `rst_n`, frozen M1 (857 XOR shapes, 844 of them inside the four A1 slices), levels; slice t2a1 (held routing on cut-back pins, commit a2f28f2): M1 XOR 63 shapes, 1 of them added, sign-off's frozen item 40 new vias | slice r12a1, t2a1, top r13ja1 | open |
 
 Open work, in order: the A1 slice's setup (a new slice build with spare
 gates at the request tree or slack on the pop cone's paths; the same
 build would take the A1 reset gates off the `rst_n` path that the top's
-A1 misses), new V1 vias landed on A0's access points so that M1 stays as
-drawn, the top A1 XOR's M1 shapes, and release 1.0 from one `make signoff`
-on a clean checkout (run rel1 is part way through).
+A1 misses), A0 wiring kept on the nets that A1 routes again whole so
+that their vias' M1 stays as drawn, corner spacing between new and held
+wires (the repair passes take up to 45 minutes each and did not reach
+zero on t2a1), the top A1 on the cut-back pins, and release 1.0 from one
+`make signoff` on a clean checkout (run rel2 is part way through).
 
 ## Using the repository
 
@@ -174,7 +180,8 @@ top-step` with `STEP=...` reruns one stage from the previous database.
 `make slice-eco RUN=name` (or `top-eco`) runs the ECO stage on a routed
 database into run `namee` (or `ECO_RUN=...`), from sign-off's own
 parasitics of it. The slice's round routes only the nets it changed, with
-every other wire held; the top's routes every net again
+every other wire held and on pins cut back to where a V1 via's M1
+enclosure fits (`ECO_HOLD_TRIM_PINS`, `ECO_HOLD_RELEASE`); the top's routes every net again
 (`ECO_ROUTE=full`), and `ECO_ROUTE=swap` mends hold by threshold-voltage
 swaps alone. `make -j4 signoff RUN=name THREADS=8` builds both
 revisions of both levels from the checkout to GDS (the slice, the top with
