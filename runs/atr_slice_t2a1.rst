@@ -105,4 +105,11 @@ removed, moved or resized cell pass.
 * The setup miss needs slack on the pop cone in A0, which is a new slice
   build.
 
-The drc and mutants items had not ended when this record was written.
+The kit's DRC deck finds the three corner-spacing markers among them
+(M2.S.6 at 97.80, 76.85 and 106.81, 68.95 um; M3.S.6 at 101.30,
+77.08 um), and mutants pass. Every failed item is on the pending list,
+so the verdict is open:
+
+.. code-block:: text
+
+   SIGNOFF OPEN atr_slice-a1 (not signed off): 25 passed; open: frozen, routing, drc, slack, record

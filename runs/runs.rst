@@ -75,7 +75,7 @@ atr_top     r13ja1 A1 final, GDS        -21.8     -0.02      met          0     
 atr_slice   rel1   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0          0      10,007     68,349   release_rel1.rst
 atr_slice   rel1a1 A1 passes, sign-off  -144.4    -13.38     n/a / 1.5    0          1      10,007     n/a      release_rel1.rst
 atr_slice   rel2   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0          0      10,007     68,349   release_rel2.rst
-atr_slice   t2a1   A1 pass 1, sign-off  -152.0    -15.02     19.0 / 1.5   0          9      10,007     n/a      atr_slice_t2a1.rst
+atr_slice   t2a1   A1 pass 1, sign-off  -152.0    -15.02     19.0 / 1.5   0          3      10,007     n/a      atr_slice_t2a1.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -112,7 +112,10 @@ sign-off's extraction, the same as sign-off's worst hold at FF), and that of r13
 final database (SIGNOFF PASS atr_top). The second row of slice r12a1 gives
 sign-off's figures after the routed-mode repair passes (26 checks pass),
 and that of top r13ja1 sign-off's on its A1 database (27 checks pass).
-The rows of rel1 and rel1a1 give sign-off's figures in the release run
+The row of rel2 gives sign-off's figures of the second release run's
+slice, equal to r12's, and that of t2a1 sign-off's figures of the slice's
+A1 on rel2 routed on cut-back pins after one repair pass (DRC: the
+markers of judged rules). The rows of rel1 and rel1a1 give sign-off's figures in the release run
 (``make -j4 signoff RUN=rel1``): slice rel1 equals r12 byte for byte and
 passes both its recorded and its release run, and rel1a1 is its A1 with
 the count's reset at its next-state gates (25 checks pass).

@@ -93,7 +93,10 @@ step that it reached when the same command is given again on the same
   `runs/atr_slice_t2a1.rst`) the layer XOR then finds M1 different in 63
   shapes (rel1a1: 196): one 1 nm sliver added, and 62 enclosures of A0
   vias lost on the 41 nets that A1 routes again whole. Sign-off's frozen
-  item counts 40 new vias (rel1a1: 120).
+  item counts 40 new vias (rel1a1: 120). That run ends in SIGNOFF OPEN
+  with 25 checks passed, its open items the pending ones (setup
+  -152.0 ps on the pop cone, 9 routing and 3 DRC corner-spacing markers
+  after a single repair pass).
 - Stepping A1 of the top (run r13ja1, `runs/atr_top_r13ja1.rst`) puts the
   slot exhaustion flag on two spare gates of top r13j and routes its 18
   nets with every other net held (60,675 unchanged). Its sign-off on the
