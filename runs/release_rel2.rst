@@ -41,11 +41,18 @@ it (r12: 1 h 02 min). Sign-off recorded its figures, equal to r12's, and
    verdict PASS: setup +2.6 ps at SS, hold +1.6 ps at FF, clock slew 45.1 ps,
    port skew 34.0 ps, IR drop 0.51%, 0 DRC violations, 68,349 cells
 
+The release run of the slice passes too, with 29 checks and five not
+applicable, as rel1's:
+
+.. code-block:: text
+
+   signoff run signoff/atr_slice.toml -D run=rel2 -j 4 --release --out build/signoff/atr_slice_release
+   verdict PASS, release bars: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 3. State at the End of the Session
 ==================================
 
-When this record was written, the slice's release run
-(``--release``), the slice's A1 (rel2a1, held routing with every net
+When this record was written, the slice's A1 (rel2a1, held routing with every net
 within 0.2 um of a spare released, 142 nets, 57 markers after the first
 routing) and the top's routing were running. The top's clock tree had
 been built. Nothing after that has a result yet. The slice's A1 will run

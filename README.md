@@ -30,7 +30,7 @@ was lost with its build machine before its top was signed off. Run rel2,
 `build/` (commits bba2c81 to a2f28f2), was part way through when this
 document was written: slice rel2 rebuilt byte for byte equal to r12
 (`6_final.odb` SHA-1 56cfe33e...) and ends in `SIGNOFF PASS atr_slice`
-recorded; the top's clock tree was built and its routing had started,
+both recorded and with `--release` (29 checks); the top's clock tree was built and its routing had started,
 and the slice's A1 was in its repair passes. The run goes on from the
 step that it reached when the same command is given again on the same
 `build/`.
