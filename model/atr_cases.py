@@ -65,11 +65,12 @@ QUAD_FIELDS = {
 }
 
 WAVE_FIELDS = {
-    "slice":  (0, 2),
-    "epoch":  (2, 2),
-    "quads":  (4, 4),
-    "ni":     (8, 4),
-    "nf":     (12, 3),
+    "slice":   (0, 2),
+    "epoch":   (2, 2),
+    "quads":   (4, 4),
+    "ni":      (8, 4),
+    "nf":      (12, 3),
+    "stretch": (15, 6),
 }
 
 STAT_FIELDS = {
@@ -94,6 +95,8 @@ SHD_AFTER_QUADS = 3
 
 FIGURE_WAVE_CYCLES = 1
 FIGURE_LANES = 2
+FIGURE_RATE = 4
+MAX_STRETCH = 63
 
 
 def pack(fields, **values):
@@ -135,6 +138,8 @@ class Case:
         self.figures = 0
         self.determined = True
         self.reset_pending = 0
+        self.stretch_of = {}
+        self.share_beats = False
 
     # Setup stream
 
@@ -276,8 +281,14 @@ class Case:
         self.quads.append(quad)
         return quad
 
-    def spread(self, primitive, counts, ports="both", last_slice=None, end_markers=0.0, **options):
-        """Quads of one primitive, counts[s] on slice s; the final one is its last quad."""
+    def spread(self, primitive, counts, ports="both", last_slice=None, end_markers=0.0,
+               coverage=None, offsets=None, lead=1, stretch=0, **options):
+        """Quads of one primitive, counts[s] on slice s; the final one is its last quad.
+
+        The options go to the first lead quads of each slice, and quad k of a
+        slice takes offsets[k] in turn when offsets are given. A stretch above 0
+        tags the waves of these quads for the bench's rate measurement.
+        """
         created = []
         for slice_index, count in enumerate(counts):
             for number in range(count):
@@ -287,9 +298,15 @@ class Case:
                     port = 2 * slice_index + self.rng.randint(0, 1)
                 else:
                     port = 2 * slice_index
-                coverage = 0 if self.rng.random() < end_markers else None
-                created.append(self.quad(primitive, port, coverage=coverage,
-                                         **(options if number == 0 else {})))
+                marker = self.rng.random() < end_markers
+                x, y = offsets[number % len(offsets)] if offsets else (None, None)
+                created.append(self.quad(primitive, port, x=x, y=y, coverage=0 if marker else coverage,
+                                         **(options if number < lead else {})))
+        if stretch:
+            if not 0 < stretch <= MAX_STRETCH:
+                raise ValueError(f"{self.name}: stretch {stretch} out of range")
+            for quad in created:
+                self.stretch_of[quad.ident] = stretch
         if last_slice is not None:
             owners = [q for q in created if q.slice == last_slice]
             chosen = owners[-1]
@@ -313,9 +330,16 @@ class Case:
 
     def write(self, path, command):
         self.check()
+        # Quads of one primitive at one offset can share their entries
         beats = []
+        bases = {}
         for quad in self.quads:
+            key = (quad.primitive.ident, quad.x, quad.y)
+            if self.share_beats and key in bases:
+                quad.beat_base = bases[key]
+                continue
             quad.beat_base = len(beats)
+            bases[key] = quad.beat_base
             beats.extend(atr_model.quad_entries(quad))
         waves = atr_model.pack_waves(self.quads)
 
@@ -329,7 +353,8 @@ class Case:
                            timeout=int(q.timeout))
                       for q in self.quads]
         wave_words = [pack(WAVE_FIELDS, slice=w.slice, epoch=w.epoch, quads=len(w.quads),
-                           ni=w.ni, nf=w.nf) for w in waves]
+                           ni=w.ni, nf=w.nf, stretch=self.stretch_of.get(w.quads[0].ident, 0))
+                      for w in waves]
         stat_words = [pack(STAT_FIELDS, **s) for s in self.statuses]
         shd_words = [pack(SHD_FIELDS, **s) for s in self.shd]
 

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import atr_model
 from atr_cases import (Case, TIMEOUT_GAP, SHD_UNTIL_STALL, SHD_RANDOM, SHD_AFTER_QUADS,
-                       FIGURE_WAVE_CYCLES, normal_float)
+                       FIGURE_WAVE_CYCLES, FIGURE_RATE, normal_float)
 
 COMMAND = "python3 model/gen_cases.py"
 ALL_SLICES = 0xF
@@ -21,14 +21,54 @@ ALL_SLICES = 0xF
 # Sustained workload
 # ----------------------------------------------------------------------------
 
+RATE_WAVES = 8
+RATE_OFFSETS = 12
+RATE_SETTLE = 100
+
+
 def workload():
-    case = Case("workload", seed=1, max_cycles=12000)
-    case.figures = FIGURE_WAVE_CYCLES
+    case = Case("workload", seed=1, max_cycles=30000)
+    case.figures = FIGURE_WAVE_CYCLES | FIGURE_RATE
+    case.share_beats = True
     case.layout(8, 4)
     for number in range(15):
         primitive = case.primitive()
         case.spread(primitive, [32, 32, 32, 32], ports="both", last_slice=number % 4)
+    layout_rates(case)
     return case
+
+
+def layout_rates(case):
+    """Full waves of every layout but (0, 0) in turn, each from one slot."""
+    layouts = [(ni, nf) for ni in range(atr_model.MAX_NI + 1)
+               for nf in range(atr_model.MAX_NF + 1) if ni + nf]
+
+    # Every primitive is loaded once the twelve-component quads are all accepted
+    primitives = []
+    for number, (ni, nf) in enumerate(layouts):
+        case.layout(ni, nf, sync=case.mark() if number == 0 else 0)
+        primitives.append(case.primitive())
+    loaded = primitives[-1].last_beat
+
+    # The first quads on both ports of every slice wait 100 cycles past the
+    # last beat, so that every write and commit is done. One slot per layout
+    # keeps its flat words. Twelve offsets a layout keep the case file small.
+    quads = atr_model.WAVE_QUADS * RATE_WAVES
+    for stretch, primitive in enumerate(primitives, 1):
+        offsets = [(case.rng.randint(-2048, 2047), case.rng.randint(-2048, 2047))
+                   for _ in range(RATE_OFFSETS)]
+        options = {"after": loaded, "gap": RATE_SETTLE} if stretch == 1 else {}
+        case.spread(primitive, [quads] * 4, ports="both", coverage=0xF, offsets=offsets,
+                    lead=2, last_slice=stretch % 4, stretch=stretch, **options)
+
+    # Every wave of a stretch is full
+    waves = atr_model.pack_waves(case.quads)
+    for stretch in range(1, len(primitives) + 1):
+        for slice_index in range(4):
+            sizes = [len(w.quads) for w in waves if w.slice == slice_index and
+                     case.stretch_of.get(w.quads[0].ident) == stretch]
+            if sizes != [atr_model.WAVE_QUADS] * RATE_WAVES:
+                raise ValueError(f"workload: stretch {stretch} on slice {slice_index} has waves of {sizes} quads")
 
 
 # ----------------------------------------------------------------------------

@@ -101,6 +101,11 @@ reason = "port 1's valid and fields are not read while its ready is tied low"
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram7_64x256 = 5.0
 
+# Activity of the workload run's steady twelve-component traffic, whose
+# window the run prints
+from_ns = "busy_start_ns"
+to_ns   = "busy_end_ns"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -61,6 +61,11 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 macro_mw.fakeregfile_128x64 = 2.5
 macro_mw.fakeregfile_64x64  = 2.0
 
+# Activity of the workload run's steady twelve-component traffic, whose
+# window the run prints
+from_ns = "busy_start_ns"
+to_ns   = "busy_end_ns"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ module atr_tb;
 
   localparam int WORD_W     = 384;
   localparam int CASE_WORDS = 40000;
-  localparam int MAX_QUADS  = 4096;
+  localparam int MAX_QUADS  = 16384;
   localparam int MAX_PRIMS  = 1024;
   localparam int MAX_WAVES  = 1024;
   localparam int MAX_STATS  = 64;
@@ -26,6 +26,11 @@ module atr_tb;
 
   // A twelve-component wave is 384 pixel-components at LANES a cycle
   localparam real RATE_LIMIT = 384.0 / LANES;
+
+  // Layout stretches of the rate check, and the waves left out at each end
+  localparam int MAX_STRETCH     = 63;
+  localparam int RATE_SKIP_FIRST = 2;
+  localparam int RATE_SKIP_LAST  = 1;
 
   localparam int SHD_FIXED       = 0;
   localparam int SHD_UNTIL_STALL = 1;
@@ -164,6 +169,7 @@ module atr_tb;
   function automatic int wave_quads(input int index);  return field(case_mem[wave_base + index], 4, 4);  endfunction
   function automatic int wave_ni(input int index);     return field(case_mem[wave_base + index], 8, 4);  endfunction
   function automatic int wave_nf(input int index);     return field(case_mem[wave_base + index], 12, 3); endfunction
+  function automatic int wave_stretch(input int index); return field(case_mem[wave_base + index], 15, 6); endfunction
 
   function automatic logic [63:0] stat_word(input int index); return case_mem[stat_base + index][63:0]; endfunction
   function automatic int stat_exact(input int index);     return field(case_mem[stat_base + index], 64, 1);  endfunction
@@ -247,6 +253,8 @@ module atr_tb;
   int  waves_seen;
   int  lanes_seen;
   int  first_beats [4][MAX_WAVES];
+  int  first_wave  [4][MAX_WAVES];
+  int  first_size  [4][MAX_WAVES];
   int  first_beat_count [4];
   int  probe_one_cycle [4];
   int  probe_next_hits;
@@ -353,6 +361,101 @@ module atr_tb;
     if (errors >= ERROR_LIMIT) finish_run();
   endtask
 
+  // Stretch of the n-th wave sent by a slice, -1 where the model has no such wave
+  function automatic int seen_stretch(input int slice_index, input int number);
+    if (first_wave[slice_index][number] < 0) return -1;
+    return wave_stretch(first_wave[slice_index][number]);
+  endfunction
+
+  // Steady period of the full waves of each layout on every slice
+  task automatic measure_rates();
+    int  stretch;
+    int  slice_index;
+    int  number;
+    int  ni;
+    int  nf;
+    int  expected;
+    int  first;
+    int  count;
+    int  start;
+    int  stop;
+    int  limit;
+    int  measured;
+    int  failing;
+    bit  over;
+    bit  present;
+    real period;
+    real worst_ratio;
+
+    measured = 0;
+    failing = 0;
+    worst_ratio = 0.0;
+    for (stretch = 1; stretch <= MAX_STRETCH; stretch++) begin
+      present = 1'b0;
+      over = 1'b0;
+      for (slice_index = 0; slice_index < 4; slice_index++) begin
+        expected = 0;
+        for (number = 0; number < wave_length[slice_index]; number++)
+          if (wave_stretch(wave_list[slice_index][number]) == stretch) begin
+            if (expected == 0) begin
+              ni = wave_ni(wave_list[slice_index][number]);
+              nf = wave_nf(wave_list[slice_index][number]);
+            end
+            expected++;
+          end
+        if (expected == 0) continue;
+        present = 1'b1;
+        limit = 8 * entries(ni, nf);
+
+        // Waves sent, which follow one another within a stretch
+        first = -1;
+        count = 0;
+        for (number = 0; number < first_beat_count[slice_index]; number++)
+          if (seen_stretch(slice_index, number) == stretch) begin
+            if (first < 0) first = number;
+            count++;
+          end
+        start = first + RATE_SKIP_FIRST;
+        stop = first + count - 1 - RATE_SKIP_LAST;
+        if (count != expected || stop <= start) begin
+          errors++;
+          over = 1'b1;
+          $display("ERROR: rate Ni=%0d Nf=%0d slice %0d: %0d of the model's %0d waves sent, too few to measure",
+                   ni, nf, slice_index, count, expected);
+          continue;
+        end
+        for (number = start; number <= stop; number++)
+          if (first_size[slice_index][number] != 8) begin
+            errors++;
+            over = 1'b1;
+            $display("ERROR: rate Ni=%0d Nf=%0d slice %0d: measured wave %0d holds %0d quads, not 8",
+                     ni, nf, slice_index, number - first, first_size[slice_index][number]);
+          end
+
+        period = real'(first_beats[slice_index][stop] - first_beats[slice_index][start]) / real'(stop - start);
+        $display("BENCH rate Ni=%0d Nf=%0d slice %0d: %0.2f cycles a wave, limit %0d", ni, nf, slice_index,
+                 period, limit);
+        if (period > real'(limit)) begin
+          errors++;
+          over = 1'b1;
+          $display("ERROR: rate Ni=%0d Nf=%0d slice %0d: %0.2f cycles a wave exceeds the limit of %0d (8E)",
+                   ni, nf, slice_index, period, limit);
+        end
+        if (period / real'(limit) > worst_ratio) worst_ratio = period / real'(limit);
+      end
+      if (present) measured++;
+      if (over) failing++;
+    end
+
+    if (measured == 0) begin
+      errors++;
+      $display("ERROR: no layout stretch to measure the wave rate on");
+    end
+    $display("BENCH rate: %0d layouts measured, %0d over 8E cycles a wave", measured, failing);
+    $display("FIGURE rate_worst_ratio %0.3f", worst_ratio);
+    $display("FIGURE rate_layouts_failing %0d", failing);
+  endtask
+
   task automatic finish_run();
     real interval;
     real worst;
@@ -364,11 +467,14 @@ module atr_tb;
     if (waves_seen > 0)
       $display("FIGURE lanes_per_wave %0.2f", 4.0 * lanes_seen / waves_seen);
     // Steady wave interval of every slice, without the first and last four waves
+    // of the leading twelve-component stretch
     if (figures[0]) begin
       worst = 0.0;
       for (slice_index = 0; slice_index < 4; slice_index++) begin
         first = 4;
-        last = first_beat_count[slice_index] - 4;
+        last = 0;
+        while (last < first_beat_count[slice_index] && seen_stretch(slice_index, last) <= 0) last++;
+        last -= 4;
         if (last - first < 8) begin
           errors++;
           $display("ERROR: slice %0d sent %0d waves, too few to measure the wave interval",
@@ -391,6 +497,7 @@ module atr_tb;
       $display("FIGURE wave_cycles %0.2f", worst);
       $display("FIGURE lanes %0d", LANES);
     end
+    if (figures[2]) measure_rates();
     $display("FIGURE cycles %0d", cycle);
     if (probe_next_cases > 0)
       $display("BENCH lane order: %0d of %0d second quads accepted one cycle after the first on their slice",
@@ -600,6 +707,10 @@ module atr_tb;
       wave_total[slice_index] = wave_entries[slice_index] == 0 ? 1 : quads * wave_entries[slice_index];
       if (first_beat_count[slice_index] < MAX_WAVES) begin
         first_beats[slice_index][first_beat_count[slice_index]] = cycle;
+        first_size[slice_index][first_beat_count[slice_index]] = quads;
+        first_wave[slice_index][first_beat_count[slice_index]] =
+          determined && wave_next[slice_index] < wave_length[slice_index] ?
+          wave_list[slice_index][wave_next[slice_index]] : -1;
         first_beat_count[slice_index]++;
       end
     end
