@@ -112,7 +112,8 @@ arrival (section 3.1) gets the whole budget for its clock-to-output and wire
 at an input, and for wire and setup at an output. A chip register clocked
 away from that mean shifts the budget by the difference, which the chip must
 take from its own share. The handed SDC of each corner names the
-reference register of that corner (section 8.2).
+reference register of that corner (section 8.2). ``scan_en`` is held low in
+``func`` mode, so its budget applies in ``shift`` mode only.
 
 In the sign-off of top run r13j all 3,099 port registers of the top are
 clocked within the 47.2 ps that the port skew check allows, at every
@@ -181,7 +182,10 @@ worst path starts elsewhere are not reported on their own.
 
 Every flop in the block is a scan flop, and clock gates take ``scan_en`` as
 their test enable. ``scan_en`` must be low in ``func`` mode. Shift runs at
-100 MHz with the budgets of section 2.4. The block has four chains. Chain i
+100 MHz with the budgets of section 2.4. ``scan_en`` switches between shift
+and capture on shift-clock edges, and its paths to every scan flop and clock
+gate are timed in ``shift`` mode, setup and hold, against its 4,000 ps
+budget. The block has four chains. Chain i
 runs from ``scan_in[i]`` through chain i of ``u_slice0``, ``u_slice1``,
 ``u_slice2`` and ``u_slice3`` in that order, then through the top's own flops,
 and ends on the 16 top flops nearest ``scan_out[i]``. The scan flop has only
@@ -384,8 +388,8 @@ hold slack of every endpoint must match the project's SDC on the final
 database at the same corner within 1.0 ps. The check runs at SS and FF in
 both modes. Both sessions read the kit's sequential Liberty with the
 conditions on the clock gates' clock arcs removed, as sign-off does,
-because OpenSTA otherwise stops the clock at every gate whose test enable
-``scan_en`` holds at 1. The results of the views above are given in the
+because OpenSTA otherwise stops the clock at every gate whose enable a case
+analysis holds at 1. The results of the views above are given in the
 following table, in ps. The slacks rest on the typical-only SRAM views and
 are estimates.
 

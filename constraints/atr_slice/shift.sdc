@@ -10,8 +10,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Scan enable is held high, so every scan flop shifts.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is not held in this mode. It switches between shift and
+# capture on shift-clock edges, so its paths to the scan flops and clock
+# gates are timed against the port budget below, setup and hold.
 
 # ----------------------------------------------------------------------------
 # Port electrical environment

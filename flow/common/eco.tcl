@@ -125,11 +125,6 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_en is static in both of sign-off's modes (held by case analysis), so
-# its pins get no hold buffers here. Left timed, its whole tree would be
-# buffered and rerouted.
-set_false_path -from [get_ports scan_en]
-
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 eco_dont_use

@@ -32,7 +32,6 @@ foreach {corner file} {slow SS fast FF typ TT} {
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-set_false_path -from [get_ports scan_en]
 
 set hold_margin  [expr {[info exists ::env(ECO_SWAP_HOLD_MARGIN)] ? $::env(ECO_SWAP_HOLD_MARGIN) : 3.0}]
 set setup_margin [expr {[info exists ::env(ECO_SWAP_SETUP_MARGIN)] ? $::env(ECO_SWAP_SETUP_MARGIN) : 15.0}]

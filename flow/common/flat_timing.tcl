@@ -548,11 +548,12 @@ if {[catch {
   # --------------------------------------------------------------------------
   # An ICG's only rising CLK to GCLK arc is its default arc, which OpenSTA
   # turns off as soon as ENA or SE is held at 1, because a conditional arc
-  # is then true. Shift mode holds scan_en at 1, which would leave most
-  # registers unclocked. Each port constant that reaches a gate at 1 is therefore
-  # moved onto the port's other leaf loads as the SDC sets it, before the
-  # SDC measures its mean clock arrival. In the hardware GCLK then follows
-  # CLK, and the default arc times exactly that.
+  # is then true, and would leave the gate's registers unclocked. Each port
+  # constant that reaches a gate at 1 is therefore moved onto the port's other
+  # leaf loads as the SDC sets it, before the SDC measures its mean clock
+  # arrival. In the hardware GCLK then follows CLK, and the default arc times
+  # exactly that. Neither mode holds such a constant now, since scan_en is
+  # held low in func and free in shift.
   set gate_pins [dict create]
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     foreach pin [instance_pins $gate input] {
@@ -566,8 +567,9 @@ if {[catch {
   }
   set released {}
 
-  # Sign-off reads the SDC with scan_en held by case analysis, and with a
-  # built tree the SDC's port budgets count from the mean clock arrival.
+  # Sign-off reads the SDC with scan_en held low in func mode and free in
+  # shift mode, and with a built tree the SDC's port budgets count from the
+  # mean clock arrival.
   unset -nocomplain ::env(FLOW_SCAN_FREE)
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
@@ -614,9 +616,8 @@ if {[catch {
     problem "$stopped clock gate pins (ENA or SE) are held at 1 and stop the rising clock edge"
   }
 
-  # With SE high the gate stays open whatever ENA does, and scan_en is
-  # steady while shifting, so neither enable check applies in this mode. The
-  # scan shift simulation shifts every chain through these gates.
+  # A gate pin held open by a port constant leaves the gate open whatever
+  # the other enable does, so neither enable check applies to that gate.
   foreach pin $released {
     set gate [$pin instance]
     set_disable_timing -from CLK -to ENA $gate

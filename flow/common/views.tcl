@@ -75,7 +75,7 @@ proc ps {seconds} {
   format %.3f [sta::time_sta_ui $seconds]
 }
 
-# The project's SDC as sign-off reads it: scan_en held by case analysis,
+# The project's SDC as sign-off reads it: scan_en held low in func mode,
 # the block's own timing view off, and port budgets from the built tree
 proc project_sdc {} {
   unset -nocomplain ::env(FLOW_SCAN_FREE) ::env(ABSTRACT_VIEW)
