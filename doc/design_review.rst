@@ -19,7 +19,9 @@ R18 from a further reading of the plan against the interface. A later change
 to the architecture is reviewed in the same way and added here. Row R19 comes
 from the sign-off of top run r10, after RTL freeze, and changes the shader
 port buffer. Row R21 comes from the testbench's occupancy measurement of the
-slice's quad queue, which never found more than one quad in it.
+slice's quad queue, which never found more than one quad in it. Row R22 comes
+from the wave period of each layout, measured against the sustained rate, and
+changes the slice's admission rule.
 
 2. Findings
 ===========
@@ -195,9 +197,9 @@ have not been run yet.
        quad already accepted for the next wave then misses its 20 cycles, or
        the slice stops taking quads early and loses the 48-cycle wave.
      - High
-     - An output FIFO of 18 beats behind the wave buffers. The first quad of
-       a wave is accepted only when the beats left in its buffer fit in the
-       FIFO's free space.
+     - An output FIFO behind the wave buffers (19 beats since R22). A quad
+       for a buffer still being read is accepted only when the beats left in
+       that buffer fit in the FIFO's free space.
      - Testbench runs holdback, layouts and starve, with the window
        assertion.
    * - R18
@@ -283,36 +285,48 @@ have not been run yet.
        next quad out of the port register until the head pops. An RTL
        assertion checks that no quad enters a full queue (Specification,
        Interpolation).
-     - ``tests/slice_queue/run.sh`` (``build/slice_queue/proof``): the bound
-       holds by BMC for 36 cycles from reset in A0 and with the A1 patch, and
-       a waiting head is reached in cycle 12. The induction step proves every
-       signal of the present slice equal to the one of the same name in the
-       slice of commit 1fcfcaa, with the bound assumed, and the ports agree
-       for 10 cycles from reset. Each proof fails on its bad input. The bound
-       is not proved beyond 36 cycles. Testbench, all 15 items, coverage
-       (99.6% of lines, 100% of branches) and mutants (29 of 30, 19 of 20)
-       pass (``build/slice_queue/signoff``). The occupancy runs pass with at
-       most one quad and the same write counts as before
-       (``build/slice_queue/occupancy``). Synthesis takes the slice from
-       63,377 to 61,798 cells and from 11,971 to 11,750 flops
-       (``build/slice_queue/q0``, ``build/atr_slice/q1``). No slice with
-       the new queue has been placed, routed or signed off.
-
-       The change was reviewed against the requirements, the specification
-       and its diff. These cases were worked through the admission and pop
-       rules cycle by cycle: a quad arriving in the cycle the head pops, a
-       quad with no coefficient read, a head waiting for its wave buffer
-       while the port offers the next quad, a read withheld in A1, reset in
-       mid-traffic with the first cycle after it, and ``scan_en``. None
-       showed a fault. The proofs were not run again, and their log in
-       ``build/slice_queue/proof`` was read. With an overrun check added to
-       the slice monitor, the occupancy runs pass in all three modes with
-       at most one quad and the same figures as the four-entry queue
-       (``build/review_queue/occupancy``), and the check stops the workload
-       run when ``tests/cases/slice_queue_bound_pairs.sed`` is applied and
-       the RTL assertion is taken out
-       (``build/review_queue/occupancy_bad_monitor``). The slice bench
-       passes all 15 items (``build/review_queue/bench``). Coverage and
-       mutants were not run again. The wave idle timeout (128 cycles) and
-       every state after it lie beyond the 36-cycle bound, so the bound
-       there rests on simulation only.
+     - The slice RTL assertion in every simulation, the occupancy runs of the
+       testbench and ``tests/slice_queue/run.sh``, on the admission rule of
+       R22.
+   * - R22
+     - The admission rule took the next quad only with at most one pair
+       owed, dropped ``quad_ready[0]`` after every acceptance, and checked the
+       buffer of a largest-layout quad whatever the quad on the port was. A
+       quad of a smaller layout after a wave's first quad therefore waited
+       for the other buffer, and a quad with k pairs held the port for k + 2
+       cycles. With quads offered on every port and ``shd_ready`` high,
+       Ni = 7, Nf = 4 sent a wave every 89 cycles against 48, Ni = 8, Nf = 0
+       every 73 against 32 and Ni = 2, Nf = 0 every 30 against 8. Only
+       Ni = 8, Nf = 4 met 8E cycles a wave.
+     - High
+     - The slice reads the layout of the quad waiting on port 0 and checks
+       the buffer that it writes, counts the head cycles owed instead of the
+       pairs, spaces quads by their buffer writes, keeps the one-pair rule
+       only for a quad that may have twelve components, releases the buffer
+       of a complete next wave early, and has an output FIFO of 19 beats
+       (Specification, Latency Window and Throughput). The four layouts with
+       one entry a quad still take a quad every second cycle, 16 cycles a
+       wave against 8, which stays open.
+     - Testbench workload run, which measures all 44 layouts and fails on
+       those four, with the window and queue assertions in all twelve runs.
+       ``tests/slice_queue/run.sh`` (``build/slice_queue/adm``): the queue
+       bound holds by BMC for 34 cycles from reset in A0 and 29 with the A1
+       patch, where the 40-minute limit stopped each short of its 36, so
+       the script fails; a quad admitted before its buffer is writable is
+       reached in cycle 6, and each bad input gives the opposite verdict.
+       The occupancy runs hold at most one quad in all three modes, and only
+       the workload run fails, on its rate check (``build/tb_occupancy_adm``).
+       The slice unit tests and the A1 bench pass (``build/slice_unit_adm2``,
+       ``build/a1_bench_adm5``); the real A1 rule never withheld a read.
+       The review's own random slice bench, which checks every beat against
+       the reference model, found (3, 0) and (4, 0) at 16.5 cycles a wave
+       when a stretch began with the readout idle, which the workload run
+       missed because its stretches begin in the other phase; the idle
+       readout's start now counts as draining. On the mended RTL but for the
+       last restructuring of the chain bound, 1,440 random runs passed in
+       A0 and in three forced A1 modes, every layout with E of 2 or more
+       measured 8E in both phases, apart from one 17-cycle interval of
+       (1, 1) to (2, 2) after a long (8, 4) lead-in, and four one-line
+       mutants were caught (``build/review_adm2``). Coverage and mutants of
+       sign-off cannot run while the workload run fails. Slice run r14 is
+       the first layout of this rule.

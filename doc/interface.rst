@@ -15,7 +15,8 @@ eight quads per cycle, two for each of the four slices. Each slice returns
 32-lane waves of interpolated and flat attributes on its own 256-bit shader
 port. Every port is synchronous to ``clk``. Every valid/ready transfer takes
 place on a rising edge of ``clk`` at which both ``valid`` and ``ready`` are
-high.
+high. A valid output that is not taken stays valid, with every field
+unchanged, until it is taken.
 
 All multi-bit fields are little-endian: bit 0 of a field is its least
 significant bit, and element ``i`` of a bundled port occupies bits
@@ -82,7 +83,7 @@ Type   Packet       Beats
 other  unknown      any, all dropped
 ====== ============ ==========================================================
 
-Bits of a first beat that the tables below do not name are ignored.
+Bits of any beat that the tables below do not name are ignored.
 
 3.2 Primitive Packet
 --------------------
@@ -137,7 +138,10 @@ type is dropped and sets the format error bit.
 
 A status packet requests one status word. The word is sent on ``stat_data``
 with ``stat_valid`` high for exactly one cycle, after every earlier packet has
-been ingested. Its fields reflect every earlier packet, and no later one. The
+been ingested. Its fields reflect every earlier packet, and no later one. A
+status packet's own extra beats show in later words only. ``stat_valid`` is
+high at the second rising edge after the edge that accepts the status
+packet's first beat. The
 ``stat_`` port has no ready input and is never stalled. The fields of the
 word are given in the following table.
 
@@ -222,6 +226,10 @@ The rasterizer must keep these rules:
 * Every primitive has exactly one quad with ``quad_last``, and it can be an
   end marker.
 
+Each top quad port presents quads on its own, so an odd port may carry a quad
+while the even port of its slice is idle. A quad not yet accepted at a top
+port may be withdrawn or changed.
+
 A quad with coverage 4'b0000 is an end marker. It is accepted, counted and
 retired like any other quad, but it takes no lane of a wave.
 
@@ -256,6 +264,12 @@ to E-1, then quad 1, and so on. Entries 0 to ceil(Ni/2)-1 hold interpolated
 components 2e and 2e+1, and the rest hold flat components 2f and 2f+1, where
 f = e - ceil(Ni / 2). A wave with Ni = Nf = 0 is sent as one beat whose data
 is zero.
+
+A wave of n quads with E entries a quad leaves a slice every nE cycles, one
+beat a cycle, when no coefficient write takes a bank and no flat read waits in
+the crossbar, for every layout with E of 2 or more. For the four layouts with
+one entry a quad, (1, 0), (2, 0), (0, 1) and (0, 2), a slice takes a quad
+every second cycle, and a wave of eight quads leaves every 16 cycles.
 
 Each beat holds four pixels of one quad. The following table gives the bit
 positions of a beat.
@@ -302,8 +316,9 @@ shown is rounded on its own, to nearest with ties to even, and in the order
 the parentheses give. Subnormal inputs are read as zero of the same sign. A
 result is first rounded to 24 significant bits as if the exponent range were
 unbounded. A rounded result below 2^-126 in magnitude is then replaced by a
-zero of the same sign, and one of 2^128 or more by an infinity. A sum of
-opposite values that rounds to zero is +0. A NaN result, and any operation
+zero of the same sign, and one of 2^128 or more by an infinity. An exact zero
+sum of operands of opposite sign is +0, and a flushed result keeps its sign. A
+NaN result, and any operation
 with a NaN input, gives the quiet NaN 32'h7fc00000. Infinities follow IEEE
 754 (inf - inf and 0 x inf give the quiet NaN above).
 
@@ -311,7 +326,7 @@ with a NaN input, gives the quiet NaN 32'h7fc00000. Infinities follow IEEE
 ========
 
 ``rst_n`` is synchronous and active low. The router, the setup unit and the
-rasterizer are reset together.
+rasterizer are reset together. One cycle of reset is enough.
 
 * Every ready and valid output is low from the first rising edge at which
   ``rst_n`` is sampled low until the first rising edge at which it is sampled
@@ -380,14 +395,18 @@ shd_layout                out   7        Wave layout
 Port 0 always carries the older quad. A quad presented on a port stays there,
 unchanged, until it is accepted. ``quad_valid[1]`` is high only with
 ``quad_valid[0]``, and a quad on port 1 is accepted only in a cycle in which
-the quad on port 0 is accepted. ``quad_ready`` is registered. A slice raises
-``quad_ready[0]`` only when a quad of the largest layout, if accepted in that
-cycle, would complete in the wave buffer within 20 cycles, and
-``quad_ready[1]`` only when two such quads would. With one buffer write a
-cycle and about 15 cycles from acceptance to the first interpolated write, two
-quads of the largest layout never both fit in the window at 8 lanes, so
-``quad_ready[1]`` stays low and port 1 is held in reserve for a wider buffer
-write path. The top presents a quad only when its slot is ready, so every
+the quad on port 0 is accepted. ``quad_ni`` is at most 8 and ``quad_nf`` at
+most 4. ``quad_ready`` is registered, and ``quad_ready[0]`` is low in the
+cycle after every acceptance. A slice raises ``quad_ready[0]`` only when the
+quad that it then accepts will complete in the wave buffer within 20 cycles if
+it has twelve components, whether it is the quad on the port or a quad
+presented in that cycle. The slice reads the layout of a quad that waits on
+port 0 and takes it no sooner than its buffer writes allow (Specification,
+Latency Window and Throughput). ``quad_ready[1]`` is raised only when two
+quads of the largest layout would complete in the window. With one buffer
+write a cycle and about 15 cycles from acceptance to the first interpolated
+write, they never both fit at 8 lanes, so ``quad_ready[1]`` stays low and port
+1 is held in reserve for a wider buffer write path. The top presents a quad only when its slot is ready, so every
 slice has received the slot's commit before it sees the quad.
 
 7.2 Coefficient Port

@@ -36,7 +36,7 @@ The planned counts are far exceeded, and no cell was added to reach a size.
 The first full syntheses gave 60,632 slice cells (slice run r1) and 56,844
 top cells (top run s1), and the top's later RTL synthesizes to 42,852 (top
 run r2). The slice has 11,964 scan flops (slice run r3), about 5,300 of them
-in the output FIFO of 18 beats, and most of the rest in the interpolator
+in the output FIFO (then 18 beats), and most of the rest in the interpolator
 pipeline. Most of the top is in the slot table, with an 8-bit
 quad count for every slot, up to eight count events a cycle and the layout
 lookups, and in the two-entry buffers of the shader ports.
@@ -212,44 +212,36 @@ flat request has been sent, or at once when it needs none. In stepping A0 quad
 reads always win a bank, and a write waits while reads hold its bank.
 
 The quad queue holds one quad, which enters from the port register and is the
-head that the arbiter reads. A head is popped in its first cycle unless it
-owes more than one pair, waits for its wave buffer, or in A1 has a read
-withheld. The admission rule of section 4.6 takes the next quad only when at
-most one pair is owed and the buffer that a largest quad would write is free,
-or is about to be freed with no pair left to grant. Buffers are freed in wave
-order, so a head whose buffer is not free holds the next quad back, and a head
-that owes one pair pops by the cycle in which the next quad leaves the port
-register. An assertion in the slice RTL checks in every simulation that no
-quad enters a full queue. The RTL frozen at commit 1fcfcaa had a shift queue
-of four entries, whose entries 1 to 3 held no quad in any testbench run
-(Design Review, R21). The one-entry queue gives the same values at every
-slice port, cycle for cycle, as far as the following proofs reach.
+head that the arbiter reads. A head is popped in the cycle of its last read,
+or in its first cycle when it has no read. It would wait only for its wave
+buffer or, in A1, for a withheld read. The admission rule of section 4.6
+takes a quad only when the quads ahead of it pop by the cycle in which it
+leaves the port register, and only when the buffer it writes is writable by
+the cycle in which it becomes head. An assertion in the slice RTL checks in
+every simulation that no quad enters a full queue.
 
 The proofs of ``tests/slice_queue/run.sh`` gave the results in the following
-table (``build/slice_queue/proof``). The SRAM macros and interpolator
-components are cut out and their outputs are free values, shared by both
-slices where two are compared.
+table (``build/slice_queue/adm``). The SRAM macros and interpolator
+components are cut out and their outputs are free values. The harness holds a
+quad on port 0 until it is accepted and keeps layouts within Ni = 8 and
+Nf = 4, as the top does (Interface Specification, Quad Ports).
 
 ============================== ========================================= ===================
 Proof                          Method                                    Result
 ============================== ========================================= ===================
-Queue bound, A0                BMC from reset, 36 cycles                 Holds
-Queue bound, A1 patch          BMC from reset, 36 cycles                 Holds
-Head waiting for its buffer    BMC from reset, legal layouts             Reached in cycle 12
-Frozen and present slices      Induction over every signal of the same   Proved
-                               name, with the queue bound assumed
-Frozen and present ports       BMC from reset, 10 cycles                 Equal
+Queue bound, A0                BMC from reset, 36 cycles                 Holds for 34, then
+                                                                         time-out
+Queue bound, A1 patch          BMC from reset, 36 cycles                 Holds for 29, then
+                                                                         time-out
+Quad admitted before its       BMC from reset, 16 cycles                 Reached in cycle 6
+buffer is writable
 ============================== ========================================= ===================
 
-The induction step leaves ``scan_en`` free, and the other proofs hold it low.
-Beyond 36 cycles from reset the equality of the two slices rests on the queue
-bound, which the slice assertion and the testbench's occupancy runs check in
-simulation only. A property-directed reachability run on the bound had not
-converged after about 20 minutes and was stopped
-(``build/slice_queue/pdr_bound``). The bound depends on the order in which
-wave buffers are freed and on the count of writes of each wave, which such a
-proof would have to find as invariants. Each proof fails on its bad input in
-``tests/cases`` (``slice_queue_*.sed``).
+Each bound proof was stopped by the script's 40-minute limit short of its
+36 cycles, so the script fails. Beyond the cycles that the proofs reach the
+bound is checked in simulation only, by the slice assertion and by the
+testbench's occupancy runs. Each proof gives the opposite verdict on its bad
+input in ``tests/cases`` (``slice_queue_*.sed``).
 
 Grants end at the bank control registers, one set for each bank, so only
 registers drive the bank pins and a bank is accessed one cycle after its
@@ -266,7 +258,7 @@ entry per cycle while the other is read out at one beat per cycle, and the
 swap costs no idle cycle. The closing rules and the beat format are specified
 in the section Shader Output of the Interface Specification.
 
-The read side of the wave buffers feeds an output FIFO of 18 beats, and the
+The read side of the wave buffers feeds an output FIFO of 19 beats, and the
 FIFO feeds the ``shd_`` output register. Section 4.6 gives the reason for
 its depth.
 
@@ -306,45 +298,75 @@ fall by cycle 18. The pipeline may therefore have at most 16 - 32/``LANES``
 stages, which is 12 at 8 lanes and 8 at 4 lanes. The slice has 12, and its
 interpolated entries are written in cycles 15 to 18.
 
-**Admission.** A slice raises ``quad_ready[0]`` only when a quad of the
-largest layout, accepted in that cycle, would finish within the window behind
-the buffer writes already scheduled. A twelve-component quad needs six buffer
-writes (four interpolated and two flat entries) at one write per cycle, so in
-steady twelve-component traffic the slice accepts one quad every 6 cycles. Its
-four read cycles fit within those 6. Two quads of the largest layout accepted
-together need eight read cycles, so the second one's last interpolated entry
-would be written in cycle 22. No cycle can admit a pair at 8 lanes, and
-``quad_ready[1]`` stays low (Interface Specification, Quad Ports).
+**Admission.** ``quad_ready[0]`` is a register, so a slice decides one cycle
+ahead whether it takes the quad on port 0, and it drops ``quad_ready[0]`` in
+the cycle after every acceptance. A quad on port 0 stays there until it is
+accepted, so its layout is known when it has waited one cycle. A quad that
+is not yet on the port may be of any layout. A quad is taken when all of the
+following hold.
 
-**Wave period.** A twelve-component wave holds 8 quads x 4 pixels x 12
-components = 384 pixel-components. At ``LANES`` pixel-components per cycle it
-takes at most 384/``LANES`` cycles, which is 48 at 8 lanes. This equals the
-wave's 48 buffer writes and its 48 output beats, so a wave leaves every 48
-cycles as long as no coefficient write takes a bank and no flat read waits in
-the crossbar. The workload run of the testbench measures exactly 48 cycles a
-wave on every slice (``FIGURE wave_cycles 48``).
+* The quads ahead of it pop by the cycle in which it leaves the port
+  register. Each holds the head one cycle a pair, or one cycle without a
+  read, so at most three head cycles may be owed in the deciding cycle, and
+  two while a coefficient write is waiting or arriving.
+* At least W cycles have passed since the quad before it was taken, where W
+  is that quad's count of buffer writes and at least 2, so that the single
+  write port keeps up.
+* The wave buffer that it writes is writable by the cycle in which it
+  becomes head. A quad of the open wave's layout joins that wave, and a quad
+  not yet seen is taken to open a new one.
+* A quad that may have twelve components (one of the largest layout, or one
+  not yet seen) has at most one pair and five flat entries ahead of it, and
+  its buffer is writable or will be when at most 16 beats remain to be read
+  from it. Its flat entries are then written before its interpolated ones,
+  so it keeps the window of the table above.
+* The job table and the flat words have room (sections 4.3 and 4.4).
+
+Two quads of the largest layout accepted together need eight read cycles, so
+the second one's last interpolated entry would be written in cycle 22. No
+cycle can admit a pair at 8 lanes, and ``quad_ready[1]`` stays low (Interface
+Specification, Quad Ports).
+
+**Buffer release.** A buffer changes owner when at most 15 beats remain to be
+read from it, and the new owner's first interpolated write lands one cycle
+after the last of them is read. When the wave read out next is complete and
+the beats of both waves fit these bounds, the buffer of the next wave changes
+owner in the same way, and so does the buffer of a complete wave that an idle
+readout starts. Flat entries of a new owner wait until the wave before it in
+that buffer has been read.
+
+**Wave period.** A wave of n quads with E entries a quad leaves a slice every
+nE cycles, one beat a cycle, when no coefficient write takes a bank and no
+flat read waits in the crossbar, for every layout with E of 2 or more. A
+twelve-component wave therefore leaves every 48 cycles. A quad with one entry
+(layouts (1, 0), (2, 0), (0, 1) and (0, 2)) is taken every second cycle, so
+its wave of eight beats leaves every 16 cycles instead of 8. Taking such quads
+back to back would mean taking a quad that the slice has not yet seen, which
+may have twelve components, and behind a stream of one-entry quads such a
+quad finds neither its buffer free nor a free write cycle for its flat entries
+within the window. The workload run of the testbench measures the period of
+every layout and fails on these four (section 9).
 
 **Output FIFO.** Shader back-pressure must not break the window. With
 ``shd_ready`` low, the buffer being read out cannot be freed, and a quad
-already accepted for the next wave would wait for it. The first quad of a wave
-is therefore accepted only when the beats still to be read from its buffer fit
-in the free space of the output FIFO. Those beats move to the FIFO at one per
-cycle whatever ``shd_ready`` does, which frees the buffer before the quad's
-first interpolated write about 15 cycles later. The FIFO holds 18 beats ahead
-of the output register. With 12 to 16 beats, the first quad of every wave
-after the first was accepted a cycle late in steady traffic, and the 48-cycle
-period was lost. With ``shd_ready`` high the beats pass straight through.
+already accepted for the next wave would wait for it. A quad is therefore
+taken for a buffer still being read only when the beats still to be read from
+it fit in the free space of the output FIFO. Those beats move to the FIFO at
+one per cycle whatever ``shd_ready`` does. With ``shd_ready`` high the FIFO
+holds two beats in steady traffic, so 19 beats leave the 17 that admission
+needs. With 18 beats, layouts without flat components lost one cycle in every
+two waves.
 
 **Read-withhold allowance.** In stepping A1 a coefficient write that has lost
 its bank to quad reads three cycles running wins the next cycle (section 8.2),
 so a quad read can be withheld in at most one cycle in every four. Stepping A0
 already allows for this. Buffer writes are timed from granted reads, not from
-acceptance, and the admission rule counts one withheld cycle for every four
-read cycles. A twelve-component quad then needs 5 read cycles, which still fit
-in the 6-cycle admission interval. For an isolated quad the withheld cycle
-moves the last interpolated write from cycle 18 to cycle 19, inside the
-window. The slice unit tests withhold read grants in the A1 pattern with the
-window assertion active.
+acceptance. A quad that may have twelve components has at most one pair ahead,
+so a withheld read moves its last interpolated write from cycle 18 to cycle
+19, inside the window. For other quads one head cycle is kept while a
+coefficient write is waiting or arriving, so a withheld read cannot overfill
+the queue. The slice's unit tests and the occupancy runs of the testbench
+withhold read grants in the A1 pattern with the window assertion active.
 
 4.7 Shader Port Buffer
 ----------------------
@@ -671,10 +693,15 @@ and their ``shd_ready`` paths, budgeted from the mean, missed by up to
 42.9 ps. Top run r10 put 24 buffers ahead of 23 gates. A branch that arrives
 late cannot be corrected this way and is reported.
 
-Hold is repaired with a 4 ps margin over the 8 ps uncertainty. Scan links
-from one flop's ``QN`` to the next ``SI`` hold by only a few picoseconds at
-FF, so a 10 ps margin put a hold buffer on nearly every link (12,286 buffers
-in trial tree c1 of the slice, against 8,708 at 4 ps in trial c2 and run r7).
+Hold is repaired over the 8 ps uncertainty with a margin that covers the gap
+between the flow's own estimate and sign-off's extraction. The slice uses
+15 ps at its clock and routing stages, and 10 ps more on scan links behind
+spare flops. The top uses 10 ps at its clock stage and 25 ps at global route,
+and its ECO rounds repair to 5 ps on sign-off's extraction (3 ps in the round
+that only swaps cells). Scan links from one flop's ``QN`` to the next ``SI``
+hold by only a few picoseconds at FF, so a margin applied everywhere puts a
+hold buffer on nearly every link (12,286 buffers at 10 ps in trial tree c1 of
+the slice, against 8,708 at 4 ps in trial c2 and run r7).
 
 7. Floorplan
 ============
@@ -805,8 +832,8 @@ fakeregfile_64x64   2          0       4       8
 
 Each slice's macros draw 34 mW and the top's own macros 13 mW. The mesh
 carries 149 mW of macro power in all. Cell power will come from the activity
-of the workload run of the testbench. No power or IR-drop analysis has been
-run yet.
+of the workload run of the testbench. Sign-off's static IR drop was 0.51% on
+slice run r12 and 1.50% on top run r13j.
 
 8. Spares and the A1 Stepping
 =============================
@@ -908,8 +935,10 @@ With ``lost_request`` on its input, A0's conflict gate gives the conflict
 that the write loses, and A0's write-grant logic behind it then gives the
 A1 write grant unchanged. The withhold term leaves the request out, so the
 request reaches A0's grant tree through two gate levels more than in A0, its
-existing inverted copy and the new NAND2. Whether the paths fit the reserve
-of design review R13 is shown by A1's sign-off, which has not been run.
+existing inverted copy and the new NAND2. The reserve check of design review
+R13 passes on the grant and pop paths, but the A1 sign-offs miss setup at SS
+on the registers behind the pop by 114 to 152 ps (runs r12a1 and t2a1,
+``signoff/pending``).
 
 8.3 A1 Top Change
 -----------------
@@ -946,7 +975,7 @@ The A1 RTL is A0's with the patches ``eco/a1_slice.patch`` and
 a1-synth`` synthesizes the patched RTL of both levels, which the equivalence
 check of A1 takes. ``make a1-slice-map`` and ``make a1-top-map`` run
 ``eco/a1_slice.tcl`` and ``eco/a1_top.tcl`` on a copy of A0's final
-database (slice run r8, top run r10). Each script finds the A0 nets that it
+database. Each script finds the A0 nets that it
 taps by their structure, stops if a spare that it needs is missing or
 already used, moves only pins, and stops unless every instance keeps its
 master, place, orientation, status and clock net. It writes ``a1_pre.odb``,
@@ -958,27 +987,25 @@ result is signed off with ``signoff/atr_slice_a1.toml`` and
 tree, ports, pins, pin order, outline, base layers, V0 and M1 to A0's
 database. The top is built on the slice's A1 views.
 
-The following table gives the mapping runs made so far, in ``build/a1/slice``
-and ``build/a1/top``. Neither has been routed or signed off.
+The following table gives the latest mapping of each level. Both were
+routed and signed off, and their open items are in ``signoff/pending``.
 
 ========== ============ ============ =============== ===================================
-Level      A0 database  Spares taken Nets to route   Instances with fill, before and after
+Level      A0 database  Spares taken Nets to route   A1 run
 ========== ============ ============ =============== ===================================
-atr_slice  r8           19 in 5      39              166,540, all equal
-           ``6_final``  groups
-atr_top    r10          2 in group   7               453,335, all equal
-           ``6_final``  182
+atr_slice  rel2         19           41              t2a1
+atr_top    r13j         2            18              r13ja1
 ========== ============ ============ =============== ===================================
 
 9. Status
 =========
 
-Both levels are routed to GDS (slice run r7, top run r7 on slice r7's views)
-and each has had a full sign-off run. The slice meets setup at every corner;
-its hold, clock slew, pin slew and IR drop miss by small margins. The top
-misses setup on the shader buffers' clock-gate enables, which the RTL change
-of commit 1fcfcaa removes (top run r8, globally routed), and misses hold,
-clock slew and pin slew. ``signoff/pending`` lists every miss with its
-figure. The A1 logic is mapped onto spare cells of slice run r8 and top run
-r10 (section 8.5) but not routed, proved or signed off. Sizes and margins
-above that name no run are derived or planned.
+This revision changes the slice's admission rule (sections 4.4 to 4.6) and
+times ``scan_en`` in shift mode. Both levels of stepping A0 before it were
+signed off (slice run r12, top run r13j, RTL of commit 55f0fbb). Of this
+revision, slice run r14 is the first layout. The top has not been laid out
+on it. The wave period
+misses 8E cycles for the four layouts with one entry a quad (section 4.6).
+``signoff/pending`` lists every open item with its figure, and the README
+gives each target's figure with the run that made it. Sizes and margins above
+that name no run are derived or planned.

@@ -785,8 +785,12 @@ module atr_slice
   assign entry_base    = job_base[flat_pointer[2:0]];
   assign entry_lane    = job_lane[flat_pointer[2:0]];
   assign flat_present  = (flat_pointer != push_pointer) && ({1'b0, flat_sub} < entry_words);
+  // A buffer can change owner while the wave in it still waits for the
+  // readout, so no flat entry of the new owner is written before that wave
+  // has started.
   assign flat_writable = (entry_wave[0] ? (write_owner[1] == entry_wave) : (write_owner[0] == entry_wave))
-                      && !buffer_read_next[entry_wave[0]];
+                      && !buffer_read_next[entry_wave[0]]
+                      && !(wave_in_use[readout_next] && (entry_wave == readout_next + 2'd2));
   assign flat_write    = flat_present && flat_writable && !token_valid[STAGES-1]
                       && flat_word_valid[entry_set][flat_sub];
   assign flat_last     = flat_write && ({1'b0, flat_sub} == entry_words - 2'd1);
@@ -820,6 +824,15 @@ module atr_slice
       retire_slot <= retire_slots[retire_pointer[2:0]];
     end
   end
+
+`ifndef SYNTHESIS
+  // No job is pushed over one whose flat entries are still owed
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      assert (!(pop && (retire_occupancy == 4'(RETIRE_DEPTH))));
+    end
+  end
+`endif
 
   logic [63:0]  flat_pair;
   logic [255:0] flat_beat;
@@ -883,7 +896,11 @@ module atr_slice
   logic [1:0]   current_wave;
   logic         readout_active;
   logic         readout_advance;
+  logic         readout_advance_next;
+  logic         drain_next_soon;
+  logic         drain_start;
   logic         drain_soon;
+  logic         drain_largest;
   logic         readout_ending;
   logic         next_complete;
 
@@ -909,7 +926,11 @@ module atr_slice
     .current_wave   (current_wave),
     .active         (readout_active),
     .advance        (readout_advance),
+    .advance_next   (readout_advance_next),
     .drain_soon     (drain_soon),
+    .drain_largest  (drain_largest),
+    .drain_next_soon (drain_next_soon),
+    .drain_start    (drain_start),
     .ending         (readout_ending),
     .buffer_read    (buffer_read),
     .buffer_address (buffer_read_address),
@@ -948,6 +969,8 @@ module atr_slice
         write_owner[buffer] <= 2'(buffer);
       end else if (readout_advance && (current_wave[0] == buffer[0])) begin
         write_owner[buffer] <= current_wave + 2'd2;
+      end else if (readout_advance_next && (readout_next[0] == buffer[0])) begin
+        write_owner[buffer] <= readout_next + 2'd2;
       end
     end
 
@@ -968,10 +991,36 @@ module atr_slice
   logic [4:0] flats_owed;
   logic [4:0] pairs_ahead;
   logic [4:0] flats_ahead;
-  logic [1:0] target_wave;
-  logic       largest_joins;
-  logic       target_writable;
-  logic       target_soon;
+  logic [2:0] port_writes;
+  logic [2:0] spacing_left;
+  logic       spacing_done;
+  logic [2:0] head_cycles;
+  logic [2:0] port_cycles;
+  logic [3:0] chain_cycles;
+  logic       chain_short;
+  logic       chain_fits;
+  logic       chain_ok;
+  logic       write_waiting;
+  logic       presented_lane;
+  logic [6:0] presented_layout;
+  logic       presented_joins;
+  logic       maybe_largest;
+  logic       timeout_near;
+  logic [1:0] join_target;
+  logic [1:0] new_target;
+  logic       join_writable;
+  logic       new_writable;
+  logic       join_soon;
+  logic       new_soon;
+  logic       join_next_soon;
+  logic       new_next_soon;
+  logic       largest_ahead_ok;
+  logic       largest_soon;
+  logic       join_largest_ok;
+  logic       new_largest_ok;
+  logic       join_other_ok;
+  logic       new_other_ok;
+  logic       window_ok;
   logic       ready_next;
 
   always_ff @(posedge clk) begin
@@ -990,26 +1039,101 @@ module atr_slice
   logic presented_no_miss;
 
   assign presented_no_miss = held_valid && (!held_flat || flat_presented_hit);
+  assign pairs_ahead       = pairs_owed + {2'd0, port_pairs};
+  assign flats_ahead       = flats_owed + {3'd0, port_flat_words};
 
-  assign pairs_ahead     = pairs_owed + {2'd0, port_pairs};
-  assign flats_ahead     = flats_owed + {3'd0, port_flat_words};
-  assign largest_joins   = open_next && (layout_next == LARGEST_LAYOUT);
-  assign target_wave     = largest_joins ? newest_next : newest_next + 2'd1;
-  assign target_writable = target_wave[0] ? (write_owner[1] == target_wave)
-                                          : (write_owner[0] == target_wave);
-  // The pair granted in this cycle no longer delays a quad admitted now
-  assign target_soon     = drain_soon && (current_wave + 2'd2 == target_wave)
-                        && (pairs_ahead == {4'd0, read_grant});
+  // Write spacing
+  // A quad is followed by the next one no sooner than its own count of buffer
+  // writes, so the single write port keeps up and no flat entry is pushed
+  // behind later interpolated ones.
+  assign port_writes = port_pairs + {1'b0, port_flat_words};
 
-  // One pair may still be ahead of a new largest quad, so one forced write in
-  // every four read cycles still lets it finish inside the window. The ready
-  // register acts one edge late, so it drops after any acceptance.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing_left <= 3'd0;
+    end else if (port_valid) begin
+      spacing_left <= (port_writes > 3'd3) ? port_writes - 3'd3 : 3'd0;
+    end else if (spacing_left != 3'd0) begin
+      spacing_left <= spacing_left - 3'd1;
+    end
+  end
+
+  assign spacing_done = port_valid ? (port_writes <= 3'd2) : (spacing_left == 3'd0);
+
+  // Head cycles still owed by the queue and the port register
+  // A quad admitted now is head two cycles later, so the quads ahead must pop
+  // within this cycle and the next two. Each holds the head one cycle a pair,
+  // or one cycle with no read, and the port's quad is head next cycle at the
+  // earliest.
+  assign head_cycles  = !queue_count ? 3'd0
+                      : (pairs_owed == 5'd0) ? 3'd1
+                      : (pairs_owed > 5'd3) ? 3'd4
+                      : pairs_owed[2:0];
+  assign port_cycles  = !port_valid ? 3'd0
+                      : (port_pairs == 3'd0) ? 3'd1
+                      : port_pairs;
+  assign chain_cycles = (port_valid && (head_cycles == 3'd0)) ? {1'b0, port_cycles} + 4'd1
+                      : {1'b0, head_cycles} + {1'b0, port_cycles};
+
+  // A coefficient write that can reach the arbiter within those cycles may
+  // take one of them in A1, so one is kept for it. The port's coef_valid
+  // only selects between the two bounds, to keep its path short.
+  assign write_waiting = (coef_count != 3'd0) || coef_port_valid || coef_valid;
+  assign chain_short   = chain_cycles <= 4'd2;
+  assign chain_fits    = chain_cycles <= 4'd3;
+  assign chain_ok      = chain_short || (chain_fits && !write_waiting);
+
+  // Target buffer
+  // The quad on the port stays until it is accepted, so its layout is known
+  // one cycle ahead. A quad not yet presented may open a new wave, and may be
+  // of the largest layout. Near a wave timeout the open wave may close first,
+  // so the next wave is checked. Both candidate buffers are judged from
+  // registers, and the port's layout only selects between them, to keep the
+  // input paths short.
+  assign join_target    = newest_next;
+  assign new_target     = newest_next + 2'd1;
+  assign join_writable  = join_target[0] ? (write_owner[1] == join_target)
+                                         : (write_owner[0] == join_target);
+  assign new_writable   = new_target[0] ? (write_owner[1] == new_target)
+                                        : (write_owner[0] == new_target);
+  // The owner changes two cycles after drain_soon, before the quad is head
+  assign join_soon      = ((drain_soon && (current_wave + 2'd2 == join_target))
+                           || (drain_start && (readout_next + 2'd2 == join_target)));
+  assign new_soon       = ((drain_soon && (current_wave + 2'd2 == new_target))
+                           || (drain_start && (readout_next + 2'd2 == new_target)));
+  assign join_next_soon = drain_next_soon && (current_wave + 2'd3 == join_target);
+  assign new_next_soon  = drain_next_soon && (current_wave + 2'd3 == new_target);
+
+  // A twelve-component quad keeps the 20-cycle window only with at most one
+  // pair and five flat entries ahead, which leaves free write cycles for its
+  // flat entries before its interpolated ones. Other quads only need the
+  // queue entry, and the job table bounds their flat entries.
+  assign largest_ahead_ok = (pairs_ahead <= 5'd1) && (flats_ahead <= 5'd5);
+  assign largest_soon     = drain_largest && (pairs_ahead == {4'd0, read_grant});
+  assign join_largest_ok  = join_writable || (join_soon && largest_soon);
+  assign new_largest_ok   = new_writable || (new_soon && largest_soon);
+  assign join_other_ok    = join_writable || join_soon || join_next_soon;
+  assign new_other_ok     = new_writable || new_soon || new_next_soon;
+
+  // Quad on the port
+  assign presented_lane   = quad_coverage[3:0] != 4'd0;
+  assign presented_layout = {quad_nf[2:0], quad_ni[3:0]};
+  assign timeout_near     = idle_cycles >= 7'(WAVE_TIMEOUT - 3);
+  assign presented_joins  = quad_valid[0] && open_next && !timeout_near
+                         && (presented_layout == layout_next);
+  assign maybe_largest    = !quad_valid[0] || (presented_lane && (presented_layout == LARGEST_LAYOUT));
+
+  assign window_ok = maybe_largest
+                   ? (largest_ahead_ok && (presented_joins ? join_largest_ok : new_largest_ok))
+                   : (chain_ok
+                      && (!presented_lane || (presented_joins ? join_other_ok : new_other_ok)));
+
+  // The ready register acts one edge late, so it drops after any acceptance.
   assign ready_next = !port_accept
-                   && (retire_occupancy + {3'd0, queue_count} + {3'd0, port_valid} <= 4'd6)
+                   && (retire_occupancy + {3'd0, queue_count} + {3'd0, port_valid} <= 4'd7)
                    && (presented_no_miss || (!flat_busy && !flat_miss && flat_spare_free))
-                   && (pairs_ahead <= 5'd1)
-                   && (flats_ahead <= 5'd8)
-                   && (target_writable || target_soon);
+                   && spacing_done
+                   && window_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -20,7 +20,11 @@ module atr_slice_readout (
   output logic [1:0]   current_wave,
   output logic         active,
   output logic         advance,
+  output logic         advance_next,
   output logic         drain_soon,
+  output logic         drain_largest,
+  output logic         drain_next_soon,
+  output logic         drain_start,
   output logic         ending,
 
   // Wave buffers
@@ -38,14 +42,17 @@ module atr_slice_readout (
   output logic [6:0]   shd_layout
 );
 
-  localparam int DEPTH   = 18;
-  localparam int INDEX_W = $clog2(DEPTH);
-  localparam int COUNT_W = $clog2(DEPTH + 1);
-
   // A write granted after an owner change lands 14 cycles later at the earliest,
-  // and a quad admitted now is granted two cycles later at the earliest.
-  localparam int ADVANCE_BEATS = 14;
-  localparam int ADMIT_BEATS   = 16;
+  // one cycle after the last of 15 beats is read. A quad admitted now is
+  // granted two cycles later at the earliest. A quad of the largest layout
+  // writes its flat entries after the last beat is read, so it is admitted one
+  // beat later to keep its window.
+  localparam int DEPTH          = 19;
+  localparam int ADVANCE_BEATS  = 15;
+  localparam int ADMIT_BEATS    = 17;
+  localparam int LARGEST_BEATS  = 16;
+  localparam int INDEX_W        = $clog2(DEPTH);
+  localparam int COUNT_W        = $clog2(DEPTH + 1);
 
   // ==========================================================================
   // Wave sequencing
@@ -63,6 +70,7 @@ module atr_slice_readout (
   logic        issue_last;
   logic [5:0]  remaining;
   logic [COUNT_W-1:0] free;
+  logic [6:0]  both_remaining;
 
   assign room       = ({1'b0, count} + {{COUNT_W{1'b0}}, inflight}) < (COUNT_W + 1)'(DEPTH);
   assign issue      = active && room;
@@ -75,6 +83,20 @@ module atr_slice_readout (
                     && ({{(6-COUNT_W){1'b0}}, free} >= remaining);
   assign drain_soon = active && (remaining <= 6'(ADMIT_BEATS))
                     && ({{(6-COUNT_W){1'b0}}, free} >= remaining);
+  assign drain_largest = drain_soon && (remaining <= 6'(LARGEST_BEATS));
+
+  // A complete next wave is read straight after this one, so its buffer can
+  // change owner once the beats of both fit the same bounds.
+  assign both_remaining  = {1'b0, remaining} + {1'b0, next_beats};
+  assign advance_next    = active && next_complete && (both_remaining <= 7'(ADVANCE_BEATS))
+                         && ({{(7-COUNT_W){1'b0}}, free} >= both_remaining);
+  assign drain_next_soon = active && next_complete && (both_remaining <= 7'(ADMIT_BEATS))
+                         && ({{(7-COUNT_W){1'b0}}, free} >= both_remaining);
+
+  // An idle readout starts a complete wave in this cycle, so that wave's
+  // buffer changes owner as if it had been draining already.
+  assign drain_start = !active && next_complete && ({1'b0, next_beats} + 7'd1 <= 7'(ADMIT_BEATS))
+                     && ({{(6-COUNT_W){1'b0}}, free} >= next_beats);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

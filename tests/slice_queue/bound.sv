@@ -24,6 +24,8 @@ module bound
   input  logic                     shd_ready
 );
 
+  logic [1:0] quad_ready;
+
   // Functional mode only, so scan_en is held low
   atr_slice u_slice (
     .clk            (clk),
@@ -32,7 +34,7 @@ module bound
     .scan_in        (4'd0),
     .scan_out       (),
     .quad_valid     (quad_valid),
-    .quad_ready     (),
+    .quad_ready     (quad_ready),
     .quad_slot      (quad_slot),
     .quad_x         (quad_x),
     .quad_y         (quad_y),
@@ -79,21 +81,60 @@ module bound
   end
 
   // ==========================================================================
+  // Quad port 0 holds its quad until it is accepted
+  // ==========================================================================
+
+  logic                  waiting = 1'b0;
+  logic [SLOT_W-1:0]     waiting_slot;
+  logic [OFFSET_W-1:0]   waiting_x;
+  logic [OFFSET_W-1:0]   waiting_y;
+  logic [COVERAGE_W-1:0] waiting_coverage;
+  logic [NI_W-1:0]       waiting_ni;
+  logic [NF_W-1:0]       waiting_nf;
+
+  always_ff @(posedge clk) begin
+    waiting          <= rst_n && quad_valid[0] && !quad_ready[0];
+    waiting_slot     <= quad_slot[SLOT_W-1:0];
+    waiting_x        <= quad_x[OFFSET_W-1:0];
+    waiting_y        <= quad_y[OFFSET_W-1:0];
+    waiting_coverage <= quad_coverage[COVERAGE_W-1:0];
+    waiting_ni       <= quad_ni[NI_W-1:0];
+    waiting_nf       <= quad_nf[NF_W-1:0];
+  end
+
+  always_comb begin
+    if (started && rst_n && waiting) begin
+      assume (quad_valid[0]);
+      assume (quad_slot[SLOT_W-1:0] == waiting_slot);
+      assume (quad_x[OFFSET_W-1:0] == waiting_x);
+      assume (quad_y[OFFSET_W-1:0] == waiting_y);
+      assume (quad_coverage[COVERAGE_W-1:0] == waiting_coverage);
+      assume (quad_ni[NI_W-1:0] == waiting_ni);
+      assume (quad_nf[NF_W-1:0] == waiting_nf);
+    end
+  end
+
+  // ==========================================================================
   // Cases the depth must reach
   // ==========================================================================
 
-  // With REACH_WAIT the harness asserts that the head never waits for its
-  // wave buffer, so a counterexample shows that the depth reaches that case.
-  // Layouts are kept to the specification's (Ni up to MAX_NI, Nf up to
-  // MAX_NF), so that it is a case of legal traffic.
-`ifdef REACH_WAIT
+  // Layouts stay within the specification's (Ni up to MAX_NI, Nf up to
+  // MAX_NF), as the top keeps them.
   always_comb begin
     if (started) begin
       assume (quad_ni[NI_W-1:0] <= NI_W'(MAX_NI));
       assume (quad_nf[NF_W-1:0] <= NF_W'(MAX_NF));
-      if (rst_n) begin
-        assert (!(u_slice.queue_count && u_slice.head.reads && !u_slice.head_writable));
-      end
+    end
+  end
+
+  // With REACH_WAIT the harness asserts that no quad is admitted before the
+  // wave buffer it will write is writable, so a counterexample shows that the
+  // depth reaches the owner change that such a quad waits for.
+`ifdef REACH_WAIT
+  always_comb begin
+    if (started && rst_n) begin
+      assert (!(u_slice.ready_next && quad_valid[0] && u_slice.presented_lane
+                && !(u_slice.presented_joins ? u_slice.join_writable : u_slice.new_writable)));
     end
   end
 `endif

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : quad queue bound and equivalence proofs of the slice
+# run.sh : quad queue bound proofs of the slice
 # ============================================================================
 
 set -u
@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 usage="usage: tests/slice_queue/run.sh
 environment: OUT (build/slice_queue/proof), THREADS (2),
-             BOUND_DEPTH (36), A1_DEPTH (36), REACH_DEPTH (16), RESET_DEPTH (10),
+             BOUND_DEPTH (36), A1_DEPTH (36), REACH_DEPTH (16),
              TIMEOUT (2400 s for each proof)"
 
 fail() {
@@ -25,17 +25,15 @@ threads=${THREADS:-2}
 bound_depth=${BOUND_DEPTH:-36}
 a1_depth=${A1_DEPTH:-36}
 reach_depth=${REACH_DEPTH:-16}
-reset_depth=${RESET_DEPTH:-10}
 limit=${TIMEOUT:-2400}
 here=tests/slice_queue
-frozen_commit=1fcfcaa
 queue_assert='assert (!(port_valid && queue_count && !pop));'
 
 case "$out" in
   build/?*) ;;
   *) fail "OUT must be a folder under build/" ;;
 esac
-for number in "$threads" "$bound_depth" "$a1_depth" "$reach_depth" "$reset_depth" "$limit"; do
+for number in "$threads" "$bound_depth" "$a1_depth" "$reach_depth" "$limit"; do
   case "$number" in
     ''|*[!0-9]*|0) fail "THREADS, the depths and TIMEOUT must be positive integers" ;;
   esac
@@ -45,7 +43,7 @@ for tool in sby yosys yosys-abc yosys-smtbmc yices-smt2 timeout sed cmp patch; d
 done
 rtl_files="atr_pkg.sv atr_fp_pkg.sv atr_clock_gate.sv atr_fp_offset_convert.sv atr_slice_arbiter.sv
            atr_slice_flat.sv atr_slice_readout.sv atr_sram_256x128.sv atr_sram_64x256.sv atr_slice.sv"
-proof_files="bound.sby bound.sv equiv.sby miter.sv step.ys step.sv macros.sv atr_slice_frozen.sv"
+proof_files="bound.sby bound.sv macros.sv"
 for file in $rtl_files; do
   [ -f "rtl/$file" ] || fail "rtl/$file not found"
 done
@@ -58,20 +56,6 @@ done
 
 rm -rf "$out"
 mkdir -p "$out"
-
-# ----------------------------------------------------------------------------
-# Frozen copy against its commit
-# ----------------------------------------------------------------------------
-if git cat-file -e "$frozen_commit:rtl/atr_slice.sv" 2> /dev/null; then
-  git show "$frozen_commit:rtl/atr_slice.sv" | sed '2d' > "$out/frozen_commit.sv"
-  sed -e '2d' -e '5,8d' -e 's/^module atr_slice_frozen$/module atr_slice/' \
-    $here/atr_slice_frozen.sv > "$out/frozen_copy.sv"
-  cmp -s "$out/frozen_commit.sv" "$out/frozen_copy.sv" ||
-    fail "$here/atr_slice_frozen.sv differs from commit $frozen_commit"
-  echo "frozen copy: equal to commit $frozen_commit"
-else
-  echo "frozen copy: not compared, commit $frozen_commit is not in this clone"
-fi
 
 # ----------------------------------------------------------------------------
 # RTL sets
@@ -148,36 +132,6 @@ run_bound() {
   verdict "$name" $? "$dir/sby.log"
 }
 
-# run_reset NAME SET runs the port miter from reset.
-run_reset() {
-  local name=$1
-  local dir=$out/$name
-
-  stage "$name" "$2"
-  sed -i "s/^depth .*/depth $reset_depth/" "$dir/equiv.sby"
-  (cd "$dir" && timeout "$limit" sby -f equiv.sby > sby.log 2>&1)
-  verdict "$name" $? "$dir/sby.log"
-}
-
-# run_step NAME SET runs the induction step.
-run_step() {
-  local name=$1
-  local dir=$out/$name
-
-  stage "$name" "$2"
-  (cd "$dir" && timeout "$limit" yosys -q -l step.log step.ys > /dev/null 2>&1)
-  local status=$?
-  if [ $status -eq 124 ]; then
-    echo "TIMEOUT" > "$dir/verdict"
-  elif [ $status -eq 0 ] && grep -q "Equivalence successfully proven!" "$dir/result.txt" 2> /dev/null; then
-    echo "PASS" > "$dir/verdict"
-  elif grep -q "unproven \$equiv cells in 'equiv_status -assert'" "$dir/step.log"; then
-    echo "FAIL" > "$dir/verdict"
-  else
-    echo "ERROR" > "$dir/verdict"
-  fi
-}
-
 # A bounded run passes when sby says PASS and fails when the engine reports
 # a failed assertion. Anything else, a time-out included, is an error.
 verdict() {
@@ -203,8 +157,6 @@ verdict() {
 jobs_list=(
   "bound bound_a0 $a0 bound $bound_depth"
   "bound bound_a1 $a1 bound $a1_depth"
-  "step step_a0 $a0"
-  "reset reset_a0 $a0"
   "bound reach_wait $a0 reach $reach_depth -DREACH_WAIT"
 )
 for case_file in "${cases[@]}"; do
@@ -212,9 +164,8 @@ for case_file in "${cases[@]}"; do
   dir=$out/rtl_$name
   case "$name" in
     slice_queue_bound_*) jobs_list+=("bound $name $dir bound $bound_depth") ;;
-    slice_queue_equiv_*) jobs_list+=("step ${name}_step $dir" "reset ${name}_reset $dir") ;;
     slice_queue_reach_*) jobs_list+=("bound $name $dir reach $reach_depth -DREACH_WAIT") ;;
-    *) fail "$case_file is not a bound, equiv or reach case" ;;
+    *) fail "$case_file is not a bound or reach case" ;;
   esac
 done
 
@@ -225,8 +176,6 @@ for job in "${jobs_list[@]}"; do
   read -r kind name set task depth defines <<< "$job"
   case "$kind" in
     bound) run_bound "$name" "$set" "$task" "$depth" "${defines:-}" & ;;
-    step)  run_step "$name" "$set" & ;;
-    reset) run_reset "$name" "$set" & ;;
   esac
 done
 wait
@@ -252,19 +201,14 @@ expect() {
 
 expect bound_a0 PASS "queue bound holds for $bound_depth cycles from reset (A0)"
 expect bound_a1 PASS "queue bound holds for $a1_depth cycles from reset (A1 patch)"
-expect step_a0 PASS "frozen and present stay equal from any equal state (induction step)"
-expect reset_a0 PASS "ports equal for $reset_depth cycles from reset, contents apart"
-expect reach_wait FAIL "a head waits for its wave buffer within $reach_depth cycles"
+expect reach_wait FAIL "a quad is admitted before its buffer is writable within $reach_depth cycles"
 for case_file in "${cases[@]}"; do
   name=$(basename "$case_file" .sed)
   case "$name" in
     slice_queue_bound_*)
       expect "$name" FAIL "bad input, queue bound broken" ;;
-    slice_queue_equiv_*)
-      expect "${name}_step" FAIL "bad input, induction step broken"
-      expect "${name}_reset" FAIL "bad input, ports differ from reset" ;;
     slice_queue_reach_*)
-      expect "$name" PASS "bad input, the waiting head is not reached" ;;
+      expect "$name" PASS "bad input, no quad is admitted before its buffer is writable" ;;
   esac
 done
 
