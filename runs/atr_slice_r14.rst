@@ -1,0 +1,94 @@
+.. ===========================================================================
+.. atr_slice_r14.rst : first slice build of the new admission rule
+.. ===========================================================================
+
+==========================================================
+Run atr_slice r14: Slice with the New Quad Admission Rule
+==========================================================
+
+1. Run
+======
+
+Run r14 builds the slice from commit 7ec8daf at eight threads, the first
+layout of the admission rule of design review R22 (Specification, Latency
+Window and Throughput). Flow settings are r12's. The run folder was started
+anew five times on the way to that commit: twice because the placed timing
+of the ready register showed where the RTL had to change, and three times
+for RTL fixes found meanwhile (the idle-readout case of the review, and a
+function that Icarus did not re-evaluate, which stalled the A1 bench's
+Icarus run).
+
+.. code-block:: text
+
+   make slice-final RUN=r14 THREADS=8
+   make slice-report RUN=r14 STAGE=3_place THREADS=4
+
+2. Admission Change in Simulation
+=================================
+
+The workload run of the testbench measures the steady wave period of every
+layout (``tb/README.rst``). The following table gives some of its figures
+before and after the change, in cycles a wave on every slice.
+
+========= ============ ============================ ==========================
+Layout    Limit (8E)   RTL of commit 55f0fbb        RTL of commit 7ec8daf
+========= ============ ============================ ==========================
+8 / 4     48           48                           48
+7 / 4     48           89                           48
+8 / 0     32           73                           32
+4 / 0     16           43                           16
+2 / 0     8            30                           16
+0 / 2     8            18                           16
+========= ============ ============================ ==========================
+
+On the earlier RTL 43 of the 44 layouts missed; on this one 40 meet 8E and
+the four layouts with one entry a quad take 16 cycles. The run fails on
+those four, a listed miss (``signoff/pending``).
+
+3. Placed Timing of the Ready Register
+======================================
+
+``make slice-report`` at placement (SS, ideal clocks, before repair) gave
+the following worst paths into ``quad_ready[0]``.
+
+============================================== ============ ===================
+RTL                                            Slack (ps)   Start of the path
+============================================== ============ ===================
+Target wave computed from the port's layout    -79.5        ``quad_nf[2]``
+Both targets from registers, ``coef_valid``    -140.7       ``coef_valid``
+in the chain bound
+Chain bound split around ``coef_valid``        -105.2       ``coef_valid``
+============================================== ============ ===================
+
+The first two were changed after placement. The third is commit 7ec8daf.
+The clock stage's repair then ended at -4.9 ps on one endpoint,
+the clock-gate enable of the output register (``u_readout.u_output_gate``,
+from ``shd_ready``), and the ready register met.
+
+.. code-block:: text
+
+   [INFO FLW-0975] 13 clock pins over 60 ps at SS, 5 leaf repeaters
+   [INFO FLW-0993] Hold margin of 18 ps at 214 registers behind spare flops.
+   [INFO RSZ-0046] Found 2422 endpoints with hold violations.
+   [INFO FLW-0990] Hold repair at 15 ps: 2104 cells added.
+
+4. Global and Detailed Routing
+==============================
+
+Global routing had no overflow (21.61% of the resources used, 605,526 um of
+wire). Its repair ended at -13.9 ps of setup on the same enable, and hold at
++15.0 ps at FF, with 69,223 cells (r12: 68,349 final), by the flow's own
+estimate.
+
+=================================== ============ ============
+Figure (flow's own)                 r12          r14
+=================================== ============ ============
+Hold cells, clock stage             1,883        2,104
+Setup at global routing (ps)        +0.020       -13.9
+Cells after global routing          68,349       69,223
+=================================== ============ ============
+
+Detailed routing was in its third iteration with about 2,100 markers when
+this record was written, and the run had not reached its final database.
+Sign-off, the plan check, the reserve check and the views have not been
+run on r14.
