@@ -88,7 +88,57 @@ Setup at global routing (ps)        +0.020       -13.9
 Cells after global routing          68,349       69,223
 =================================== ============ ============
 
-Detailed routing was in its third iteration with about 2,100 markers when
-this record was written, and the run had not reached its final database.
-Sign-off, the plan check, the reserve check and the views have not been
-run on r14.
+Detailed routing ended with no marker, and the final database and GDS were
+written (``runs/r14_atr_slice_6_final.png``).
+
+5. Sign-off
+===========
+
+.. code-block:: text
+
+   signoff run signoff/atr_slice.toml -D run=r14 -j 8 --out build/signoff/atr_slice_r14
+   make check-plan RUN=r14 STAGE=6_final THREADS=2
+   make check-reserve RUN=r14 STAGE=6_final THREADS=2
+
+Sign-off ended in ``SIGNOFF FAIL atr_slice`` with 21 checks passed, among
+them equiv, rtl, crossings, routing, drc, lvs, clocks, sdc, constrained and
+exceptions with ``scan_en`` timed in shift mode.
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 177 s
+           fail setup/func/SS: -0.019406 ns (at least 0), rst_n to token_valid[12]$_SDFF_PN0_/D; 1 of 25326 endpoints miss
+           fail hold/func/FF: -0.002373 ns (at least 0), g_bank[1].control_address[6]$_DFF_P_/QN to g_bank[1].u_bank.u_macro/addr_in[6]; 1 of 25326 endpoints miss
+           fail hold/shift/FF: -0.002373 ns (at least 0), the same path; 1 of 37652 endpoints miss
+   ERROR power        0 of 1 items passed, 722 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL: 16 errors
+   FAIL  gatesim      22 of 24 items passed, 800 s
+
+The following table compares the sign-off figures with slice r12's on the
+earlier RTL.
+
+=============================== ===================== =====================
+Figure                          r12                   r14
+=============================== ===================== =====================
+Setup at SS (ps)                +2.6                  -19.4
+Setup in shift at SS (ps)       n/a                   +3,036.1
+Hold at SS / TT / FF (ps)       +19.1 / +11.3 / +1.6  +15.3 / +6.0 / -2.4
+Clock slew at TT (ps)           45.1                  44.8
+Port skew (ps)                  34.0                  37.5
+Timed endpoints                 50,096                63,622
+Routing markers                 0                     0
+IR drop                         0.51%                 not computed
+=============================== ===================== =====================
+
+The timed endpoints grow because shift mode now times ``scan_en`` to every
+scan flop and clock gate; its setup is +3,036 ps and its hold meets. The
+setup miss is a reset path from the slice port (470 ps outside), and the
+hold miss a bank address register one level from its macro pin; neither is
+on the new admission logic, whose ready register meets. Gate-level runs,
+power and IR drop fail only because the workload run fails its rate check,
+which they need to pass; the other eleven runs pass on both netlists from
+every start. The plan check passes (1.494, 52.1%, SLVT 9.7%, spares 2.94%
+and 10.8 um), and the A1 reserve check reads 216.3 ps against 200 ps.
+
+No ECO round has been run on r14. The two endpoints are the next work, by
+the scripted slice ECO stage, before the top is built on r14's views.

@@ -76,7 +76,7 @@ atr_slice   rel1   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0     
 atr_slice   rel1a1 A1 passes, sign-off  -144.4    -13.38     n/a / 1.5    0          1      10,007     n/a      release_rel1.rst
 atr_slice   rel2   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0          0      10,007     68,349   release_rel2.rst
 atr_slice   t2a1   A1 pass 1, sign-off  -152.0    -15.02     19.0 / 1.5   0          3      10,007     n/a      atr_slice_t2a1.rst
-atr_slice   r14    global route         -13.9     n/a        15.0 at FF   0          n/a    n/a        69,223   atr_slice_r14.rst
+atr_slice   r14    final, GDS           -19.4     -0.02      15.3 / -2.4  0          0      10,182     68,878   atr_slice_r14.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -121,8 +121,8 @@ markers of judged rules). The rows of rel1 and rel1a1 give sign-off's figures in
 passes both its recorded and its release run, and rel1a1 is its A1 with
 the count's reset at its next-state gates (25 checks pass). The row of
 slice r14, the first build of the admission rule of commit 7ec8daf, gives
-the flow's own figures at global routing; its detailed routing had not
-finished when the row was written.
+sign-off's figures on its final database (SIGNOFF FAIL, 21 checks pass;
+cells from the plan check).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

@@ -9,16 +9,16 @@ a top level, `atr_top`, and four copies of the hardened slice `atr_slice`, with
 floorplan and clocking), `interface.rst` (ports, formats and ordering rules),
 `design_review.rst` and `integration.rst`.
 
-![Top routed, run r13j: four slices in one row along the north edge, the top's logic in the band below, M8 and M9 mesh over all](runs/r13j_atr_top_6_final.png)
+![Slice routed, run r14 (commit 7ec8daf): four coefficient banks in the north row, the two wave buffers in the south corners, interpolator lanes in the band between, supply straps over all](runs/r14_atr_slice_6_final.png)
 
-The routed slice of run r12, which signed off on the RTL of commit 55f0fbb, is `runs/r12_atr_slice_6_final.png`; the top's floorplan picture (cell density, clock tree, worst path) is `runs/r13j_atr_top_floorplan.png` (run r13j), its congestion map `runs/r13_atr_top_congestion.png` and its drop map `runs/r13_atr_top_ir.png`.
+The routed top of run r13j, on the earlier RTL, is `runs/r13j_atr_top_6_final.png`, and the slice of run r12, which signed off on that RTL, `runs/r12_atr_slice_6_final.png`; the top's floorplan picture (cell density, clock tree, worst path) is `runs/r13j_atr_top_floorplan.png` (run r13j), its congestion map `runs/r13_atr_top_congestion.png` and its drop map `runs/r13_atr_top_ir.png`.
 
 ## Status
 
 The design is not signed off. This revision changes the slice's quad
 admission, so that waves leave at the sustained rate in 40 of the 44
 layouts, and times `scan_en` in shift mode at both levels. Neither level's
-earlier sign-off holds for it. Slice run r14, the first layout of this revision (commit 7ec8daf), was in detailed routing when this document was written: its global routing had no overflow and ended at -13.9 ps of setup on one clock-gate enable of the output FIFO by the flow's own estimate (`runs/atr_slice_r14.rst`); it has not been signed off. The top has not been built on
+earlier sign-off holds for it. Slice run r14, the first layout of this revision (commit 7ec8daf, `runs/atr_slice_r14.rst`), is routed with no marker and its sign-off passes 21 checks, scan shift with `scan_en` timed among them, but misses setup by 19.4 ps at SS and hold by 2.4 ps at FF, one endpoint each, and cannot measure power, IR drop or gate-level runs while the workload run fails its rate check. The top has not been built on
 the new slice, and release 1.0 is not made. Figures below name their run
 and commit.
 
@@ -36,13 +36,14 @@ and commit.
 - `scan_en` is no longer held by case analysis in shift mode, and the top's
   ECO rounds no longer false-path it, so setup and hold from it to every
   scan flop and clock-gate test enable are timed against its 4,000 ps
-  budget. Continuous integration's early sign-off of both levels passes with it; no routed database has been signed off with it yet.
+  budget. Slice run r14 meets it in shift mode (setup +3,036 ps at SS); the top has not been timed with it.
 - A review of the admission change worked concrete cases through it and
   ran a random slice bench of its own (design review R22), which found
   layouts (3, 0) and (4, 0) at 16.5 cycles a wave when a stretch began with
   the readout idle, which the workload run had missed; this revision
-  mends it. The slice's queue-bound proofs, unit tests, occupancy runs and
-  A1 benches pass on it (results in R22).
+  mends it. The occupancy runs, unit tests and A1 bench pass on it, and the
+  queue-bound proofs reach 34 (A0) and 29 (A1 patch) of their 36 cycles
+  before their time-out (R22).
 - On the RTL of commit 55f0fbb both levels of stepping A0 ended in
   `SIGNOFF PASS`: slice run r12 (`runs/atr_slice_r12.rst`: setup +2.6 ps
   at SS, hold +1.6 ps at FF, IR drop 0.51%) and top run r13j after three
@@ -80,27 +81,29 @@ measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice r14: -13.9 ps on 1 endpoint at global routing (flow's estimate), not signed off; earlier RTL: slice r12 +2.6 ps, top r13j +10.7 ps (output setup +14.8 ps) | slice r14; slice r12, top r13j | open |
-| Hold at SS and FF | slack at least 0 | slice r14: +15.0 ps at FF at global routing (flow's estimate), not signed off; earlier RTL: slice r12 +1.6 ps at FF, top r13j +13.5 / +8.1 / +3.5 ps at SS / TT / FF | slice r14; slice r12, top r13j | open |
-| Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | `scan_en` timed in shift at both levels from this revision: slice r14 not yet signed off; the top is not yet timed with it (r13j passed shift with `scan_en` held at 1). Shift simulation through all four chains passed on slice r12 and top r13i | slice r14; top r13i, r13j | open at the top |
-| Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r14: not yet signed off; top r13j: port skew 44.8 ps at SS against 47.2 ps | slice r14, top r13j | open at the top |
+| Setup at SS, 0.943 ns | slack at least 0 | slice r14: -19.4 ps at SS on 1 endpoint (`rst_n` to `token_valid[12]`), +111.7 ps at TT; earlier RTL: slice r12 +2.6 ps, top r13j +10.7 ps (output setup +14.8 ps) | slice r14; slice r12, top r13j | open |
+| Hold at SS and FF | slack at least 0 | slice r14: +15.3 / +6.0 / -2.4 ps at SS / TT / FF, 1 endpoint at a bank address pin; earlier RTL: slice r12 +1.6 ps at FF, top r13j +13.5 / +8.1 / +3.5 ps | slice r14; slice r12, top r13j | open |
+| Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | slice r14 with `scan_en` timed: setup +3,036 ps at SS, hold as in func (-2.4 ps at FF on the bank address pin); the top is not yet timed with it (r13j passed shift with `scan_en` held at 1). Shift simulation through all four chains passed on slice r12 and top r13i | slice r14; top r13i, r13j | open |
+| Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r14: constrained and sdc checks pass, port skew 37.5 ps; top r13j: port skew 44.8 ps at SS against 47.2 ps | slice r14, top r13j | open at the top |
 | Sustained rate | 8E cycles a wave for every layout (E entries a quad), 48 for twelve components | 40 of 44 layouts at exactly 8E on every slice, twelve components at 48 (48 x 8 = 384); (1, 0), (2, 0), (0, 1), (0, 2) at 16 against 8 | bench `+test=workload`, RTL of commit 7ec8daf | open (4 layouts) |
 | Twelve-component window | complete within 20 cycles | last write in cycle 19 at most in every bench run, in the occupancy runs' three A1 modes, the unit tests and the A1 bench | slice assertion, `tb/occupancy.sh`, `make a1-bench`, RTL of commit 7ec8daf | met in simulation |
-| Slice outline | about 1.5:1 at 50% | same floorplan script and die as r12 (158.2 x 236.2 um, 1.494); plan check not run on r14 | slice r14 | met on r12, open on r14 |
+| Slice outline | about 1.5:1 at 50% | 158.2 x 236.2 um die, 1.494, 52.1% (plan check) | slice r14 | met |
 | Top outline, channels | about 1.6:1, channels at most 12 um | 675.6 x 422.3 um, 1.600, 10.03 um channels, 56.5% (plan check) | top r13 | met on the earlier RTL |
-| Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | slice as planned on r12 (plan check); r14 not checked; top as planned (plan check) | slice r14, top r13 | met on r12, open on r14 |
-| SLVT share | at most 25% of cells | slice 13.1% on r12 (plan check); r14 not checked; top 7.1% (plan check) | slice r14, top r13 | met on r12, open on r14 |
-| Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.99%, 10.9 um on r12 (plan check); r14 not checked; top 2.76%, 18.9 um (plan check) | slice r14, top r13 | met on r12, open on r14 |
+| Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r14, top r13 | met |
+| SLVT share | at most 25% of cells | slice 9.7%, top 7.1% (plan check) | slice r14, top r13 | met |
+| Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.94%, 10.8 um, all 214 spare flops on chains and ungated leaves; top 2.76%, 18.9 um (plan check) | slice r14, top r13 | met |
 | Flat timing | both levels flat, every link, both modes | not run on this revision; top r13j on slice r12 passed in func and shift at SS and FF | top r13j, slice r12 | open |
-| Static IR drop | 0.8% slice, 2.2% top | slice r14 not yet run (r12 0.51%); top r13j 1.50% (sign-off), own top check 0.695% on r13 | slice r14, top r13j | open |
-| Clock slew | 60 ps at TT | slice r14 not yet signed off (r12 45.1 ps); top r13j 54.7 ps | slice r14, top r13j | open |
-| DRC, LVS, GDS | clean | slice r14 routing not finished (r12 clean); top r13j clean | slice r14, top r13j | open |
-| A1 grant and pop reserve (R13) | 200 ps | not run on r14 (r12 224.2 ps) | slice r14 | open |
-| Cell count | 30,000 a slice, 18,000 top, planned | 69,223 at global routing (r12: 68,349 final) a slice; 59,739 top core cells at global routing | slice r14, top r13 | far over the plan |
+| Static IR drop | 0.8% slice, 2.2% top | slice r14 not computed (its workload run fails its rate check, which power needs; r12 0.51%); top r13j 1.50% (sign-off), own top check 0.695% on r13 | slice r14, top r13j | open |
+| Clock slew | 60 ps at TT | slice r14 44.8 ps; top r13j 54.7 ps | slice r14, top r13j | met |
+| DRC, LVS, GDS | clean | slice r14: 0 routing markers, drc and lvs pass (sign-off); top r13j clean | slice r14, top r13j | met |
+| A1 grant and pop reserve (R13) | 200 ps | 216.3 ps (`make check-reserve`, extracted final database) | slice r14 | met |
+| Cell count | 30,000 a slice, 18,000 top, planned | 68,878 a slice (plan check); 59,739 top core cells at global routing | slice r14, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot be measured while the workload run fails; passed on the RTL of commit 808b52a (slice mutants 29 of 30, 19 of 20) | CI, `tb/README.rst` | open |
 | A1 stepping | metal-only, equivalent, signed off | not mapped on this revision; on the earlier RTL slice t2a1 missed setup by 152.0 ps on the pop cone and M1 by 63 XOR shapes, top r13ja1 missed setup by 21.8 ps into the A1 slice's `rst_n` | slice t2a1, top r13ja1 | open |
 
-Open work, in order: the top built and signed off on the new slice, with
+Open work, in order: slice r14's two endpoints (setup -19.4 ps at SS, hold
+-2.4 ps at FF) by the scripted slice ECO stage; the top built and signed off
+on the new slice, with
 flat timing and the own checks; the wave period of the four one-entry
 layouts, which needs the slice to know a quad's layout before it raises
 `quad_ready` (an interface change); A1 mapped again on the new databases,
