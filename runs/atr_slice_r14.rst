@@ -140,5 +140,29 @@ which they need to pass; the other eleven runs pass on both netlists from
 every start. The plan check passes (1.494, 52.1%, SLVT 9.7%, spares 2.94%
 and 10.8 um), and the A1 reserve check reads 216.3 ps against 200 ps.
 
-No ECO round has been run on r14. The two endpoints are the next work, by
-the scripted slice ECO stage, before the top is built on r14's views.
+6. ECO Round, Held Routing
+==========================
+
+.. code-block:: text
+
+   make slice-eco RUN=r14 THREADS=8
+
+The round read sign-off's parasitics and matched its figures (setup
+-19.6 ps at SS, hold -2.4 ps at FF). Four clock repeaters, each for one sink,
+put hold at FF to +2.0 ps, and the setup repair reached +11.1 ps at SS,
+with hold +5.2 ps at FF after its own repair. Four cells were moved or
+resized and eight nets added. The changed nets were then routed with every
+other wire held.
+
+.. code-block:: text
+
+   rule check around 35 nets in 23 windows (193 s): 46 markers (Corner Spacing 37, Lef58EolKeepOut 9); 84 signal nets to route again
+   [ERROR DRT-0073] No access point for _069820_/Y (OA22x2_ASAP7_75t_R).
+   Error: eco_hold.tcl, 119 ECO: repair pass 1: routing of 46 markers' 84 nets failed
+
+The held routing left the corner-spacing and end-of-line markers that it
+leaves between new and held wires (as on the A1 rounds), and its first
+repair pass stopped because the router found no access point on one cell
+output among the 84 nets. The round was started again with every net routed
+on its guides (``ECO_ROUTE=full``), as the top's rounds do; its result is
+not part of this record.
