@@ -1004,8 +1004,9 @@ This revision changes the slice's admission rule (sections 4.4 to 4.6) and
 times ``scan_en`` in shift mode. Both levels of stepping A0 before it were
 signed off (slice run r12, top run r13j, RTL of commit 55f0fbb). Of this
 revision, slice run r14 is routed with no marker and misses setup by
-19.4 ps at SS and hold by 2.4 ps at FF, one endpoint each. The top has not
-been laid out on it. The wave period
+19.4 ps at SS and hold by 2.4 ps at FF, one endpoint each, and its ECO round
+r14e meets both but leaves up to 23 pins over the slew limit. The top has
+not been laid out on it. The wave period
 misses 8E cycles for the four layouts with one entry a quad (section 4.6).
 ``signoff/pending`` lists every open item with its figure, and the README
 gives each target's figure with the run that made it. Sizes and margins above

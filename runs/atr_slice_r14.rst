@@ -164,5 +164,40 @@ The held routing left the corner-spacing and end-of-line markers that it
 leaves between new and held wires (as on the A1 rounds), and its first
 repair pass stopped because the router found no access point on one cell
 output among the 84 nets. The round was started again with every net routed
-on its guides (``ECO_ROUTE=full``), as the top's rounds do; its result is
-not part of this record.
+on its guides (``ECO_ROUTE=full``), as the top's rounds do, into run r14e.
+
+7. ECO Round, Every Net Routed Again (r14e)
+===========================================
+
+.. code-block:: text
+
+   make slice-eco RUN=r14 ECO_ROUTE=full THREADS=8
+   signoff run signoff/atr_slice.toml -D run=r14e -j 12 --out build/signoff/atr_slice_r14e
+
+The same repairs were routed with every net on its guides, and detailed
+routing ended with no marker. Sign-off then met setup and hold at every
+corner in both modes, and failed on pin slew, which the new wiring raised.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 178 s
+           fail slew/func/FF: 23 pins over; worst _057984_/A 0.3337 ns (at most 0.32), _057980_/A 0.3337 ns (at most 0.32)
+   SIGNOFF FAIL atr_slice (not signed off): 20 passed; failed: slack, electrical; open: bench, coverage, mutants, gatesim, power, ir, record
+
+The slack check failed only on the pending row of r14's misses, which
+nothing failed under any more.
+
+=============================== ===================== =====================
+Figure                          r14                   r14e
+=============================== ===================== =====================
+Setup at SS (ps)                -19.4                 +9.2
+Hold at SS / TT / FF (ps)       +15.3 / +6.0 / -2.4   +17.7 / +8.0 / +2.5
+Setup in shift at SS (ps)       +3,036.1              +3,050.0
+Pins over the 0.32 ns slew      0                     17 / 8 / 23 at SS / TT / FF
+Clock slew at TT (ps)           44.8                  44.7
+Port skew (ps)                  37.5                  35.1
+Routing markers                 0                     0
+=============================== ===================== =====================
+
+The slew misses are the next work, by a round that repairs slew with the
+wires of the full routing in view.

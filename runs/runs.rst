@@ -77,6 +77,7 @@ atr_slice   rel1a1 A1 passes, sign-off  -144.4    -13.38     n/a / 1.5    0     
 atr_slice   rel2   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0          0      10,007     68,349   release_rel2.rst
 atr_slice   t2a1   A1 pass 1, sign-off  -152.0    -15.02     19.0 / 1.5   0          3      10,007     n/a      atr_slice_t2a1.rst
 atr_slice   r14    final, GDS           -19.4     -0.02      15.3 / -2.4  0          0      10,182     68,878   atr_slice_r14.rst
+atr_slice   r14e   ECO final, GDS       9.2       0.0        17.7 / 2.5   0          0      10,183     69,231   atr_slice_r14.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -122,7 +123,9 @@ passes both its recorded and its release run, and rel1a1 is its A1 with
 the count's reset at its next-state gates (25 checks pass). The row of
 slice r14, the first build of the admission rule of commit 7ec8daf, gives
 sign-off's figures on its final database (SIGNOFF FAIL, 21 checks pass;
-cells from the plan check).
+cells from the plan check), and that of r14e sign-off's after an ECO round
+that routed every net again (SIGNOFF FAIL on pin slew, timing met; cells
+placed).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

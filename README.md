@@ -18,7 +18,7 @@ The routed top of run r13j, on the earlier RTL, is `runs/r13j_atr_top_6_final.pn
 The design is not signed off. This revision changes the slice's quad
 admission, so that waves leave at the sustained rate in 40 of the 44
 layouts, and times `scan_en` in shift mode at both levels. Neither level's
-earlier sign-off holds for it. Slice run r14, the first layout of this revision (commit 7ec8daf, `runs/atr_slice_r14.rst`), is routed with no marker and its sign-off passes 21 checks, scan shift with `scan_en` timed among them, but misses setup by 19.4 ps at SS and hold by 2.4 ps at FF, one endpoint each, and cannot measure power, IR drop or gate-level runs while the workload run fails its rate check. The top has not been built on
+earlier sign-off holds for it. Slice run r14, the first layout of this revision (commit 7ec8daf, `runs/atr_slice_r14.rst`), is routed with no marker and its sign-off passes 21 checks, scan shift with `scan_en` timed among them, but misses setup by 19.4 ps at SS and hold by 2.4 ps at FF, one endpoint each. An ECO round that routed every net again (run r14e) meets setup (+9.2 ps at SS) and hold (+2.5 ps at FF) in both modes but puts up to 23 pins over the 0.32 ns slew limit (worst 0.334 ns at FF). Neither run can measure power, IR drop or gate-level runs while the workload run fails its rate check. The top has not been built on
 the new slice, and release 1.0 is not made. Figures below name their run
 and commit.
 
@@ -81,10 +81,10 @@ measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice r14: -19.4 ps at SS on 1 endpoint (`rst_n` to `token_valid[12]`), +111.7 ps at TT; earlier RTL: slice r12 +2.6 ps, top r13j +10.7 ps (output setup +14.8 ps) | slice r14; slice r12, top r13j | open |
-| Hold at SS and FF | slack at least 0 | slice r14: +15.3 / +6.0 / -2.4 ps at SS / TT / FF, 1 endpoint at a bank address pin; earlier RTL: slice r12 +1.6 ps at FF, top r13j +13.5 / +8.1 / +3.5 ps | slice r14; slice r12, top r13j | open |
-| Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | slice r14 with `scan_en` timed: setup +3,036 ps at SS, hold as in func (-2.4 ps at FF on the bank address pin); the top is not yet timed with it (r13j passed shift with `scan_en` held at 1). Shift simulation through all four chains passed on slice r12 and top r13i | slice r14; top r13i, r13j | open |
-| Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r14: constrained and sdc checks pass, port skew 37.5 ps; top r13j: port skew 44.8 ps at SS against 47.2 ps | slice r14, top r13j | open at the top |
+| Setup at SS, 0.943 ns | slack at least 0 | slice r14e: +9.2 ps at SS (r14 before the ECO round: -19.4 ps on 1 endpoint); earlier RTL: slice r12 +2.6 ps, top r13j +10.7 ps (output setup +14.8 ps) | slice r14e, r14; slice r12, top r13j | met on the slice, open at the top |
+| Hold at SS and FF | slack at least 0 | slice r14e: +17.7 / +8.0 / +2.5 ps at SS / TT / FF (r14: -2.4 ps at FF on 1 endpoint); earlier RTL: top r13j +13.5 / +8.1 / +3.5 ps | slice r14e, r14; top r13j | met on the slice, open at the top |
+| Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | slice r14e with `scan_en` timed: setup +3,050 ps at SS, hold +2.5 ps at FF; the top is not yet timed with it (r13j passed shift with `scan_en` held at 1). Shift simulation through all four chains passed on slice r12 and top r13i | slice r14e; top r13i, r13j | open at the top |
+| Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r14e: constrained and sdc checks pass, port skew 35.1 ps; top r13j: port skew 44.8 ps at SS against 47.2 ps | slice r14e, top r13j | open at the top |
 | Sustained rate | 8E cycles a wave for every layout (E entries a quad), 48 for twelve components | 40 of 44 layouts at exactly 8E on every slice, twelve components at 48 (48 x 8 = 384); (1, 0), (2, 0), (0, 1), (0, 2) at 16 against 8 | bench `+test=workload`, RTL of commit 7ec8daf | open (4 layouts) |
 | Twelve-component window | complete within 20 cycles | last write in cycle 19 at most in every bench run, in the occupancy runs' three A1 modes, the unit tests and the A1 bench | slice assertion, `tb/occupancy.sh`, `make a1-bench`, RTL of commit 7ec8daf | met in simulation |
 | Slice outline | about 1.5:1 at 50% | 158.2 x 236.2 um die, 1.494, 52.1% (plan check) | slice r14 | met |
@@ -94,15 +94,16 @@ measured result.
 | Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.94%, 10.8 um, all 214 spare flops on chains and ungated leaves; top 2.76%, 18.9 um (plan check) | slice r14, top r13 | met |
 | Flat timing | both levels flat, every link, both modes | not run on this revision; top r13j on slice r12 passed in func and shift at SS and FF | top r13j, slice r12 | open |
 | Static IR drop | 0.8% slice, 2.2% top | slice r14 not computed (its workload run fails its rate check, which power needs; r12 0.51%); top r13j 1.50% (sign-off), own top check 0.695% on r13 | slice r14, top r13j | open |
-| Clock slew | 60 ps at TT | slice r14 44.8 ps; top r13j 54.7 ps | slice r14, top r13j | met |
-| DRC, LVS, GDS | clean | slice r14: 0 routing markers, drc and lvs pass (sign-off); top r13j clean | slice r14, top r13j | met |
+| Clock slew | 60 ps at TT | slice r14e 44.7 ps; top r13j 54.7 ps | slice r14e, top r13j | met |
+| Pin slew | 0.32 ns | slice r14e: 17 / 8 / 23 pins over at SS / TT / FF, worst 0.334 ns (r14: none) | slice r14e, r14 | open |
+| DRC, LVS, GDS | clean | slice r14 and r14e: 0 routing markers, drc and lvs pass (sign-off); top r13j clean | slice r14, r14e, top r13j | met |
 | A1 grant and pop reserve (R13) | 200 ps | 216.3 ps (`make check-reserve`, extracted final database) | slice r14 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 68,878 a slice (plan check); 59,739 top core cells at global routing | slice r14, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot be measured while the workload run fails; passed on the RTL of commit 808b52a (slice mutants 29 of 30, 19 of 20) | CI, `tb/README.rst` | open |
 | A1 stepping | metal-only, equivalent, signed off | not mapped on this revision; on the earlier RTL slice t2a1 missed setup by 152.0 ps on the pop cone and M1 by 63 XOR shapes, top r13ja1 missed setup by 21.8 ps into the A1 slice's `rst_n` | slice t2a1, top r13ja1 | open |
 
-Open work, in order: slice r14's two endpoints (setup -19.4 ps at SS, hold
--2.4 ps at FF) by the scripted slice ECO stage; the top built and signed off
+Open work, in order: slice r14e's pin slew (up to 23 pins, worst 0.334 ns
+against 0.32 ns) by a further ECO round; the top built and signed off
 on the new slice, with
 flat timing and the own checks; the wave period of the four one-entry
 layouts, which needs the slice to know a quad's layout before it raises
