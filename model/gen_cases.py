@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import atr_model
 from atr_cases import (Case, TIMEOUT_GAP, SHD_UNTIL_STALL, SHD_RANDOM, SHD_AFTER_QUADS,
-                       FIGURE_WAVE_CYCLES, FIGURE_RATE, normal_float)
+                       SHD_RANDOM_QUADS, FIGURE_WAVE_CYCLES, FIGURE_RATE, normal_float)
 
 COMMAND = "python3 model/gen_cases.py"
 ALL_SLICES = 0xF
@@ -171,8 +171,8 @@ def holdback():
 def layouts():
     case = Case("layouts", seed=4, max_cycles=30000)
     case.determined = False
+    window_orders(case)
     no_reads(case)
-    case.shader(SHD_RANDOM, ALL_SLICES, 60000)
 
     def traffic(count, markers=0.2):
         for _ in range(count):
@@ -220,6 +220,10 @@ def layouts():
     case.unknown(0xF, beats=2)
     traffic(4)
 
+    # Random back-pressure on every slice from the end of the runs without reads
+    case.shader(SHD_RANDOM_QUADS, ALL_SLICES, case.mark())
+
+    window_mixed(case)
     case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
     return case
 
@@ -386,6 +390,123 @@ def no_reads(case):
 
     case.shader(SHD_AFTER_QUADS, ALL_SLICES, case.mark())
     case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
+
+
+# ----------------------------------------------------------------------------
+# Twelve-component quads behind quads of other layouts with flat components
+# ----------------------------------------------------------------------------
+
+ORDER_LAYOUTS = [(7, 4), (8, 3), (6, 4), (0, 4), (2, 2), (8, 2)]
+ORDER_LIST = ([(1, layout, count) for layout in ORDER_LAYOUTS for count in (1, 2, 3)] +
+              [(extra, layout, 2) for extra in range(2, 8) for layout in ORDER_LAYOUTS[:2]])
+ORDER_GAP = 200
+MIXED_LAYOUTS = [(6, 4), (7, 3), (8, 2), (7, 4), (8, 3)]
+MIXED_ROUNDS = 12
+STALL_SPAN = 100
+STALL_SPANS = 40
+
+
+def run_slices(case, sequences, after, gap=0, coverage=None):
+    """Quads of the primitives in sequences[s], in order, on port 2s of every slice.
+
+    The first quad of each slice waits for setup beat after, for every quad
+    listed before it and then for gap cycles. The four first quads are listed
+    together, so that no slice waits for the others.
+    """
+    created = [[] for _ in sequences]
+    for slice_index, sequence in enumerate(sequences):
+        created[slice_index].append(case.quad(sequence[0], 2 * slice_index, coverage=coverage,
+                                              after=after, barrier=2, gap=gap))
+    for number in range(1, max(len(sequence) for sequence in sequences)):
+        for slice_index, sequence in enumerate(sequences):
+            if number < len(sequence):
+                created[slice_index].append(case.quad(sequence[number], 2 * slice_index,
+                                                      coverage=coverage))
+
+    # Each primitive serves one slice and ends with its last quad there
+    finals = {}
+    for quads in created:
+        for quad in quads:
+            finals[quad.primitive.ident] = quad
+    for quad in finals.values():
+        quad.last = True
+
+
+def window_orders(case):
+    """Twelve-component quads around quads of other layouts with flat components, every shader port ready."""
+
+    # Slot 0 with Ni = 8 and Nf = 4, slot 1 with Ni = 7 and Nf = 4, from reset
+    case.layout(8, 4)
+    first = case.primitive()
+    case.layout(7, 4)
+    second = case.primitive()
+    assert (first.slot, second.slot) == (0, 1)
+
+    # The same order with 8 + k twelve-component quads and one to three quads of
+    # another layout, chained on every slice. Each run of twelve-component quads
+    # also ends the order before it.
+    orders = [ORDER_LIST[number::4] for number in range(4)]
+
+    # One twelve-component primitive for every slice, and one of each other layout it uses
+    case.layout(8, 4)
+    largest = [case.primitive() for _ in range(4)]
+    others = {}
+    for layout in ORDER_LAYOUTS:
+        case.layout(*layout)
+        for slice_index in range(4):
+            if any(order[1] == layout for order in orders[slice_index]):
+                others[slice_index, layout] = case.primitive()
+    loaded = len(case.setup) - 1
+
+    # Slice 0 alone: 9 quads of slot 0, 2 of slot 1 and 4 of slot 0, each
+    # presented once the one before is accepted. No coefficient write runs.
+    for number in range(9):
+        case.quad(first, 0, coverage=0xF, after=loaded, gap=RATE_SETTLE if number == 0 else 0)
+    for number in range(2):
+        case.quad(second, 0, coverage=0xF, last=number == 1)
+    for number in range(4):
+        case.quad(first, 0, coverage=0xF, last=number == 3)
+
+    # The chains wait until the last wave above has timed out and been read
+    sequences = [[] for _ in range(4)]
+    for slice_index in range(4):
+        for extra, layout, count in orders[slice_index]:
+            sequences[slice_index] += [largest[slice_index]] * (8 + extra)
+            sequences[slice_index] += [others[slice_index, layout]] * count
+        sequences[slice_index] += [largest[slice_index]] * 4
+    run_slices(case, sequences, loaded, gap=ORDER_GAP, coverage=0xF)
+
+    case.status(held=0, sync=case.mark(), gap=RATE_SETTLE)
+
+
+def window_mixed(case):
+    """Runs of twelve-component quads and of layouts with 10 or 11 components, under shader stalls."""
+
+    # Two twelve-component slots and one slot of each other layout for every slice
+    case.layout(8, 4)
+    largest = [[case.primitive() for _ in range(2)] for _ in range(4)]
+    others = [[] for _ in range(4)]
+    for layout in MIXED_LAYOUTS:
+        case.layout(*layout)
+        for slice_index in range(4):
+            others[slice_index].append(case.primitive())
+    loaded = len(case.setup) - 1
+
+    # A full wave and one or two quads more, then one or two quads of another layout
+    sequences = [[] for _ in range(4)]
+    for _ in range(MIXED_ROUNDS):
+        for slice_index in range(4):
+            sequences[slice_index] += [case.rng.choice(largest[slice_index])] * case.rng.randint(9, 10)
+            sequences[slice_index] += [case.rng.choice(others[slice_index])] * case.rng.randint(1, 2)
+    for slice_index in range(4):
+        for primitive in largest[slice_index] + others[slice_index]:
+            if all(other.ident != primitive.ident for other in sequences[slice_index]):
+                sequences[slice_index].append(primitive)
+    run_slices(case, sequences, loaded)
+
+    # Random back-pressure on one slice at a time
+    for span in range(STALL_SPANS):
+        case.shader(SHD_RANDOM, 1 << (span % 4), STALL_SPAN)
 
 
 # ----------------------------------------------------------------------------

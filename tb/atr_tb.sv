@@ -32,10 +32,11 @@ module atr_tb;
   localparam int RATE_SKIP_FIRST = 2;
   localparam int RATE_SKIP_LAST  = 1;
 
-  localparam int SHD_FIXED       = 0;
-  localparam int SHD_UNTIL_STALL = 1;
-  localparam int SHD_RANDOM      = 2;
-  localparam int SHD_AFTER_QUADS = 3;
+  localparam int SHD_FIXED        = 0;
+  localparam int SHD_UNTIL_STALL  = 1;
+  localparam int SHD_RANDOM       = 2;
+  localparam int SHD_AFTER_QUADS  = 3;
+  localparam int SHD_RANDOM_QUADS = 4;
 
   logic [WORD_W-1:0] case_mem [CASE_WORDS];
 
@@ -921,7 +922,7 @@ module atr_tb;
             shd_started = 1'b0;
           end
         end
-        SHD_RANDOM: begin
+        SHD_RANDOM, SHD_RANDOM_QUADS: begin
           if (cycle % 4 == 0) begin
             random_state = random_state ^ (random_state << 13);
             random_state = random_state ^ (random_state >> 17);
@@ -930,8 +931,13 @@ module atr_tb;
           for (slice_index = 0; slice_index < 4; slice_index++)
             if (shd_value(shd_index) & (1 << slice_index))
               ready[slice_index] = random_state[3 * slice_index +: 3] < 3'd5;
-          shd_left--;
-          if (shd_left <= 0) begin shd_index++; shd_started = 1'b0; end
+          if (shd_mode(shd_index) == SHD_RANDOM) begin
+            shd_left--;
+            if (shd_left <= 0) begin shd_index++; shd_started = 1'b0; end
+          end else if (global_prefix >= shd_left) begin
+            shd_index++;
+            shd_started = 1'b0;
+          end
         end
         SHD_AFTER_QUADS: begin
           ready = 4'(shd_value(shd_index));
