@@ -318,9 +318,20 @@ following hold.
 * A quad that may have twelve components (one of the largest layout, or one
   not yet seen) has at most one pair and five flat entries ahead of it, and
   its buffer is writable or will be when at most 16 beats remain to be read
-  from it. Its flat entries are then written before its interpolated ones,
-  so it keeps the window of the table above.
+  from it. It is not taken while the wave before its own has flat components
+  and the wave before that, in its own buffer, has not started its readout.
 * The job table and the flat words have room (sections 4.3 and 4.4).
+
+Flat entries are written in the order of their quads, in the cycles that
+interpolated writes leave free. Of the flat entries ahead of a
+twelve-component quad, only those of the wave before its own lie in the
+other buffer. They are held while that buffer is still read for an earlier
+wave, and that is the case just while the quad's own buffer holds a wave
+that has not started its readout. With that case refused, every flat entry
+ahead is either writable at once or belongs to the quad's own wave, whose
+entries are released together by the readout that the buffer condition
+bounds. The quad's flat entries are then written by cycle 19, so it keeps
+the window of the table above.
 
 Two quads of the largest layout accepted together need eight read cycles, so
 the second one's last interpolated entry would be written in cycle 22. No

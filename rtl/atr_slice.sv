@@ -1016,6 +1016,10 @@ module atr_slice
   logic       new_next_soon;
   logic       largest_ahead_ok;
   logic       largest_soon;
+  logic       newest_flat;
+  logic       previous_flat;
+  logic       join_flats_held;
+  logic       new_flats_held;
   logic       join_largest_ok;
   logic       new_largest_ok;
   logic       join_other_ok;
@@ -1110,8 +1114,22 @@ module atr_slice
   // queue entry, and the job table bounds their flat entries.
   assign largest_ahead_ok = (pairs_ahead <= 5'd1) && (flats_ahead <= 5'd5);
   assign largest_soon     = drain_largest && (pairs_ahead == {4'd0, read_grant});
-  assign join_largest_ok  = join_writable || (join_soon && largest_soon);
-  assign new_largest_ok   = new_writable || (new_soon && largest_soon);
+
+  // Flat entries held for a readout
+  // Of the flat entries ahead, only those of the wave before the quad's own
+  // lie in the other buffer, and they wait exactly while the wave before that,
+  // in the quad's own buffer, has not started its readout. They would then
+  // take the free cycles that the quad's own flat entries need, so a quad that
+  // may have twelve components waits until that readout starts.
+  assign newest_flat      = newest_layout[6:4] != 3'd0;
+  assign previous_flat    = wave_layout[newest - 2'd1][6:4] != 3'd0;
+  assign join_flats_held  = open_wave ? (newest_flat && wave_in_use[newest - 2'd1])
+                                      : (previous_flat && wave_in_use[newest - 2'd2]);
+  assign new_flats_held   = open_wave ? ((port_nf != 3'd0) && wave_in_use[newest])
+                                      : (newest_flat && wave_in_use[newest - 2'd1]);
+
+  assign join_largest_ok  = (join_writable || (join_soon && largest_soon)) && !join_flats_held;
+  assign new_largest_ok   = (new_writable || (new_soon && largest_soon)) && !new_flats_held;
   assign join_other_ok    = join_writable || join_soon || join_next_soon;
   assign new_other_ok     = new_writable || new_soon || new_next_soon;
 
