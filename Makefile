@@ -204,7 +204,9 @@ top-congestion-picture:
 # (make slice-views-only RUN=ECO_RUN).
 ECO_RUN         ?= $(RUN)e
 ECO_CLOCK_SLEW  ?= 55
-ECO_SLEW_MARGIN ?= 5
+# Slew margin of the round's repair: routing every net again lengthened
+# untouched wires, and slice run r14e's round at 5% left 23 pins up to 4% over
+ECO_SLEW_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 10
 # Setup slack that hold repair must leave: run r13e's round read its own
