@@ -21,7 +21,9 @@ from the sign-off of top run r10, after RTL freeze, and changes the shader
 port buffer. Row R21 comes from the testbench's occupancy measurement of the
 slice's quad queue, which never found more than one quad in it. Row R22 comes
 from the wave period of each layout, measured against the sustained rate, and
-changes the slice's admission rule.
+changes the slice's admission rule. Row R23 comes from a twelve-component
+quad behind quads of a smaller layout with flat components, and adds a term
+to that rule.
 
 2. Findings
 ===========
@@ -208,7 +210,8 @@ have not been run yet.
        misses the 20-cycle window in A1.
      - Medium
      - Buffer writes are timed from granted reads, and the A0 admission rule
-       allows one withheld read cycle in every four.
+       allows one withheld read cycle of a twelve-component quad (two,
+       which one read in every four can withhold, miss the window).
      - Slice unit tests in the A1 and A1 worst-case patterns (one withheld
        read in four read cycles), with the window assertion.
    * - R19
@@ -314,8 +317,9 @@ have not been run yet.
        patch, where the 40-minute limit stopped each short of its 36, so
        the script fails; a quad admitted before its buffer is writable is
        reached in cycle 6, and each bad input gives the opposite verdict.
-       The occupancy runs hold at most one quad in all three modes, and only
-       the workload run fails, on its rate check (``build/tb_occupancy_adm``).
+       On the RTL of commit 7ec8daf the occupancy runs held at most one quad
+       in all three modes, and only the workload run failed, on its rate
+       check (``build/tb_occupancy_adm``).
        The slice unit tests and the A1 bench pass (``build/slice_unit_adm2``,
        ``build/a1_bench_adm5``); the real A1 rule never withheld a read.
        The review's own random slice bench, which checks every beat against
@@ -330,3 +334,24 @@ have not been run yet.
        mutants were caught (``build/review_adm2``). Coverage and mutants of
        sign-off cannot run while the workload run fails. Slice run r14 is
        the first layout of this rule.
+   * - R23
+     - Nine quads of Ni = 8, Nf = 4, two of Ni = 7, Nf = 4 and four more of
+       Ni = 8, Nf = 4 on one slice port, back to back, with ``shd_ready``
+       high. The two smaller quads open a wave in a buffer still read for
+       the wave before, so their flat entries wait for that readout. The
+       next twelve-component quad, taken with one pair and four flat
+       entries ahead, then loses the free cycles before its interpolated
+       writes to them and writes its last entry in its cycle 20.
+     - High
+     - A quad that may have twelve components is not taken while the wave
+       before its own has flat components and the wave before that, in its
+       own buffer, has not started its readout (Specification, Latency
+       Window and Throughput).
+     - Testbench layouts run, which fired the window assertion 8 times on
+       the RTL of commit 7ec8daf and passes now, with every other run and
+       every wave period unchanged. In the occupancy runs' mode of most
+       reads withheld the layouts run still fails on the window assertion,
+       when two reads of one twelve-component quad are withheld
+       (``build/tb_occupancy_i29``, Calistoga-ATR Testbench, Slice
+       Monitor), a listed miss. Slice run r15 is the first layout of
+       this rule.

@@ -455,9 +455,11 @@ like any other packet, so a status packet that meets all 128 slots held sets
 the flag itself, and its word shows the flag with ``held`` below 128.
 
 The forced write bounds how long a coefficient write waits in a slice, which
-A0 leaves to the quad traffic, and it moves no quad outside the 20-cycle
-window, because A0's admission rule already allows one withheld read cycle in
-every four. A1's netlist, Liberty views and SPEF differ from A0's, and its
+A0 leaves to the quad traffic. A0's admission rule allows for one withheld
+read cycle of a twelve-component quad. Two withheld reads of one such quad
+would move it outside the 20-cycle window, but at 8 lanes three reads
+running never share a bank, so the forced write never acts (Specification,
+Latency Window and Throughput). A1's netlist, Liberty views and SPEF differ from A0's, and its
 GDS must differ from A0's only from V1 up. The A1 views of both levels are
 handed over beside A0's (section 8) once their databases are built and
 signed off. The A1 views of runs r12a1 and r13ja1 are written (section 8)

@@ -370,11 +370,17 @@ two waves.
 
 **Read-withhold allowance.** In stepping A1 a coefficient write that has lost
 its bank to quad reads three cycles running wins the next cycle (section 8.2),
-so a quad read can be withheld in at most one cycle in every four. Stepping A0
-already allows for this. Buffer writes are timed from granted reads, not from
-acceptance. A quad that may have twelve components has at most one pair ahead,
-so a withheld read moves its last interpolated write from cycle 18 to cycle
-19, inside the window. For other quads one head cycle is kept while a
+so a quad read can be withheld in at most one cycle in every four. Buffer
+writes are timed from granted reads, not from acceptance. A quad that may
+have twelve components has at most one pair ahead, so one withheld read moves
+its last interpolated write from cycle 18 to cycle 19, inside the window.
+Stepping A0 allows for that one. The pair ahead and the quad's own four pairs
+take five read cycles, so one read withheld in every four can take two of
+them and move the last write to cycle 20, outside the window. The occupancy
+runs of the testbench show this in their mode of most reads withheld, and it
+is a known miss of the allowance. The A1 rule as specified withholds no read
+at 8 lanes, because three reads running never share a bank (Calistoga-ATR
+Testbench, Slice Monitor). For other quads one head cycle is kept while a
 coefficient write is waiting or arriving, so a withheld read cannot overfill
 the queue. The slice's unit tests and the occupancy runs of the testbench
 withhold read grants in the A1 pattern with the window assertion active.
@@ -899,8 +905,8 @@ following for it:
 * 200 ps of setup slack at SS on the arbiter's grant and pop paths, so that two
   added gate levels from spares fit.
 * Those nets as single nets, not duplicated by synthesis or repair.
-* The admission rule's allowance of one withheld read cycle in every four
-  (section 4.6).
+* The admission rule's allowance of one withheld read cycle for a quad that
+  may have twelve components (section 4.6).
 
 Slice run r3 measured -100.8 ps from the arbiter's pair counter to the far
 west bank, before the bank control registers were added. With them, the

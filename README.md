@@ -86,7 +86,7 @@ measured result.
 | Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | slice r14e with `scan_en` timed: setup +3,050 ps at SS, hold +2.5 ps at FF; the top is not yet timed with it (r13j passed shift with `scan_en` held at 1). Shift simulation through all four chains passed on slice r12 and top r13i | slice r14e; top r13i, r13j | open at the top |
 | Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r14e: constrained and sdc checks pass, port skew 35.1 ps; top r13j: port skew 44.8 ps at SS against 47.2 ps | slice r14e, top r13j | open at the top |
 | Sustained rate | 8E cycles a wave for every layout (E entries a quad), 48 for twelve components | 40 of 44 layouts at exactly 8E on every slice, twelve components at 48 (48 x 8 = 384); (1, 0), (2, 0), (0, 1), (0, 2) at 16 against 8 | bench `+test=workload`, RTL of commit 7ec8daf | open (4 layouts) |
-| Twelve-component window | complete within 20 cycles | last write in cycle 19 at most in every bench run, in the occupancy runs' three A1 modes, the unit tests and the A1 bench | slice assertion, `tb/occupancy.sh`, `make a1-bench`, RTL of commit 7ec8daf | met in simulation |
+| Twelve-component window | complete within 20 cycles | last write in cycle 19 at most in all twelve bench runs, the layouts run's orders of twelve-component quads around smaller layouts with flat components among them, in occupancy modes 0 and 1, the slice unit tests and the A1-patched bench; in occupancy mode 2 (one read in four read cycles withheld) the layouts run misses by one cycle where two reads of one quad are withheld | slice assertion, `tb/occupancy.sh` (`build/tb_occupancy_i29`), RTL of commit 27b3362 | met in simulation in A0 and the A1 rule; open for two withheld reads |
 | Slice outline | about 1.5:1 at 50% | 158.2 x 236.2 um die, 1.494, 52.1% (plan check) | slice r14 | met |
 | Top outline, channels | about 1.6:1, channels at most 12 um | 675.6 x 422.3 um, 1.600, 10.03 um channels, 56.5% (plan check) | top r13 | met on the earlier RTL |
 | Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r14, top r13 | met |
