@@ -204,9 +204,10 @@ top-congestion-picture:
 # (make slice-views-only RUN=ECO_RUN).
 ECO_RUN         ?= $(RUN)e
 ECO_CLOCK_SLEW  ?= 55
-# Slew margin of the round's repair: routing every net again lengthened
-# untouched wires, and slice run r14e's round at 5% left 23 pins up to 4% over
-ECO_SLEW_MARGIN ?= 15
+# Slew margin of the round's repair. Routing every net again lengthens
+# untouched wires, and slice run r14e's full round at 5% left 23 pins up to
+# 4% over, so a full round takes 15%. Held routing keeps those wires.
+ECO_SLEW_MARGIN ?= $(if $(filter full,$(ECO_ROUTE)),15,5)
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 10
 # Setup slack that hold repair must leave: run r13e's round read its own
@@ -218,6 +219,8 @@ ECO_SKEW_MARGIN ?= 10
 ECO_FIX_PASSES ?= 4
 # File of nets to route again whole (the nets of a sign-off's routing markers)
 ECO_RELEASE ?=
+# Tcl of hand edits, sourced before the round's repairs
+ECO_EDITS ?=
 # ECO_ROUTE=swap mends the last hold misses by threshold-voltage swaps
 # alone (eco_swap.tcl), with no wire changed and no routing.
 # ECO_ROUTE=held routes the changed nets with every other wire held
@@ -241,7 +244,8 @@ eco_args = ECO_IN=$(CURDIR)/build/$(1)/$(RUN)/results/asap7/$(1)/base/5_route.od
         ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
         ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_MAX_PINS=$(ECO_MAX_PINS) \
         ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) \
-        ECO_FIX_PASSES=$(ECO_FIX_PASSES) ECO_RELEASE=$(if $(ECO_RELEASE),$(abspath $(ECO_RELEASE)))
+        ECO_FIX_PASSES=$(ECO_FIX_PASSES) ECO_RELEASE=$(if $(ECO_RELEASE),$(abspath $(ECO_RELEASE))) \
+        ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS)))
 # Three sessions, so that the scratch routing has the memory to itself:
 # repairs (eco.tcl), routing of the changed nets (eco_hold.tcl) and the
 # splice (eco.tcl with ECO_START=splice), then finish and GDS.
