@@ -351,12 +351,19 @@ nE cycles, one beat a cycle, when no coefficient write takes a bank and no
 flat read waits in the crossbar, for every layout with E of 2 or more. A
 twelve-component wave therefore leaves every 48 cycles. A quad with one entry
 (layouts (1, 0), (2, 0), (0, 1) and (0, 2)) is taken every second cycle, so
-its wave of eight beats leaves every 16 cycles instead of 8. Taking such quads
-back to back would mean taking a quad that the slice has not yet seen, which
-may have twelve components, and behind a stream of one-entry quads such a
-quad finds neither its buffer free nor a free write cycle for its flat entries
-within the window. The workload run of the testbench measures the period of
-every layout and fails on these four (section 9).
+its wave of eight beats leaves every 16 cycles instead of 8. The slice may
+not take a quad that it has not seen, since it may have twelve components
+and behind a stream of one-entry quads would find neither its buffer free
+nor a free write cycle for its flat entries within the window. Taking such
+quads back to back needs three changes that this revision does not make. The
+slice keeps ``quad_ready[0]`` high after taking a one-entry quad when the
+quad on port 1, which moves to port 0, has the same slot. A buffer passes to
+the next wave but one as soon as its last beat has been read. The top's
+quad queue holds a seventh quad, so that it presents two quads more often. A
+simulation model of the three, outside this revision, measured 8 cycles a
+wave for the four layouts and passed the twelve runs in the three occupancy
+modes, without synthesis or timing. The workload run of the testbench
+measures the period of every layout and fails on these four (section 9).
 
 **Output FIFO.** Shader back-pressure must not break the window. With
 ``shd_ready`` low, the buffer being read out cannot be freed, and a quad
