@@ -220,28 +220,28 @@ leaves the port register, and only when the buffer it writes is writable by
 the cycle in which it becomes head. An assertion in the slice RTL checks in
 every simulation that no quad enters a full queue.
 
-The proofs of ``tests/slice_queue/run.sh`` gave the results in the following
-table (``build/slice_queue/adm``). The SRAM macros and interpolator
-components are cut out and their outputs are free values. The harness holds a
-quad on port 0 until it is accepted and keeps layouts within Ni = 8 and
-Nf = 4, as the top does (Interface Specification, Quad Ports).
+The proofs of ``tests/slice_queue/run.sh`` on the RTL of commit 27b3362 gave
+the results in the following table (``build/slice_queue/i29``, with a limit
+of 9,000 s a proof). The SRAM macros and interpolator components are cut out
+and their outputs are free values. The harness holds a quad on port 0 until
+it is accepted and keeps layouts within Ni = 8 and Nf = 4, as the top does
+(Interface Specification, Quad Ports).
 
 ============================== ========================================= ===================
 Proof                          Method                                    Result
 ============================== ========================================= ===================
-Queue bound, A0                BMC from reset, 36 cycles                 Holds for 34, then
+Queue bound, A0                BMC from reset, 36 cycles                 Holds (65 minutes)
+Queue bound, A1 patch          BMC from reset, 36 cycles                 Holds for 32, then
                                                                          time-out
-Queue bound, A1 patch          BMC from reset, 36 cycles                 Holds for 29, then
-                                                                         time-out
-Quad admitted before its       BMC from reset, 16 cycles                 Reached in cycle 6
+Quad admitted before its       BMC from reset, 16 cycles                 Reached
 buffer is writable
 ============================== ========================================= ===================
 
-Each bound proof was stopped by the script's 40-minute limit short of its
-36 cycles, so the script fails. Beyond the cycles that the proofs reach the
-bound is checked in simulation only, by the slice assertion and by the
-testbench's occupancy runs. Each proof gives the opposite verdict on its bad
-input in ``tests/cases`` (``slice_queue_*.sed``).
+The A1 bound proof was stopped by the limit short of its 36 cycles, so the
+script fails. Beyond the cycles that the proofs reach the bound is checked in
+simulation only, by the slice assertion and by the testbench's occupancy
+runs. Each proof gives the opposite verdict on its bad input in
+``tests/cases`` (``slice_queue_*.sed``).
 
 Grants end at the bank control registers, one set for each bank, so only
 registers drive the bank pins and a bank is accessed one cycle after its

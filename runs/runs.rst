@@ -78,6 +78,9 @@ atr_slice   rel2   final, GDS, PASS     2.6       0.0        19.1 / 1.6   0     
 atr_slice   t2a1   A1 pass 1, sign-off  -152.0    -15.02     19.0 / 1.5   0          3      10,007     n/a      atr_slice_t2a1.rst
 atr_slice   r14    final, GDS           -19.4     -0.02      15.3 / -2.4  0          0      10,182     68,878   atr_slice_r14.rst
 atr_slice   r14e   ECO final, GDS       9.2       0.0        17.7 / 2.5   0          0      10,183     69,231   atr_slice_r14.rst
+atr_slice   r15    final, GDS           -0.4      -0.0004    13.4 / 1.7   0          0      10,164     69,069   atr_slice_r15.rst
+atr_slice   r15h   ECO final, GDS       4.0       0.0        11.2 / 2.7   0          0      10,166     69,084   atr_slice_r15.rst
+atr_top     r14    global routing       -62.3     -0.30      n/a          0          n/a    n/a        n/a      atr_top_r14.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -125,7 +128,12 @@ slice r14, the first build of the admission rule of commit 7ec8daf, gives
 sign-off's figures on its final database (SIGNOFF FAIL, 21 checks pass;
 cells from the plan check), and that of r14e sign-off's after an ECO round
 that routed every net again (SIGNOFF FAIL on pin slew, timing met; cells
-placed).
+placed). The rows of slice r15 (commit 27b3362) and r15h give sign-off's
+figures on their final databases (r15: SIGNOFF FAIL, 20 checks pass;
+r15h, after an ECO round that routed every net again: SIGNOFF OPEN,
+22 checks pass, open only on the workload run's rate miss and what
+follows from it). The row of top r14 gives the flow's own figures at
+global routing on slice r14e's views (TNS over failing endpoints).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros
