@@ -79,3 +79,33 @@ following figures are the round's own, before and after its repairs.
    changed: 12 cells moved or resized, 140 new nets, 146 wires destroyed
 
 Every net was then routed again on its guides.
+Routing every net again took 75 minutes and ended with no marker. The
+final stage wrote the GDS with slice r15's, and the GDS step was then run
+again with slice r15h's views and GDS, whose LEF abstract equals r15's.
+
+.. code-block:: text
+
+   make top-step RUN=r14e SLICE_RUN=r15h THREADS=8 STEP=gds
+   make bumps RUN=r14e                (signoff/atr_top.bumps.toml unchanged)
+   signoff run signoff/atr_top.toml -D run=r14e -D slice_run=r15h -j 14 --out build/signoff/atr_top
+
+5. Sign-Off of r14e (partial)
+=============================
+
+The sign-off's first results, read while its layout checks still ran:
+
+.. code-block:: text
+
+   FAIL  macros       fail lef/atr_slice: 13 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  slack        fail output_setup/func/SS: -0.029435 ns, g_slice_path[3].u_shd_buffer.entry1_selected[165]$_SDFFE_PN0P_/QN to shd_data[907]; 17 of 1263 endpoints miss
+                      fail hold/func/SS: -0.030315 ns, g_slice_path[3].u_quad_queue.arrival_q[19]$_DFF_P_/QN to g_slice_path[3].u_shd_buffer.entry0_selected[264]$_SDFFE_PN1P_/SI; 40 of 16996 endpoints miss
+                      fail hold/func/TT: -0.024658 ns; 55 endpoints miss
+                      fail hold/func/FF: -0.022064 ns, setup_data[1] to u_ingest.layout_nf_q[2]$_SDFFE_PN0P_/D; 69 endpoints miss
+   PASS  electrical, crossings, equiv, design, grid, parasitics, corners, structure, size, placement
+
+The round's own figures on r15's views had hold at +5.0 ps and setup at
++11.5 ps; sign-off on r15h's views and its own extraction of the routed
+round reads the misses above. The LEF item fails because the top was laid
+out with slice r14e's abstract, whose obstructions are wider than r15h's;
+the pins are the same. Gate-level runs, power and IR drop fail on the
+workload run's rate miss.

@@ -30,8 +30,13 @@ the workload run's rate miss and the checks that need that run
 (`runs/r15h_atr_slice_6_final.png`). Top run r14 (`runs/atr_top_r14.rst`) was placed and routed
 on the views of slice r14e, whose pins are those of r15, and its ECO round
 r14e on slice r15's views repaired setup at SS from -29.2 to +11.5 ps and
-hold at FF from -8.2 to +5.0 ps on its own figures; its routing, final
-stage and sign-off on slice r15h are not recorded at this commit. Power, IR drop and gate-level runs
+hold at FF from -8.2 to +5.0 ps on its own figures and routed every net
+again with no marker. Its sign-off on slice r15h's views, in progress at
+this commit, had read output setup -29.4 ps at SS (17 `shd_data`
+endpoints), hold -30.3 / -24.7 / -22.1 ps at SS / TT / FF (40 to 69
+endpoints), a slice LEF that differs from r14e's, with which the top was
+laid out, in its obstructions, and electrical, crossings, equiv and
+parasitics passing. Power, IR drop and gate-level runs
 cannot be measured while the workload run fails its rate check on the four
 one-entry layouts. Release 1.0 is not made. Figures below name their run
 and commit.
