@@ -101,7 +101,9 @@ The sign-off's first results, read while its layout checks still ran:
                       fail hold/func/SS: -0.030315 ns, g_slice_path[3].u_quad_queue.arrival_q[19]$_DFF_P_/QN to g_slice_path[3].u_shd_buffer.entry0_selected[264]$_SDFFE_PN1P_/SI; 40 of 16996 endpoints miss
                       fail hold/func/TT: -0.024658 ns; 55 endpoints miss
                       fail hold/func/FF: -0.022064 ns, setup_data[1] to u_ingest.layout_nf_q[2]$_SDFFE_PN0P_/D; 69 endpoints miss
-   PASS  electrical, crossings, equiv, design, grid, parasitics, corners, structure, size, placement
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.072099 ns (at most 0.04715), u_ingest.remaining_q[1]$_SDFFE_PN0P_/CLK at 0.6154, mean 0.5433; 12 of 3098 port registers over
+                      fail slew/func/TT: 121.07 ps (at most 60), u_ingest.free_here_q$_SDFF_PN1_/CLK; 85 of 7901 pins over
+   PASS  electrical, crossings, equiv, rtl, design, grid, parasitics, corners, structure, size, placement, exceptions, constrained, sdc
 
 The round's own figures on r15's views had hold at +5.0 ps and setup at
 +11.5 ps; sign-off on r15h's views and its own extraction of the routed
@@ -109,3 +111,13 @@ round reads the misses above. The LEF item fails because the top was laid
 out with slice r14e's abstract, whose obstructions are wider than r15h's;
 the pins are the same. Gate-level runs, power and IR drop fail on the
 workload run's rate miss.
+
+The clock misses come from the round's own port skew step. It moved twelve
+``u_ingest`` port registers from their leaves (``clknet_leaf_218_clk_regs``
+and ``clknet_leaf_219_clk_regs``) onto the upper tree net
+``clknet_5_16_0_clk_regs``, whose sinks then saw 121 ps of slew at TT and
+arrived 72 ps after the mean at SS. Top run r13's rounds had not moved
+registers between tree levels. The next round or build leaves those
+registers on their leaves. Top run r15 was started from synthesis on slice
+r15h's views, so that the top is laid out with the abstract that it is
+signed off with.

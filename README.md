@@ -35,8 +35,11 @@ again with no marker. Its sign-off on slice r15h's views, in progress at
 this commit, had read output setup -29.4 ps at SS (17 `shd_data`
 endpoints), hold -30.3 / -24.7 / -22.1 ps at SS / TT / FF (40 to 69
 endpoints), a slice LEF that differs from r14e's, with which the top was
-laid out, in its obstructions, and electrical, crossings, equiv and
-parasitics passing. Power, IR drop and gate-level runs
+laid out, in its obstructions, clock slew of 121 ps at TT and port skew of
+72 ps at SS on twelve ingest registers that the round's port-skew step had
+moved onto an upper tree net, and electrical, crossings, equiv, rtl,
+constrained, sdc and parasitics passing. Top run r15, on slice r15h's views
+from synthesis, was started for the next round of work. Power, IR drop and gate-level runs
 cannot be measured while the workload run fails its rate check on the four
 one-entry layouts. Release 1.0 is not made. Figures below name their run
 and commit.
