@@ -116,8 +116,7 @@ The clock misses come from the round's own port skew step. It moved twelve
 ``u_ingest`` port registers from their leaves (``clknet_leaf_218_clk_regs``
 and ``clknet_leaf_219_clk_regs``) onto the upper tree net
 ``clknet_5_16_0_clk_regs``, whose sinks then saw 121 ps of slew at TT and
-arrived 72 ps after the mean at SS. Top run r13's rounds had not moved
-registers between tree levels. The next round or build leaves those
+arrived 72 ps after the mean at SS. The next round or build leaves those
 registers on their leaves. Top run r15 was started from synthesis on slice
 r15h's views, so that the top is laid out with the abstract that it is
 signed off with.
