@@ -120,3 +120,13 @@ arrived 72 ps after the mean at SS. The next round or build leaves those
 registers on their leaves. Top run r15 was started from synthesis on slice
 r15h's views, so that the top is laid out with the abstract that it is
 signed off with.
+
+The run ended as follows. Drc (51 minutes), lvs and routing pass. Goals
+fail because the workload run, which fails its rate check, prints no wave
+figure, and levels is open because slice r15h's own sign-off is open. The
+rows atr_top:gatesim, power and ir were written after this run had read
+the pending list.
+
+.. code-block:: text
+
+   SIGNOFF FAIL atr_top (not signed off): 18 passed; failed: gatesim, macros, power, ir, slack, clocks, goals, record; open: bench, coverage, mutants, levels; not applicable: frozen, antenna, rebuilt, faults

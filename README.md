@@ -31,8 +31,8 @@ the workload run's rate miss and the checks that need that run
 on the views of slice r14e, whose pins are those of r15, and its ECO round
 r14e on slice r15's views repaired setup at SS from -29.2 to +11.5 ps and
 hold at FF from -8.2 to +5.0 ps on its own figures and routed every net
-again with no marker. Its sign-off on slice r15h's views, in progress at
-this commit, had read output setup -29.4 ps at SS (17 `shd_data`
+again with no marker. Its sign-off on slice r15h's views ends in `SIGNOFF FAIL`
+with 18 checks passed, drc, lvs and routing among them. It reads output setup -29.4 ps at SS (17 `shd_data`
 endpoints), hold -30.3 / -24.7 / -22.1 ps at SS / TT / FF (40 to 69
 endpoints), a slice LEF that differs from r14e's, with which the top was
 laid out, in its obstructions, clock slew of 121 ps at TT and port skew of
@@ -134,7 +134,7 @@ measured result.
 | Static IR drop | 0.8% slice, 2.2% top | slice r15h not computed (its workload run fails its rate check, which power needs; r12 0.51%); top r13j 1.50% (sign-off), own top check 0.695% on r13 | slice r15h, top r13j | open |
 | Clock slew | 60 ps at TT | slice r15h 48.1 ps; top r13j 54.7 ps | slice r15h, top r13j | met |
 | Pin slew | 0.32 ns | slice r15h: no pin over at any corner (electrical check passes) | slice r15h | met on the slice |
-| DRC, LVS, GDS | clean | slice r15 and r15h: 0 routing markers, drc and lvs pass (sign-off); top r14 routed with 0 markers, not yet judged; top r13j clean | slice r15, r15h, top r14, r13j | met on the slice |
+| DRC, LVS, GDS | clean | slice r15 and r15h: 0 routing markers, drc and lvs pass (sign-off); top r14e routed with 0 markers, drc and lvs pass (sign-off); top r13j clean | slice r15, r15h, top r14e, r13j | met |
 | A1 grant and pop reserve (R13) | 200 ps | 242.8 ps (`make check-reserve`, extracted final database) | slice r15 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 69,084 a slice placed (sign-off); top r14 not counted | slice r15h, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot be measured while the workload run fails; passed on the RTL of commit 808b52a (slice mutants 29 of 30, 19 of 20) | CI, `tb/README.rst` | open |
