@@ -99,19 +99,31 @@ proc port_skew_offsets {registers} {
   return $result
 }
 
-# Early port registers are moved later: where every clock sink of their net
-# is such a register and the net's driver is a buffer, a delay step goes in
-# front of that buffer; otherwise they get a buffer of their own, driven
-# from the net. Rounds go on until every port register at every corner is
-# within limit_ps - margin_ps ahead of the mean, or four rounds have run.
-# New nets have no extracted parasitics, so each step is placed on its
-# driver. A register within 2 ps of the limit late moves onto the net above
-# its leaf buffer.
+# Early port registers are moved later: where every port register among the
+# clock sinks of their net is early and the net's driver is a buffer, a
+# delay step goes in front of that buffer; otherwise they get a buffer of
+# their own, driven from the net. Rounds go on until every port register at
+# every corner is within limit_ps - margin_ps ahead of the mean, or four
+# rounds have run. New nets have no extracted parasitics, so each step is
+# placed on its driver, where its net has almost no wire. Top run r14e's
+# own buffers drove 22 shader select copies each, 84 ps on sign-off's
+# extraction with 162 ps of slew, and cost the shader outputs 29 ps of
+# setup and the select copies' scan inputs 30 ps of hold.
+# A register within 2 ps of the limit late is fed from the net above its
+# leaf buffer: directly when that net drives at most 8 pins, otherwise
+# through a buffer of the leaf's kind at the group's centre. Run r14e moved
+# 12 registers straight onto a tree net of level 5, whose pins then saw
+# 121 ps of slew at TT and arrived 72 ps after the mean at SS.
 proc port_skew_repair {registers limit_ps margin_ps master_name report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "port skew: no cell $master_name" }
+  # an own buffer for more than eight registers
+  set wide_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  if {$wide_master eq "NULL"} { error "port skew: no cell BUFx4f_ASAP7_75t_L" }
   set bound [expr {-($limit_ps - $margin_ps)}]
+  set port_set {}
+  foreach name $registers { dict set port_set $name 1 }
   set added 0
   for {set round 0} {$round < 4} {incr round} {
     set early {}
@@ -129,19 +141,36 @@ proc port_skew_repair {registers limit_ps margin_ps master_name report} {
     # input net of its leaf's buffer: a step of a buffer's delay (20 to
     # 30 ps), which also moves its paths, so only where the limit needs it
     set moved 0
+    set late_groups {}
     dict for {name net_name} $late {
       if {[dict exists $early $net_name $name]} continue
+      dict lappend late_groups $net_name $name
+    }
+    dict for {net_name names} $late_groups {
       set driver [[$block findNet $net_name] getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-        puts $report "port skew: $name is late and its leaf has no buffer to go round"
+        puts $report "port skew: [llength $names] late registers on $net_name, whose leaf has no buffer to go round"
         continue
       }
       set upper [[[$driver getInst] findITerm A] getNet]
-      set pin [[$block findInst $name] findITerm CLK]
-      $pin disconnect
-      $pin connect $upper
-      puts $report "port skew: $name moved from $net_name to [$upper getName]"
-      incr moved
+      set target $upper
+      if {[llength [$upper getITerms]] + [llength $names] > 8} {
+        set tag "eco_skew_up_${round}_[incr added]"
+        set feed [odb::dbInst_create $block [[$driver getInst] getMaster] $tag]
+        set target [odb::dbNet_create $block ${tag}_net]
+        $target setSigType CLOCK
+        [$feed findITerm A] connect $upper
+        [$feed findITerm Y] connect $target
+        $feed setLocation {*}[clock_group_centre $names]
+        $feed setPlacementStatus PLACED
+      }
+      foreach name $names {
+        set pin [[$block findInst $name] findITerm CLK]
+        $pin disconnect
+        $pin connect $target
+        incr moved
+      }
+      puts $report "port skew: [llength $names] late registers moved from $net_name to [$target getName]"
     }
     if {![dict size $early] && !$moved} break
     dict for {net_name sinks} $early {
@@ -151,12 +180,17 @@ proc port_skew_repair {registers limit_ps margin_ps master_name report} {
         if {[$iterm isInputSignal]} { lappend clock_sinks [[$iterm getInst] getName] }
       }
       set driver [$net getFirstOutput]
+      set all_early 1
+      foreach sink $clock_sinks {
+        if {[dict exists $port_set $sink] && ![dict exists $sinks $sink]} { set all_early 0 }
+      }
       set tag "eco_skew_${round}_[incr added]"
-      set step [odb::dbInst_create $block $master $tag]
+      set step_master $master
+      if {!$all_early && [dict size $sinks] > 8} { set step_master $wide_master }
+      set step [odb::dbInst_create $block $step_master $tag]
       set new_net [odb::dbNet_create $block ${tag}_net]
       $new_net setSigType CLOCK
-      if {$driver ne "NULL" && [llength $clock_sinks] == [dict size $sinks]
-          && [[$driver getInst] findITerm A] ne "NULL"} {
+      if {$driver ne "NULL" && $all_early && [[$driver getInst] findITerm A] ne "NULL"} {
         # in front of the net's buffer
         set input [[$driver getInst] findITerm A]
         [$step findITerm A] connect [$input getNet]
