@@ -267,9 +267,9 @@ is zero.
 
 A wave of n quads with E entries a quad leaves a slice every nE cycles, one
 beat a cycle, when no coefficient write takes a bank and no flat read waits in
-the crossbar, for every layout with E of 2 or more. For the four layouts with
-one entry a quad, (1, 0), (2, 0), (0, 1) and (0, 2), a slice takes a quad
-every second cycle, and a wave of eight quads leaves every 16 cycles.
+the crossbar, for every layout with Ni + Nf above zero. For the four layouts
+with one entry a quad, (1, 0), (2, 0), (0, 1) and (0, 2), this holds while the
+quads of one slot follow each other, so that a slice takes one every cycle.
 
 Each beat holds four pixels of one quad. The following table gives the bit
 positions of a beat.
@@ -395,12 +395,16 @@ shd_layout                out   7        Wave layout
 Port 0 always carries the older quad. A quad presented on a port stays there,
 unchanged, until it is accepted. ``quad_valid[1]`` is high only with
 ``quad_valid[0]``, and a quad on port 1 is accepted only in a cycle in which
-the quad on port 0 is accepted. ``quad_ni`` is at most 8 and ``quad_nf`` at
-most 4. ``quad_ready`` is registered, and ``quad_ready[0]`` is low in the
-cycle after every acceptance. A slice raises ``quad_ready[0]`` only when the
-quad that it then accepts will complete in the wave buffer within 20 cycles if
-it has twelve components, whether it is the quad on the port or a quad
-presented in that cycle. The slice reads the layout of a quad that waits on
+the quad on port 0 is accepted. A quad on port 1 that is not accepted moves
+to port 0 in the cycle after the quad there is accepted. ``quad_ni`` is at
+most 8 and ``quad_nf`` at most 4. ``quad_ready`` is registered, and
+``quad_ready[0]`` is low in the cycle after every acceptance, except after a
+quad with one buffer entry whose follower on port 1 has the same slot. The
+slice may then keep ``quad_ready[0]`` high and take that follower in the next
+cycle on port 0. A slice raises ``quad_ready[0]`` only when the quad that it
+then accepts will complete in the wave buffer within 20 cycles if it has
+twelve components, whether it is the quad on the port or a quad presented in
+that cycle. The slice reads the layout of a quad that waits on
 port 0 and takes it no sooner than its buffer writes allow (Specification,
 Latency Window and Throughput). ``quad_ready[1]`` is raised only when two
 quads of the largest layout would complete in the window. With one buffer

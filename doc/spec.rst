@@ -224,8 +224,11 @@ The proofs of ``tests/slice_queue/run.sh`` on the RTL of commit 27b3362 gave
 the results in the following table (``build/slice_queue/i29``, with a limit
 of 9,000 s a proof). The SRAM macros and interpolator components are cut out
 and their outputs are free values. The harness holds a quad on port 0 until
-it is accepted and keeps layouts within Ni = 8 and Nf = 4, as the top does
-(Interface Specification, Quad Ports).
+it is accepted, moves the quad on port 1 to port 0 when the quad there is
+accepted, and keeps layouts within Ni = 8 and Nf = 4, as the top does
+(Interface Specification, Quad Ports). That RTL had no follow-on admission
+and no early handover (section 4.6), and the proofs have not been run
+on the RTL that has them.
 
 ============================== ========================================= ===================
 Proof                          Method                                    Result
@@ -300,10 +303,10 @@ interpolated entries are written in cycles 15 to 18.
 
 **Admission.** ``quad_ready[0]`` is a register, so a slice decides one cycle
 ahead whether it takes the quad on port 0, and it drops ``quad_ready[0]`` in
-the cycle after every acceptance. A quad on port 0 stays there until it is
-accepted, so its layout is known when it has waited one cycle. A quad that
-is not yet on the port may be of any layout. A quad is taken when all of the
-following hold.
+the cycle after every acceptance that no quad follows (below). A quad on port
+0 stays there until it is accepted, so its layout is known when it has waited
+one cycle. A quad that is not yet on the port may be of any layout. A quad is
+taken when all of the following hold.
 
 * The quads ahead of it pop by the cycle in which it leaves the port
   register. Each holds the head one cycle a pair, or one cycle without a
@@ -333,6 +336,24 @@ entries are released together by the readout that the buffer condition
 bounds. The quad's flat entries are then written by cycle 19, so it keeps
 the window of the table above.
 
+**Follow-on quads.** A slice keeps ``quad_ready[0]`` high in the cycle after
+it takes a quad with one buffer entry, so that it takes the next quad at once,
+when all of the following hold.
+
+* The quad on port 1, which moves to port 0, has the same slot as the quad
+  taken, and so the same layout and the same kept flat words.
+* The quads ahead of the taken quad pop by the next cycle, and no
+  coefficient write is waiting or arriving. The taken quad is head two
+  cycles on and pops in that cycle, so no read of it may be withheld.
+* The job table has room for both quads.
+* Where the taken quad fills its wave, the follower's new wave has a
+  writable buffer, or one that will be by the cycle in which it becomes head.
+
+The follower needs neither the write spacing nor a flat read. The slot and
+layout of the quad that will be on port 0 are registered one cycle ahead,
+so only a 7-bit compare of the slot on port 1 with a register and
+``quad_valid[1]`` are added to the inputs of the ready register.
+
 Two quads of the largest layout accepted together need eight read cycles, so
 the second one's last interpolated entry would be written in cycle 22. No
 cycle can admit a pair at 8 lanes, and ``quad_ready[1]`` stays low (Interface
@@ -346,24 +367,30 @@ owner in the same way, and so does the buffer of a complete wave that an idle
 readout starts. Flat entries of a new owner wait until the wave before it in
 that buffer has been read.
 
+In an early handover, the buffer of the next wave changes owner before that
+wave is complete. Interpolated writes land 14 cycles after their grants, so a closed
+wave without flat components whose reads have all been granted lands its
+last write, and ends its readout, at a known time. Its buffer passes to the
+wave after next when at least N - 1 cycles have passed since the wave's last
+grant, where N is its count of beats, and the beats still to be read from
+both waves fit the bound of 15. Admission predicts this handover two cycles
+ahead, with N - 3 cycles and 17 beats, and for a readout that starts the
+next wave in the deciding cycle it counts one beat more, because that wave's
+first read follows one cycle later. A simulation assertion in the slice RTL
+checks that no write lands in a buffer before the last read of the wave
+before it there.
+
 **Wave period.** A wave of n quads with E entries a quad leaves a slice every
 nE cycles, one beat a cycle, when no coefficient write takes a bank and no
-flat read waits in the crossbar, for every layout with E of 2 or more. A
+flat read waits in the crossbar, for every layout with Ni + Nf above zero. A
 twelve-component wave therefore leaves every 48 cycles. A quad with one entry
-(layouts (1, 0), (2, 0), (0, 1) and (0, 2)) is taken every second cycle, so
-its wave of eight beats leaves every 16 cycles instead of 8. The slice may
-not take a quad that it has not seen, since it may have twelve components
-and behind a stream of one-entry quads would find neither its buffer free
-nor a free write cycle for its flat entries within the window. Taking such
-quads back to back needs three changes that this revision does not make. The
-slice keeps ``quad_ready[0]`` high after taking a one-entry quad when the
-quad on port 1, which moves to port 0, has the same slot. A buffer passes to
-the next wave but one as soon as its last beat has been read. The top's
-quad queue holds a seventh quad, so that it presents two quads more often. A
-simulation model of the three, outside this revision, measured 8 cycles a
-wave for the four layouts and passed the twelve runs in the three occupancy
-modes, without synthesis or timing. The workload run of the testbench
-measures the period of every layout and fails on these four (section 9).
+(layouts (1, 0), (2, 0), (0, 1) and (0, 2)) is taken every cycle as a
+follow-on quad, and its wave of eight beats leaves every 8 cycles. At that
+rate a wave is still being written when its buffer must pass to the wave
+after next, so these waves need the early handover. A follower must be
+on port 1 when the quad before it is taken, so the top's quad queue for each
+slice holds seven quads, its port, hold, count and layout stages included. The
+workload run of the testbench measures the period of every layout.
 
 **Output FIFO.** Shader back-pressure must not break the window. With
 ``shd_ready`` low, the buffer being read out cannot be freed, and a quad
@@ -389,8 +416,10 @@ is a known miss of the allowance. The A1 rule as specified withholds no read
 at 8 lanes, because three reads running never share a bank (Calistoga-ATR
 Testbench, Slice Monitor). For other quads one head cycle is kept while a
 coefficient write is waiting or arriving, so a withheld read cannot overfill
-the queue. The slice's unit tests and the occupancy runs of the testbench
-withhold read grants in the A1 pattern with the window assertion active.
+the queue. A follow-on quad is taken only while no coefficient write is
+waiting or arriving, so none of its reads is withheld. The slice's unit tests
+and the occupancy runs of the testbench withhold read grants in the A1
+pattern with the window assertion active.
 
 4.7 Shader Port Buffer
 ----------------------
@@ -1030,8 +1059,9 @@ signed off (slice run r12, top run r13j, RTL of commit 55f0fbb). Of this
 revision, slice run r14 is routed with no marker and misses setup by
 19.4 ps at SS and hold by 2.4 ps at FF, one endpoint each, and its ECO round
 r14e meets both but leaves up to 23 pins over the slew limit. The top has
-not been laid out on it. The wave period
-misses 8E cycles for the four layouts with one entry a quad (section 4.6).
+not been laid out on it. The follow-on admission, the early handover and
+the seven-quad top queue of section 4.6 have been simulated, but no
+slice or top run has been made with them.
 ``signoff/pending`` lists every open item with its figure, and the README
 gives each target's figure with the run that made it. Sizes and margins above
 that name no run are derived or planned.

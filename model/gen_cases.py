@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import atr_model
 from atr_cases import (Case, TIMEOUT_GAP, SHD_UNTIL_STALL, SHD_RANDOM, SHD_AFTER_QUADS,
-                       SHD_RANDOM_QUADS, FIGURE_WAVE_CYCLES, FIGURE_RATE, normal_float)
+                       SHD_RANDOM_QUADS, SHD_WAVE_ENDS, FIGURE_WAVE_CYCLES, FIGURE_RATE,
+                       normal_float)
 
 COMMAND = "python3 model/gen_cases.py"
 ALL_SLICES = 0xF
@@ -223,6 +224,7 @@ def layouts():
     # Random back-pressure on every slice from the end of the runs without reads
     case.shader(SHD_RANDOM_QUADS, ALL_SLICES, case.mark())
 
+    handover(case, HANDOVER_ROUNDS, stalls=True)
     window_mixed(case)
     case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
     return case
@@ -273,8 +275,47 @@ def small():
         case.quad(marker[slice_index], port, coverage=0, last=True, barrier=1, gap=100)
         case.quad(third[slice_index], port, last=True, barrier=1, gap=100)
 
+    small_singles(case)
     case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
     return case
+
+
+SMALL_GROUPS = 8
+SMALL_PRIMITIVES = 24
+
+
+def small_singles(case):
+    """Two-quad primitives of the one-entry layouts and of (4, 0), offered together on every slice.
+
+    Each primitive sends its two quads on both ports of one slice, so the
+    second one has the slot of the first on port 1, and the next primitive
+    brings another slot. A quarter of the last quads are end markers. Each
+    group is loaded 200 cycles after the quads of the one before, and its
+    first quads open new waves.
+    """
+    layouts = SINGLE_LAYOUTS + [(4, 0)]
+    for _ in range(SMALL_GROUPS):
+        primitives = []
+        layout = None
+        for number in range(SMALL_PRIMITIVES):
+            if number % 3 == 0:
+                layout = case.rng.choice([item for item in layouts if item != layout])
+                case.layout(*layout, sync=case.mark() if number == 0 else 0,
+                            gap=200 if number == 0 else 0)
+            primitives.append(case.primitive())
+        loaded = primitives[-1].last_beat
+
+        started = set()
+        for number, primitive in enumerate(primitives):
+            slice_index = number % 4
+            options = {"after": loaded}
+            if slice_index not in started:
+                options["timeout"] = True
+                started.add(slice_index)
+            marker = case.rng.random() < 0.25
+            case.quad(primitive, 2 * slice_index, **options)
+            case.quad(primitive, 2 * slice_index + 1, coverage=0 if marker else None, last=True,
+                      after=loaded)
 
 
 # ----------------------------------------------------------------------------
@@ -337,6 +378,7 @@ def starve():
     case.layout(8, 0, sync=reader.quads[24].ident)
     writer = case.primitive()
     case.spread(writer, [8, 8, 8, 8], ports="both", last_slice=0)
+    single_readers(case)
 
     case.shader(SHD_AFTER_QUADS, ALL_SLICES, case.mark())
     case.shader(SHD_RANDOM, ALL_SLICES, 60000)
@@ -352,6 +394,139 @@ def starve():
 
     case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
     return case
+
+
+# ----------------------------------------------------------------------------
+# One-entry quads back to back and the buffer handover
+# ----------------------------------------------------------------------------
+
+SINGLE_LAYOUTS = [(1, 0), (2, 0), (0, 1), (0, 2)]
+SINGLE_COUNTS = [8, 8, 7, 6, 5, 3, 2, 1, 9, 12, 16]
+LARGER_LAYOUTS = [(3, 0), (4, 0), (5, 0), (6, 0), (7, 0), (8, 0), (8, 4), (2, 2), (4, 2)]
+LARGER_WAVES = [((4, 0), 7), ((4, 0), 8), ((3, 0), 7), ((3, 0), 8), ((6, 0), 5), ((5, 0), 5),
+                ((8, 0), 4), ((7, 0), 4), ((6, 0), 4), ((8, 4), 2), ((8, 4), 1), ((2, 2), 4),
+                ((4, 2), 3), ((8, 0), 8), ((4, 0), 6)]
+CHAIN_WAVES = [((4, 0), 5), ((4, 0), 6), ((3, 0), 5), ((8, 0), 3)]
+HANDOVER_ROUNDS = 24
+CHAIN_ROUNDS = 20
+HANDOVER_WRITERS = 12
+SINGLE_READS = 96
+SINGLE_WRITERS = 8
+
+
+def handover(case, rounds, stalls=False, markers=0.05):
+    """One-entry waves between larger ones on both ports of every slice.
+
+    Each round is a run of one-entry quads, of one slot, of two slots in
+    pairs or of two slots at random, then a wave of 7 to 32 beats. The chain
+    rounds that come first send a wave of 10 to 12 beats, eight quads of
+    (2, 0), one or two of (1, 0) and three of (2, 0), so that the first quad
+    of the last wave waits for the buffer of the eight-quad wave while the
+    wave before that is read. Primitives of (8, 0) are loaded while the quads
+    run, so that their coefficient writes meet the reads.
+    """
+    rng = case.rng
+    pool = [{} for _ in range(4)]
+    for layout in SINGLE_LAYOUTS + LARGER_LAYOUTS:
+        case.layout(*layout)
+        for slice_index in range(4):
+            count = 2 if layout in SINGLE_LAYOUTS else 1
+            pool[slice_index][layout] = [case.primitive() for _ in range(count)]
+    loaded = len(case.setup) - 1
+    start = case.mark()
+
+    # Chain rounds
+    sequences = [[] for _ in range(4)]
+    chains = [0] * 4
+    for slice_index in range(4):
+        singles = pool[slice_index]
+        for _ in range(CHAIN_ROUNDS):
+            layout, count = rng.choice(CHAIN_WAVES)
+            sequences[slice_index] += singles[(1, 0)][:1] + pool[slice_index][layout] * count
+            sequences[slice_index] += singles[(2, 0)][:1] * 8 + singles[(1, 0)][:1] * rng.randint(1, 2)
+            sequences[slice_index] += singles[(2, 0)][1:] * 3
+        chains[slice_index] = len(sequences[slice_index])
+
+        # A run of one-entry quads, then one larger wave
+        for _ in range(rounds):
+            first, second = pool[slice_index][rng.choice(SINGLE_LAYOUTS)]
+            count = rng.choice(SINGLE_COUNTS)
+            mode = rng.random()
+            for number in range(count):
+                if mode < 0.5:
+                    sequences[slice_index].append(first)
+                elif mode < 0.75:
+                    sequences[slice_index].append(first if number // 2 % 2 == 0 else second)
+                else:
+                    sequences[slice_index].append(rng.choice([first, second]))
+            layout, count = rng.choice(LARGER_WAVES)
+            sequences[slice_index] += pool[slice_index][layout] * count
+
+    # Quads alternate between the two ports of each slice. The chain rounds
+    # run with every shader port ready, so that the output FIFO stays empty.
+    created = []
+    for number in range(max(len(sequence) for sequence in sequences)):
+        if stalls and number == max(chains):
+            case.shader(SHD_AFTER_QUADS, ALL_SLICES, case.mark())
+            case.shader(SHD_WAVE_ENDS, ALL_SLICES, 0)
+        for slice_index, sequence in enumerate(sequences):
+            if number < len(sequence):
+                options = {"after": loaded, "barrier": 2} if number == 0 else {}
+                coverage = 0 if rng.random() < markers else rng.randint(1, 15)
+                created.append(case.quad(sequence[number], 2 * slice_index + number % 2,
+                                         coverage=coverage, **options))
+    end = case.mark()
+    if stalls:
+        case.shd[-1]["count"] = end
+
+    # Coefficient writes while the quads run, each primitive read at the end
+    case.layout(8, 0, sync=start)
+    for number in range(HANDOVER_WRITERS):
+        writer = case.primitive(sync=start + (end - start) * number // HANDOVER_WRITERS)
+        created += case.spread(writer, [1, 1, 1, 1], ports="single")
+
+    # Each primitive ends with its last quad
+    finals = {}
+    for quad in created:
+        finals[quad.primitive.ident] = quad
+    for slice_index in range(4):
+        for primitives in pool[slice_index].values():
+            for primitive in primitives:
+                if primitive.ident not in finals:
+                    finals[primitive.ident] = case.quad(primitive, 2 * slice_index)
+    for quad in finals.values():
+        quad.last = True
+
+
+def single_readers(case):
+    """Quads of (2, 0) and (1, 0) back to back on every slice while Ni = 8 writes wait."""
+    case.layout(2, 0)
+    reader = case.primitive()
+    case.layout(1, 0)
+    other = case.primitive()
+    start = case.mark()
+
+    # Runs of one slot, so that each quad follows the one before it from port 1
+    for slice_index in range(4):
+        number = 0
+        while number < SINGLE_READS:
+            run = case.rng.randint(8, 24)
+            for _ in range(run):
+                case.quad(reader, 2 * slice_index + number % 2)
+                number += 1
+            for _ in range(case.rng.randint(1, 8)):
+                case.quad(other, 2 * slice_index + number % 2)
+                number += 1
+    end = case.mark()
+
+    # Writes of every bank while the reads run
+    case.layout(8, 0, sync=start)
+    writers = [case.primitive(sync=start + (end - start) * number // SINGLE_WRITERS)
+               for number in range(SINGLE_WRITERS)]
+    for number, writer in enumerate(writers):
+        case.spread(writer, [1, 1, 1, 1], ports="single", last_slice=number % 4)
+    reader.quads[-1].last = True
+    other.quads[-1].last = True
 
 
 # ----------------------------------------------------------------------------

@@ -121,9 +121,18 @@ module atr_slice
     port_nf       <= quad_nf[2:0];
   end
 
-  // Quad left waiting at port 0 in the last cycle
+  // Quad on port 0 in the next cycle
+  // A quad left waiting at port 0 stays there, and the quad on port 1 moves to
+  // port 0 when the quad there is accepted, so the slot and layout of either
+  // one are registered a cycle before it can be taken.
   logic       held_valid;
+  logic       upcoming_upper;
+  logic       upcoming_valid;
+  logic [3:0] upcoming_ni;
+  logic [2:0] upcoming_nf;
+  logic       upcoming_lane;
   logic       held_flat;
+  logic       held_single;
   logic [6:0] held_slot;
 
   always_ff @(posedge clk) begin
@@ -134,9 +143,19 @@ module atr_slice
     end
   end
 
+  assign upcoming_upper = quad_ready[0];
+  assign upcoming_valid = upcoming_upper ? quad_valid[1] : quad_valid[0];
+  assign upcoming_ni    = upcoming_upper ? quad_ni[7:4] : quad_ni[3:0];
+  assign upcoming_nf    = upcoming_upper ? quad_nf[5:3] : quad_nf[2:0];
+  assign upcoming_lane  = upcoming_upper ? (quad_coverage[7:4] != 4'd0) : (quad_coverage[3:0] != 4'd0);
+
+  // One buffer entry a quad: layouts (1, 0), (2, 0), (0, 1) and (0, 2)
   always_ff @(posedge clk) begin
-    held_flat <= (quad_coverage[3:0] != 4'd0) && (quad_nf[2:0] != 3'd0);
-    held_slot <= quad_slot[6:0];
+    held_flat   <= upcoming_lane && (upcoming_nf != 3'd0);
+    held_single <= upcoming_valid && upcoming_lane
+                && ((upcoming_ni == 4'd0) != (upcoming_nf == 3'd0))
+                && (upcoming_ni <= 4'd2) && (upcoming_nf <= 3'd2);
+    held_slot   <= upcoming_upper ? quad_slot[13:7] : quad_slot[6:0];
   end
 
   // Layout of the quad at the port
@@ -912,36 +931,92 @@ module atr_slice
   assign next_complete = wave_in_use[readout_next] && wave_closed[readout_next]
                       && (wave_written[readout_next] + {5'd0, next_landing} == next_expected);
 
+  // Early buffer handover
+  // Interpolated writes land 14 cycles after their grants, so a closed wave
+  // without flat components whose quads have all been granted is complete at
+  // a known time, and so is the end of its readout. The age counts the cycles
+  // since the last grant into each buffer, which is the last grant of the
+  // wave there that waits for the readout, since no later wave owns it yet.
+  logic [3:0] grant_age [2];
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_grant_age
+    always_ff @(posedge clk) begin
+      if (!rst_n || (read_grant && (head.wave[0] == buffer[0]))) begin
+        grant_age[buffer] <= 4'd0;
+      end else if (grant_age[buffer] != 4'd15) begin
+        grant_age[buffer] <= grant_age[buffer] + 4'd1;
+      end
+    end
+  end
+
+  logic       next_granted;
+  logic       next_granted_soon;
+  logic [1:0] after_wave;
+  logic [3:0] after_ni;
+  logic [2:0] after_entries;
+  logic [5:0] after_beats;
+  logic       after_granted_soon;
+  logic       early_advance;
+  logic       early_soon;
+  logic       early_start_soon;
+
+  // A quad of a closed wave has left the port register, so only the head can
+  // still owe it a read.
+  function automatic logic all_granted(input logic [1:0] wave);
+    return wave_in_use[wave] && wave_closed[wave] && (wave_layout[wave][6:4] == 3'd0)
+        && !(queue_count && (head.wave == wave));
+  endfunction
+
+  assign next_granted      = all_granted(readout_next)
+                          && ({2'd0, grant_age[readout_next[0]]} + 6'd1 >= next_expected);
+  assign next_granted_soon = all_granted(readout_next)
+                          && ({2'd0, grant_age[readout_next[0]]} + 6'd3 >= next_expected);
+
+  // Wave after the next one
+  assign after_wave         = readout_next + 2'd1;
+  assign after_ni           = wave_layout[after_wave][3:0];
+  assign after_entries      = 3'((after_ni + 4'd1) >> 1);
+  assign after_beats        = (after_entries == 3'd0) ? 6'd1 : 6'(wave_quads[after_wave] * after_entries);
+  assign after_granted_soon = all_granted(after_wave)
+                           && ({2'd0, grant_age[after_wave[0]]} + 6'd3 >= after_beats);
+
   atr_slice_readout u_readout (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .next_complete  (next_complete),
-    .next_beats     ((next_entries == 3'd0) ? 6'd1 : next_expected),
-    .next_zero      (next_entries == 3'd0),
-    .next_mask      (wave_mask[readout_next]),
-    .next_layout    (next_layout),
-    .next_wave      (readout_next),
-    .start          (readout_start),
-    .current_wave   (current_wave),
-    .active         (readout_active),
-    .advance        (readout_advance),
-    .advance_next   (readout_advance_next),
-    .drain_soon     (drain_soon),
-    .drain_largest  (drain_largest),
-    .drain_next_soon (drain_next_soon),
-    .drain_start    (drain_start),
-    .ending         (readout_ending),
-    .buffer_read    (buffer_read),
-    .buffer_address (buffer_read_address),
-    .buffer_data    (buffer_data),
-    .shd_ready      (shd_ready),
-    .shd_valid      (shd_valid),
-    .shd_first      (shd_first),
-    .shd_last       (shd_last),
-    .shd_data       (shd_data),
-    .shd_mask       (shd_mask),
-    .shd_layout     (shd_layout)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .next_complete      (next_complete),
+    .next_granted       (next_granted),
+    .next_granted_soon  (next_granted_soon),
+    .next_beats         ((next_entries == 3'd0) ? 6'd1 : next_expected),
+    .next_zero          (next_entries == 3'd0),
+    .next_mask          (wave_mask[readout_next]),
+    .next_layout        (next_layout),
+    .next_wave          (readout_next),
+    .start              (readout_start),
+    .after_beats        (after_beats),
+    .after_granted_soon (after_granted_soon),
+    .current_wave       (current_wave),
+    .active             (readout_active),
+    .advance            (readout_advance),
+    .advance_next       (readout_advance_next),
+    .drain_soon         (drain_soon),
+    .drain_largest      (drain_largest),
+    .drain_next_soon    (drain_next_soon),
+    .drain_start        (drain_start),
+    .early_advance      (early_advance),
+    .early_soon         (early_soon),
+    .early_start_soon   (early_start_soon),
+    .ending             (readout_ending),
+    .buffer_read        (buffer_read),
+    .buffer_address     (buffer_read_address),
+    .buffer_data        (buffer_data),
+    .shd_ready          (shd_ready),
+    .shd_valid          (shd_valid),
+    .shd_first          (shd_first),
+    .shd_last           (shd_last),
+    .shd_data           (shd_data),
+    .shd_mask           (shd_mask),
+    .shd_layout         (shd_layout)
   );
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
@@ -969,7 +1044,7 @@ module atr_slice
         write_owner[buffer] <= 2'(buffer);
       end else if (readout_advance && (current_wave[0] == buffer[0])) begin
         write_owner[buffer] <= current_wave + 2'd2;
-      end else if (readout_advance_next && (readout_next[0] == buffer[0])) begin
+      end else if ((readout_advance_next || early_advance) && (readout_next[0] == buffer[0])) begin
         write_owner[buffer] <= readout_next + 2'd2;
       end
     end
@@ -982,6 +1057,22 @@ module atr_slice
     end
 `endif
   end
+
+`ifndef SYNTHESIS
+  // No write before the last read of the wave before in the same buffer
+  logic [1:0] write_position;
+  logic [1:0] write_previous;
+
+  assign write_position = write_wave - readout_next;
+  assign write_previous = write_wave - 2'd2;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && write_valid) begin
+      assert (!((write_position >= 2'd2) && wave_in_use[write_previous]));
+      assert (!(readout_active && (current_wave == write_previous)));
+    end
+  end
+`endif
 
   // ==========================================================================
   // Admission
@@ -1105,8 +1196,12 @@ module atr_slice
                            || (drain_start && (readout_next + 2'd2 == join_target)));
   assign new_soon       = ((drain_soon && (current_wave + 2'd2 == new_target))
                            || (drain_start && (readout_next + 2'd2 == new_target)));
-  assign join_next_soon = drain_next_soon && (current_wave + 2'd3 == join_target);
-  assign new_next_soon  = drain_next_soon && (current_wave + 2'd3 == new_target);
+  // An active readout reads the wave before readout_next, so both terms below
+  // name the buffer of readout_next.
+  assign join_next_soon = ((drain_next_soon || early_soon) && (readout_next + 2'd2 == join_target))
+                       || (early_start_soon && (readout_next + 2'd3 == join_target));
+  assign new_next_soon  = ((drain_next_soon || early_soon) && (readout_next + 2'd2 == new_target))
+                       || (early_start_soon && (readout_next + 2'd3 == new_target));
 
   // A twelve-component quad keeps the 20-cycle window only with at most one
   // pair and five flat entries ahead, which leaves free write cycles for its
@@ -1146,12 +1241,32 @@ module atr_slice
                    : (chain_ok
                       && (!presented_lane || (presented_joins ? join_other_ok : new_other_ok)));
 
-  // The ready register acts one edge late, so it drops after any acceptance.
-  assign ready_next = !port_accept
-                   && (retire_occupancy + {3'd0, queue_count} + {3'd0, port_valid} <= 4'd7)
-                   && (presented_no_miss || (!flat_busy && !flat_miss && flat_spare_free))
-                   && spacing_done
-                   && window_ok;
+  // Quad following on port 1
+  // A one-entry quad taken now is followed at once by the quad on port 1 when
+  // that one has the same slot, and so the same layout and kept flat words.
+  // The taken quad is head two cycles on and pops in that cycle, so the quads
+  // ahead of it must pop by the next cycle, and no cycle is left for a read
+  // withheld for a coefficient write. When the taken quad fills its wave, the
+  // follower opens the next one.
+  logic [3:0] quads_next;
+  logic       follow_target_ok;
+  logic       follow_ok;
+
+  assign quads_next       = open_wave ? 4'd1 : (join_wave ? newest_quads + 4'd1 : newest_quads);
+  assign follow_target_ok = !(open_next && (quads_next == 4'(WAVE_QUADS - 1))) || new_other_ok;
+  assign follow_ok        = held_single
+                         && (retire_occupancy + {3'd0, queue_count} + {3'd0, port_valid} <= 4'd6)
+                         && chain_short && !write_waiting
+                         && follow_target_ok
+                         && quad_valid[1] && (quad_slot[13:7] == held_slot);
+
+  // The ready register acts one edge late, so it drops after any acceptance
+  // that no quad follows.
+  assign ready_next = port_accept ? follow_ok
+                   : ((retire_occupancy + {3'd0, queue_count} + {3'd0, port_valid} <= 4'd7)
+                      && (presented_no_miss || (!flat_busy && !flat_miss && flat_spare_free))
+                      && spacing_done
+                      && window_ok);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -9,12 +9,18 @@ module atr_slice_readout (
 
   // Next wave to send
   input  logic         next_complete,
+  input  logic         next_granted,
+  input  logic         next_granted_soon,
   input  logic [5:0]   next_beats,
   input  logic         next_zero,
   input  logic [31:0]  next_mask,
   input  logic [6:0]   next_layout,
   output logic [1:0]   next_wave,
   output logic         start,
+
+  // Wave after the next one
+  input  logic [5:0]   after_beats,
+  input  logic         after_granted_soon,
 
   // Wave being read
   output logic [1:0]   current_wave,
@@ -25,6 +31,9 @@ module atr_slice_readout (
   output logic         drain_largest,
   output logic         drain_next_soon,
   output logic         drain_start,
+  output logic         early_advance,
+  output logic         early_soon,
+  output logic         early_start_soon,
   output logic         ending,
 
   // Wave buffers
@@ -92,6 +101,29 @@ module atr_slice_readout (
                          && ({{(7-COUNT_W){1'b0}}, free} >= both_remaining);
   assign drain_next_soon = active && next_complete && (both_remaining <= 7'(ADMIT_BEATS))
                          && ({{(7-COUNT_W){1'b0}}, free} >= both_remaining);
+
+  // Handover before completion
+  // A next wave whose reads are all granted lands its last write a known time
+  // after its last grant, so its buffer can change owner before the wave is
+  // complete once the beats of both waves fit the same bounds.
+  logic [6:0] early_beats;
+  logic       early_room;
+
+  assign early_beats   = (active ? {1'b0, remaining} : 7'd0) + {1'b0, next_beats};
+  assign early_room    = {{(7-COUNT_W){1'b0}}, free} >= early_beats;
+  assign early_advance = next_granted && (early_beats <= 7'(ADVANCE_BEATS)) && early_room;
+  assign early_soon    = next_granted_soon && (early_beats <= 7'(ADMIT_BEATS))
+                       && (next_beats <= 6'(ADVANCE_BEATS)) && early_room;
+
+  // A readout that starts the next wave now reads its first beat next cycle,
+  // so one beat is added for that cycle, as it is for drain_start.
+  logic [6:0] start_beats;
+
+  assign start_beats      = {1'b0, next_beats} + {1'b0, after_beats} + 7'd1;
+  assign early_start_soon = start && after_granted_soon
+                          && (start_beats <= 7'(ADMIT_BEATS))
+                          && (after_beats <= 6'(ADVANCE_BEATS))
+                          && ({{(7-COUNT_W){1'b0}}, free} >= start_beats);
 
   // An idle readout starts a complete wave in this cycle, so that wave's
   // buffer changes owner as if it had been draining already.

@@ -39,9 +39,10 @@ module atr_top_quad_queue
 );
 
   // DEPTH bounds every quad held here, port, hold, count and layout stages
-  // included.
+  // included. The seventh keeps a quad on the slice's port 1 in a steady
+  // stream, which the slice needs to take one-entry quads every cycle.
   // Entries 0 and 1 of the queue are the slice's port registers.
-  localparam int DEPTH   = 6;
+  localparam int DEPTH   = 7;
   localparam int COUNT_W = 3;
 
   typedef struct packed {
@@ -398,12 +399,15 @@ module atr_top_quad_queue
 
   assign quad_ready = ready_q;
 
+  // With DEPTH at 7 the counts fill their three bits, so the bounds are
+  // checked on the sums before they are cut to COUNT_W bits.
   always @(posedge clk) begin
     if (rst_n && reset_n) begin
       assert (!(taken[1] && !taken[0]));
       assert (!(hold_valid_q && port_valid_q == 2'b11));
-      assert (occupancy_q <= COUNT_W'(DEPTH));
-      assert (count_q <= COUNT_W'(DEPTH));
+      assert (int'(occupancy_q) + int'(port_accept[0]) + int'(port_accept[1]) - int'(pop_count)
+              <= DEPTH);
+      assert (int'(count_q) - int'(pop_count) + int'(arrival_valid_q) <= DEPTH);
       assert (occupancy_q == count_q + COUNT_W'(hold_valid_q) + COUNT_W'(accept_valid_q) +
                              COUNT_W'(arrival_valid_q) + COUNT_W'(port_valid_q[0]) +
                              COUNT_W'(port_valid_q[1]));

@@ -37,6 +37,7 @@ module atr_tb;
   localparam int SHD_RANDOM       = 2;
   localparam int SHD_AFTER_QUADS  = 3;
   localparam int SHD_RANDOM_QUADS = 4;
+  localparam int SHD_WAVE_ENDS    = 5;
 
   logic [WORD_W-1:0] case_mem [CASE_WORDS];
 
@@ -249,6 +250,12 @@ module atr_tb;
   int  shd_left;
   bit  shd_started;
   logic [31:0] random_state;
+
+  // Stalls at wave ends
+  logic [31:0] end_random;
+  bit  beat_taken [4];
+  int  end_at     [4];
+  int  end_stall  [4];
 
   // Figures and probes
   int  waves_seen;
@@ -898,6 +905,18 @@ module atr_tb;
     end
   endtask
 
+  function automatic int next_end_random();
+    end_random = end_random ^ (end_random << 13);
+    end_random = end_random ^ (end_random >> 17);
+    end_random = end_random ^ (end_random << 5);
+    return int'(end_random[15:0]);
+  endfunction
+
+  // Beats still to come of the wave a slice is sending, 0 between waves
+  function automatic int beats_left(input int slice_index);
+    return beat_number[slice_index] == 0 ? 0 : wave_total[slice_index] - beat_number[slice_index];
+  endfunction
+
   task automatic drive_shader();
     int slice_index;
     logic [3:0] ready;
@@ -941,6 +960,22 @@ module atr_tb;
         end
         SHD_AFTER_QUADS: begin
           ready = 4'(shd_value(shd_index));
+          if (global_prefix >= shd_left) begin shd_index++; shd_started = 1'b0; end
+        end
+        SHD_WAVE_ENDS: begin
+          // A stall of 1 to 3 cycles once 0 to 3 beats of a wave are left
+          for (slice_index = 0; slice_index < 4; slice_index++)
+            if (shd_value(shd_index) & (1 << slice_index)) begin
+              if (beat_taken[slice_index] && end_stall[slice_index] == 0 &&
+                  beats_left(slice_index) <= end_at[slice_index]) begin
+                end_stall[slice_index] = 1 + next_end_random() % 3;
+                end_at[slice_index] = next_end_random() % 4;
+              end
+              if (end_stall[slice_index] > 0) begin
+                ready[slice_index] = 1'b0;
+                end_stall[slice_index]--;
+              end
+            end
           if (global_prefix >= shd_left) begin shd_index++; shd_started = 1'b0; end
         end
         default: begin
@@ -997,6 +1032,7 @@ module atr_tb;
     shd_left = 0;
     shd_started = 1'b0;
     random_state = 32'h2545_F491;
+    end_random = 32'h9E37_79B9;
     waves_seen = 0;
     lanes_seen = 0;
     probe_next_hits = 0;
@@ -1016,6 +1052,9 @@ module atr_tb;
       waves_sent[slice_index] = 0;
       beat_number[slice_index] = 0;
       probe_one_cycle[slice_index] = -10;
+      beat_taken[slice_index] = 1'b0;
+      end_at[slice_index] = slice_index;
+      end_stall[slice_index] = 0;
       first_beat_count[slice_index] = 0;
     end
   end
@@ -1042,6 +1081,7 @@ module atr_tb;
 
       // Transfers on this edge
       any_quad = 1'b0;
+      for (slice_index = 0; slice_index < 4; slice_index++) beat_taken[slice_index] = 1'b0;
       if (rst_now && reset_seen) begin
         if (component_accepted && setup_ready)
           fail("setup_ready is high in the cycle after a component beat was accepted");
@@ -1056,7 +1096,10 @@ module atr_tb;
           end
 
         for (slice_index = 0; slice_index < 4; slice_index++)
-          if (shd_valid[slice_index] && shd_ready[slice_index]) check_beat(slice_index);
+          if (shd_valid[slice_index] && shd_ready[slice_index]) begin
+            beat_taken[slice_index] = 1'b1;
+            check_beat(slice_index);
+          end
 
         if (stat_valid) check_status();
       end

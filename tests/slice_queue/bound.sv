@@ -115,6 +115,46 @@ module bound
   end
 
   // ==========================================================================
+  // Port 1 quad moves to port 0
+  // ==========================================================================
+
+  // Port 1 carries a quad only beside one on port 0, and that quad is on port
+  // 0 in the cycle after the quad there is accepted. The slice registers its
+  // slot and layout one cycle ahead and may take it at once.
+  logic                  moving = 1'b0;
+  logic [SLOT_W-1:0]     moving_slot;
+  logic [OFFSET_W-1:0]   moving_x;
+  logic [OFFSET_W-1:0]   moving_y;
+  logic [COVERAGE_W-1:0] moving_coverage;
+  logic [NI_W-1:0]       moving_ni;
+  logic [NF_W-1:0]       moving_nf;
+
+  always_ff @(posedge clk) begin
+    moving          <= rst_n && quad_valid[0] && quad_ready[0] && quad_valid[1];
+    moving_slot     <= quad_slot[2*SLOT_W-1:SLOT_W];
+    moving_x        <= quad_x[2*OFFSET_W-1:OFFSET_W];
+    moving_y        <= quad_y[2*OFFSET_W-1:OFFSET_W];
+    moving_coverage <= quad_coverage[2*COVERAGE_W-1:COVERAGE_W];
+    moving_ni       <= quad_ni[2*NI_W-1:NI_W];
+    moving_nf       <= quad_nf[2*NF_W-1:NF_W];
+  end
+
+  always_comb begin
+    if (started && rst_n) begin
+      assume (!quad_valid[1] || quad_valid[0]);
+    end
+    if (started && rst_n && moving) begin
+      assume (quad_valid[0]);
+      assume (quad_slot[SLOT_W-1:0] == moving_slot);
+      assume (quad_x[OFFSET_W-1:0] == moving_x);
+      assume (quad_y[OFFSET_W-1:0] == moving_y);
+      assume (quad_coverage[COVERAGE_W-1:0] == moving_coverage);
+      assume (quad_ni[NI_W-1:0] == moving_ni);
+      assume (quad_nf[NF_W-1:0] == moving_nf);
+    end
+  end
+
+  // ==========================================================================
   // Cases the depth must reach
   // ==========================================================================
 
@@ -124,6 +164,8 @@ module bound
     if (started) begin
       assume (quad_ni[NI_W-1:0] <= NI_W'(MAX_NI));
       assume (quad_nf[NF_W-1:0] <= NF_W'(MAX_NF));
+      assume (quad_ni[2*NI_W-1:NI_W] <= NI_W'(MAX_NI));
+      assume (quad_nf[2*NF_W-1:NF_W] <= NF_W'(MAX_NF));
     end
   end
 
