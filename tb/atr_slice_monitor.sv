@@ -74,6 +74,12 @@ module atr_slice_monitor (
       if (quad_valid[1] && !quad_valid[0]) begin
         $error("%m: port 1 carries a quad while port 0 is empty");
       end
+      // The slice takes a follower of one slot without reading its layout
+      if (quad_valid == 2'b11 && quad_slot[13:7] == quad_slot[6:0]
+          && (quad_ni[7:4] != quad_ni[3:0] || quad_nf[5:3] != quad_nf[2:0])) begin
+        withdrawn++;
+        $error("%m: two quads of one slot on the two ports have different layouts");
+      end
       waiting         <= quad_valid & ~quad_ready;
       taken           <= quad_valid[0] && quad_ready[0];
       waiting_quad[0] <= presented[0];

@@ -139,9 +139,16 @@ module bound
     moving_nf       <= quad_nf[2*NF_W-1:NF_W];
   end
 
+  // Quads of one slot belong to one primitive, so two quads of one slot on
+  // the two ports have one layout.
   always_comb begin
     if (started && rst_n) begin
       assume (!quad_valid[1] || quad_valid[0]);
+    end
+    if (started && rst_n && quad_valid[1]
+        && (quad_slot[2*SLOT_W-1:SLOT_W] == quad_slot[SLOT_W-1:0])) begin
+      assume (quad_ni[2*NI_W-1:NI_W] == quad_ni[NI_W-1:0]);
+      assume (quad_nf[2*NF_W-1:NF_W] == quad_nf[NF_W-1:0]);
     end
     if (started && rst_n && moving) begin
       assume (quad_valid[0]);
