@@ -226,6 +226,7 @@ def layouts():
 
     handover(case, HANDOVER_ROUNDS, stalls=True)
     window_mixed(case)
+    flat_singles(case)
     case.status(held=0, sync=case.mark(), gap=TIMEOUT_GAP)
     return case
 
@@ -527,6 +528,59 @@ def single_readers(case):
         case.spread(writer, [1, 1, 1, 1], ports="single", last_slice=number % 4)
     reader.quads[-1].last = True
     other.quads[-1].last = True
+
+
+FLAT_ROUNDS = 14
+FLAT_SLOTS = 60
+
+
+def flat_singles(case):
+    """One-entry waves around a flat-only wave whose flat words are still being read.
+
+    Each round on every slice sends one to eight quads of (2, 0), (1, 0) or
+    (0, 2), then one to eight (0, 1) quads of a slot that the slice has not
+    kept, then one to eight quads of (1, 0) or (2, 0), then one to four quads
+    of a larger layout. The (0, 1) wave closes before its flat words return,
+    so its buffer cannot pass to a later wave until it is complete and read.
+    """
+    rng = case.rng
+    pool = {}
+    for layout in [(2, 0), (1, 0), (4, 0), (3, 0), (0, 2), (8, 0), (2, 2)]:
+        case.layout(*layout)
+        pool[layout] = case.primitive()
+    case.layout(0, 1)
+    fresh = [case.primitive() for _ in range(FLAT_SLOTS)]
+    loaded = len(case.setup) - 1
+
+    sequences = [[] for _ in range(4)]
+    for slice_index in range(4):
+        for number in range(FLAT_ROUNDS):
+            sequences[slice_index] += [pool[rng.choice([(2, 0), (1, 0), (0, 2)])]] * rng.randint(1, 8)
+            sequences[slice_index] += [fresh[(slice_index * FLAT_ROUNDS + number) % FLAT_SLOTS]] \
+                * rng.randint(1, 8)
+            sequences[slice_index] += [pool[rng.choice([(1, 0), (2, 0)])]] * rng.randint(1, 8)
+            sequences[slice_index] += [pool[rng.choice([(4, 0), (3, 0), (8, 0), (2, 2), (1, 0)])]] \
+                * rng.randint(1, 4)
+
+    # Quads alternate between the two ports of each slice
+    created = []
+    for number in range(max(len(sequence) for sequence in sequences)):
+        for slice_index, sequence in enumerate(sequences):
+            if number < len(sequence):
+                options = {"after": loaded, "barrier": 2} if number == 0 else {}
+                coverage = 0 if rng.random() < 0.15 else rng.randint(1, 15)
+                created.append(case.quad(sequence[number], 2 * slice_index + number % 2,
+                                         coverage=coverage, **options))
+
+    # Each primitive ends with its last quad
+    finals = {}
+    for quad in created:
+        finals[quad.primitive.ident] = quad
+    for primitive in list(pool.values()) + fresh:
+        if primitive.ident not in finals:
+            finals[primitive.ident] = case.quad(primitive, 0)
+    for quad in finals.values():
+        quad.last = True
 
 
 # ----------------------------------------------------------------------------
