@@ -307,11 +307,21 @@ have not been run yet.
        pairs, spaces quads by their buffer writes, keeps the one-pair rule
        only for a quad that may have twelve components, releases the buffer
        of a complete next wave early, and has an output FIFO of 19 beats
-       (Specification, Latency Window and Throughput). The four layouts with
-       one entry a quad still take a quad every second cycle, 16 cycles a
-       wave against 8, which stays open.
-     - Testbench workload run, which measures all 44 layouts and fails on
-       those four, with the window and queue assertions in all twelve runs.
+       (Specification, Latency Window and Throughput). A quad with one
+       entry is followed at once by the quad of its slot on port 1, a
+       buffer of waves without flat components passes on once its last beat
+       is read, timed from its last grant, and the top's quad queue holds
+       seven quads for each slice (Specification, Follow-on quads and Buffer
+       release).
+     - Testbench workload run, which measures all 44 layouts, with the
+       window, queue and buffer-overlap assertions in all twelve runs. On
+       the RTL of commit 1e348e5 every layout leaves at 8E, the four
+       one-entry layouts at 8 where they took 16 before, and sign-off's
+       bench, coverage and mutants checks pass at both levels
+       (``build/signoff/atr_slice_rtl16``, ``build/signoff/atr_top_rtl16``).
+       The layouts, small and starve runs send one-entry quads of one and
+       two slots on both ports around larger waves, with shader stalls at
+       wave ends.
        ``tests/slice_queue/run.sh`` (``build/slice_queue/adm``): the queue
        bound holds by BMC for 34 cycles from reset in A0 and 29 with the A1
        patch, where the 40-minute limit stopped each short of its 36, so
@@ -331,9 +341,9 @@ have not been run yet.
        A0 and in three forced A1 modes, every layout with E of 2 or more
        measured 8E in both phases, apart from one 17-cycle interval of
        (1, 1) to (2, 2) after a long (8, 4) lead-in, and four one-line
-       mutants were caught (``build/review_adm2``). Coverage and mutants of
-       sign-off cannot run while the workload run fails. Slice run r14 is
-       the first layout of this rule.
+       mutants were caught (``build/review_adm2``). Slice run r14 is the
+       first layout of this rule, and slice run r16 the first with the
+       follow-on admission.
    * - R23
      - Nine quads of Ni = 8, Nf = 4, two of Ni = 7, Nf = 4 and four more of
        Ni = 8, Nf = 4 on one slice port, back to back, with ``shd_ready``
