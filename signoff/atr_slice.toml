@@ -80,17 +80,13 @@ reason = "port 1 never accepts at eight lanes, so its ready is tied low"
 [[allow]]
 what   = "unread_input"
 names  = [
-          "quad_coverage[4]", "quad_coverage[5]", "quad_coverage[6]", "quad_coverage[7]", "quad_nf[3]",
-          "quad_nf[4]", "quad_nf[5]", "quad_ni[4]", "quad_ni[5]", "quad_ni[6]",
-          "quad_ni[7]", "quad_slot[10]", "quad_slot[11]", "quad_slot[12]", "quad_slot[13]",
-          "quad_slot[7]", "quad_slot[8]", "quad_slot[9]", "quad_valid[1]", "quad_x[12]",
-          "quad_x[13]", "quad_x[14]", "quad_x[15]", "quad_x[16]", "quad_x[17]",
-          "quad_x[18]", "quad_x[19]", "quad_x[20]", "quad_x[21]", "quad_x[22]",
-          "quad_x[23]", "quad_y[12]", "quad_y[13]", "quad_y[14]", "quad_y[15]",
-          "quad_y[16]", "quad_y[17]", "quad_y[18]", "quad_y[19]", "quad_y[20]",
-          "quad_y[21]", "quad_y[22]", "quad_y[23]"
+          "quad_x[12]", "quad_x[13]", "quad_x[14]", "quad_x[15]", "quad_x[16]",
+          "quad_x[17]", "quad_x[18]", "quad_x[19]", "quad_x[20]", "quad_x[21]",
+          "quad_x[22]", "quad_x[23]", "quad_y[12]", "quad_y[13]", "quad_y[14]",
+          "quad_y[15]", "quad_y[16]", "quad_y[17]", "quad_y[18]", "quad_y[19]",
+          "quad_y[20]", "quad_y[21]", "quad_y[22]", "quad_y[23]"
          ]
-reason = "port 1's valid and fields are not read while its ready is tied low"
+reason = "a quad on port 1 is taken only after it moves to port 0, so its offsets are read there; its valid, slot and layout are read one cycle ahead for the follow-on admission"
 
 # ----------------------------------------------------------------------------
 # Power
