@@ -1053,15 +1053,14 @@ atr_top    r13j         2            18              r13ja1
 9. Status
 =========
 
-This revision changes the slice's admission rule (sections 4.4 to 4.6) and
-times ``scan_en`` in shift mode. Both levels of stepping A0 before it were
-signed off (slice run r12, top run r13j, RTL of commit 55f0fbb). Of this
-revision, slice run r14 is routed with no marker and misses setup by
-19.4 ps at SS and hold by 2.4 ps at FF, one endpoint each, and its ECO round
-r14e meets both but leaves up to 23 pins over the slew limit. The top has
-not been laid out on it. The follow-on admission, the early handover and
-the seven-quad top queue of section 4.6 have been simulated, but no
-slice or top run has been made with them.
+This revision changes the slice's admission rule, adds the follow-on
+admission and the early buffer handover, gives the top's quad queue a
+seventh quad (sections 4.4 to 4.6) and times ``scan_en`` in shift mode.
+Both levels of stepping A0 before it were signed off (slice run r12, top
+run r13j, RTL of commit 55f0fbb). Of this revision, slice run r16 is
+routed with no marker and misses setup by 2.8 ps at SS and hold by 6.2 ps
+at FF, and its ECO round r16e meets both but misses setup on a rerouted
+net of the lower interpolator. The top has not been laid out on it.
 ``signoff/pending`` lists every open item with its figure, and the README
 gives each target's figure with the run that made it. Sizes and margins above
 that name no run are derived or planned.

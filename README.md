@@ -9,79 +9,59 @@ a top level, `atr_top`, and four copies of the hardened slice `atr_slice`, with
 floorplan and clocking), `interface.rst` (ports, formats and ordering rules),
 `design_review.rst` and `integration.rst`.
 
-![Slice routed, run r15h (commit 7cc211d on the RTL of 27b3362): four coefficient banks in the north row, the two wave buffers in the south corners, interpolator lanes in the band between, supply straps over all](runs/r15h_atr_slice_6_final.png)
+![Slice routed, run r15h (commit 7cc211d on the RTL of 27b3362, before the follow-on admission): four coefficient banks in the north row, the two wave buffers in the south corners, interpolator lanes in the band between, supply straps over all](runs/r15h_atr_slice_6_final.png)
 
 The routed top of run r13j, on the earlier RTL, is `runs/r13j_atr_top_6_final.png`, and the slice of run r12, which signed off on that RTL, `runs/r12_atr_slice_6_final.png`; the top's floorplan picture (cell density, clock tree, worst path) is `runs/r13j_atr_top_floorplan.png` (run r13j), its congestion map `runs/r13_atr_top_congestion.png` and its drop map `runs/r13_atr_top_ir.png`.
 
 ## Status
 
-The design is not signed off. This revision changes the slice's quad
-admission, so that waves leave at the sustained rate in 40 of the 44
-layouts and twelve-component quads keep their 20-cycle window behind quads
-of smaller layouts with flat components (design review R22 and R23), and
-times `scan_en` in shift mode at both levels. Neither level's earlier
-sign-off holds for it. Slice run r15 (commit 27b3362,
-`runs/atr_slice_r15.rst`) is routed with no marker, and its sign-off passes
-20 checks but misses setup by 0.4 ps at SS on one port path. Its ECO round
-r15h, which sizes that path's input buffer back and routes every net again,
-ends in `SIGNOFF OPEN` with 22 checks passed (setup +4.0 ps at SS, hold
-+2.7 ps at FF, both modes, no slew miss, drc and lvs clean), open only on
-the workload run's rate miss and the checks that need that run
-(`runs/r15h_atr_slice_6_final.png`). Top run r14 (`runs/atr_top_r14.rst`) was placed and routed
-on the views of slice r14e, whose pins are those of r15, and its ECO round
-r14e on slice r15's views repaired setup at SS from -29.2 to +11.5 ps and
-hold at FF from -8.2 to +5.0 ps on its own figures and routed every net
-again with no marker. Its sign-off on slice r15h's views ends in `SIGNOFF FAIL`
-with 18 checks passed, drc, lvs and routing among them. It reads output setup -29.4 ps at SS (17 `shd_data`
-endpoints), hold -30.3 / -24.7 / -22.1 ps at SS / TT / FF (40 to 69
-endpoints), a slice LEF that differs from r14e's, with which the top was
-laid out, in its obstructions, clock slew of 121 ps at TT and port skew of
-72 ps at SS on twelve ingest registers that the round's port-skew step had
-moved onto an upper tree net, and electrical, crossings, equiv, rtl,
-constrained, sdc and parasitics passing. Top run r15, on slice r15h's views
-from synthesis, was started for the next round of work. Power, IR drop and gate-level runs
-cannot be measured while the workload run fails its rate check on the four
-one-entry layouts. Release 1.0 is not made. Figures below name their run
-and commit.
+The design is not signed off. This revision takes the quads of the four
+layouts with one buffer entry back to back: the quad of the same slot
+follows at once from port 1, a wave buffer passes on once its last beat is
+read, and the top's quad queue holds seven quads for each slice
+(Specification, Latency Window and Throughput; design review R22). Every
+one of the 44 layouts now leaves a slice every 8E cycles in the workload
+run (E entries a quad), and sign-off's bench, coverage and mutants checks
+pass at both levels on this RTL (commit 1e348e5 and the bench of commit
+4cee012). The top has not been laid out on it. Figures below name their
+run and commit.
 
-- Sustained rate. The workload run of the testbench now measures the steady
-  wave period of every layout with Ni + Nf above zero against 8E cycles
-  (E entries a quad). On the RTL of this revision 40 layouts leave every
-  slice at exactly 8E, twelve components at 48 cycles among them. The four
-  layouts with one entry a quad, (1, 0), (2, 0), (0, 1) and (0, 2), leave
-  every 16 cycles against 8, so the run fails (`signoff/pending`, and
-  Specification, Latency Window and Throughput, for the cause and the three
-  changes that a simulation model outside this revision needed to reach 8). On the RTL
-  of commit 55f0fbb 43 layouts missed (7/4: 89 cycles against 48, 8/0: 73
-  against 32, 2/0: 30 against 8). While the run fails, sign-off measures
-  neither coverage nor mutants; they last passed on the RTL of commit
-  808b52a (`tb/README.rst`, Mutant Survivors).
-- `scan_en` is no longer held by case analysis in shift mode, and the top's
-  ECO rounds no longer false-path it, so setup and hold from it to every
-  scan flop and clock-gate test enable are timed against its 4,000 ps
-  budget. Slice run r15 meets it in shift mode (setup +2,997 ps at SS,
-  hold +1.7 ps at FF), as does r15h (+2,993 ps); the top has not been
-  signed off with it.
-- A review of the admission change worked concrete cases through it and
-  ran a random slice bench of its own (design review R22), which found
-  layouts (3, 0) and (4, 0) at 16.5 cycles a wave when a stretch began with
-  the readout idle, which the workload run had missed; this revision
-  mends it.
-- Twelve-component window. Quads of a smaller layout with flat components
-  ahead of a twelve-component quad could have their flat entries held for
-  a readout and take its free write cycles, so that its last entry came in
-  its cycle 20. The layouts run now sends such orders and a random mix under
-  shader stalls; it fired the window assertion 8 times on the RTL of commit
-  7ec8daf and passes on commit 27b3362, which refuses such a quad while those
-  entries are held (design review R23). The slice unit tests (51), the A1
-  bench (47) and the occupancy runs in modes 0 and 1 pass on it. In mode 2,
-  which withholds one read in every four read cycles, the layouts run fails
-  where two reads of one twelve-component quad are withheld, a listed miss
-  of the allowance that the plan keeps for A1; the A1 rule as specified
-  withholds no read at 8 lanes (`tb/README.rst`, Slice Monitor). The
-  queue-bound BMC holds for all 36 cycles in A0 and for 32 with the A1
-  patch when its 9,000 s limit stopped it (`signoff/pending`, row
-  slice_queue).
+- Slice run r16 (RTL of commit 1e348e5, `runs/atr_slice_r16.rst`) is routed
+  with no marker. Its sign-off passes 21 checks, gatesim (twelve runs on
+  both netlists), power (85.3 mW) and IR drop (0.63%) among them, and
+  misses setup by 2.8 ps at SS from `quad_ni[2]` to the ready register and
+  hold by 6.2 ps at FF into a coefficient bank's address. Its plan check
+  and A1 reserve check (218.9 ps) pass.
+- Its ECO round r16e, which routed every net again, met those two paths on
+  its own figures, but the new routing ran a 117-pin net of the lower
+  interpolator far enough round that sign-off reads setup -67.0 ps at SS
+  on 22 endpoints and 17 pins up to 0.326 ns of slew at FF; lvs, equiv,
+  structure, clocks and 9 other checks pass. A round with held routing on
+  r16e (r16f) was started and is not judged here.
+- Top run r16, on slice r16's views, was started from synthesis and had
+  reached global routing when this was written; no figure of it is given.
+- Top run r15 (`runs/atr_top_r15.rst`) was laid out on the RTL before
+  this revision (commit 27b3362) and slice r15h's views, to try the ECO
+  round's new port-skew rule (commit 720c888), and its sign-off was made
+  from a checkout of commit 720c888. Its round r15e passes setup at every
+  corner, output setup, clocks (port skew and clock slew), macros,
+  electrical, equiv and rtl, and misses hold by 3.1 / 5.6 / 7.0 ps at SS /
+  TT / FF on 2 to 6 scan-input endpoints of the ingest beat registers. Its
+  workload, power and IR items fail on the earlier RTL's rate miss. Top
+  round r14e, with the earlier rule, had missed output setup by 29.4 ps,
+  hold by 30.3 ps, clock slew by 61 ps and port skew by 25 ps.
+- `scan_en` is timed in shift mode against its 4,000 ps budget at both
+  levels: slice r16 meets it (setup +2,759.7 ps at SS); the top on this
+  RTL is not yet laid out.
+- Twelve-component window. The last entry is written by cycle 19 in all
+  twelve bench runs, the slice unit tests (51) and the A1 bench (47), and
+  in occupancy modes 0 and 1. In mode 2, which withholds one read in every
+  four read cycles, the layouts run fails where two reads of one
+  twelve-component quad are withheld, a listed miss of the allowance that
+  the plan keeps for A1; the A1 rule as specified withholds no read at 8
+  lanes (`tb/README.rst`, Slice Monitor). The queue-bound BMC on this RTL
+  found no counterexample through frame 30 of 36 in A0 and 25 with the A1
+  patch at its 9,000 s limit (`signoff/pending`, row slice_queue).
 - On the RTL of commit 55f0fbb both levels of stepping A0 ended in
   `SIGNOFF PASS`: slice run r12 (`runs/atr_slice_r12.rst`: setup +2.6 ps
   at SS, hold +1.6 ps at FF, IR drop 0.51%) and top run r13j after three
@@ -97,15 +77,18 @@ and commit.
   corner markers between new and held wires, and the top's setup into the
   A1 slice's `rst_n`. Each is a row of `signoff/pending`, with its record
   under `runs/`. A1 has not been mapped on this revision.
-- Release run rel2 (`runs/release_rel2.rst`) was lost with its build
-  machine, as rel1 was, after its slice had signed off with `--release`.
+- Release 1.0 is not made. Release run rel2 (`runs/release_rel2.rst`) was
+  lost with its build machine, as rel1 was, after its slice had signed off
+  with `--release`.
 
 Earlier runs are in their records under `runs/` and in `runs/runs.rst`.
 
 The RTL was frozen at commit 1fcfcaa. Since then the top's shader port
 buffer has changed (design review rows R19 and R20), the slice's quad
 queue holds one quad (R21), and the slice's admission rule, readout
-lookahead and output FIFO of 19 beats are this revision's (R22). The
+lookahead, output FIFO of 19 beats, follow-on admission and early buffer
+handover, and the top's seven-quad queue, are the last two revisions'
+(R22, R23). The
 pin-order files `flow/atr_top/pin_order.cfg` and
 `flow/atr_slice/pin_order.cfg` have not changed since commit 1188316,
 before the RTL freeze.
@@ -119,38 +102,39 @@ measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice r15h: +4.0 ps (r15 before its ECO round: -0.4 ps on 1 endpoint); top r14e: not signed off; earlier RTL: top r13j +10.7 ps (output setup +14.8 ps) | slice r15h, r15; top r13j | met on the slice, open at the top |
-| Hold at SS and FF | slack at least 0 | slice r15h: +11.2 / +7.7 / +2.7 ps at SS / TT / FF in both modes; earlier RTL: top r13j +13.5 / +8.1 / +3.5 ps | slice r15h; top r13j | met on the slice, open at the top |
-| Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | slice r15h with `scan_en` timed: setup +2,993 ps at SS, hold +2.7 ps at FF; the top is not yet timed with it (r13j passed shift with `scan_en` held at 1). Shift simulation through all four chains passed on slice r12 and top r13i | slice r15h; top r13i, r13j | open at the top |
-| Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r15h: constrained, sdc and clocks checks pass; top r13j: port skew 44.8 ps at SS against 47.2 ps | slice r15h, top r13j | open at the top |
-| Sustained rate | 8E cycles a wave for every layout (E entries a quad), 48 for twelve components | 40 of 44 layouts at exactly 8E on every slice, twelve components at 48 (48 x 8 = 384); (1, 0), (2, 0), (0, 1), (0, 2) at 16 against 8 | bench `+test=workload`, RTL of commits 7ec8daf and 27b3362 | open (4 layouts) |
-| Twelve-component window | complete within 20 cycles | last write in cycle 19 at most in all twelve bench runs, the layouts run's orders of twelve-component quads around smaller layouts with flat components among them, in occupancy modes 0 and 1, the slice unit tests and the A1-patched bench; in occupancy mode 2 (one read in four read cycles withheld) the layouts run misses by one cycle where two reads of one quad are withheld | slice assertion, `tb/occupancy.sh` (`build/tb_occupancy_i29`), RTL of commit 27b3362 | met in simulation in A0 and the A1 rule; open for two withheld reads |
-| Slice outline | about 1.5:1 at 50% | 158.2 x 236.2 um die, 1.494, 52.0% (plan check, sign-off) | slice r15, r15h | met |
+| Setup at SS, 0.943 ns | slack at least 0 | slice r16: -2.8 ps on 2 endpoints (`quad_ni[2]` to the ready register); r16e: -67.0 ps on 22 (a rerouted 117-pin net); slice r15h on the earlier RTL +4.0 ps; top not laid out on this RTL (top r15e on the earlier RTL: setup and output setup met) | slice r16, r16e, r15h; top r15e | open |
+| Hold at SS and FF | slack at least 0 | slice r16: +20.4 / +10.4 / -6.2 ps at SS / TT / FF (1 endpoint); r16e meets hold at every corner; top r15e on the earlier RTL: -3.1 / -5.6 / -7.0 ps on 2 to 6 endpoints | slice r16, r16e; top r15e | open |
+| Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | slice r16 with `scan_en` timed: setup +2,759.7 ps at SS; the top on this RTL is not laid out. Shift simulation through all four chains passed on slice r12 and top r13i | slice r16; top r13i | open at the top |
+| Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r16: constrained, sdc and clocks pass, port skew 31.6 ps at SS; top r15e on the earlier RTL: clocks pass | slice r16, top r15e | open at the top |
+| Sustained rate | 8E cycles a wave for every layout (E entries a quad), 48 for twelve components | all 44 layouts at 8E on every slice, worst ratio 1.000, twelve components at 48 (48 x 8 = 384), the four one-entry layouts at 8 | bench `+test=workload`, RTL of commit 1e348e5 (sign-off `bench`, slice r16) | met in simulation |
+| Twelve-component window | complete within 20 cycles | last write in cycle 19 at most in all twelve bench runs, in occupancy modes 0 and 1, the slice unit tests and the A1-patched bench; in occupancy mode 2 (one read in four read cycles withheld) the layouts run misses by one cycle where two reads of one quad are withheld | slice assertion, `tb/occupancy.sh` (`build/tb_occupancy_r16`), RTL of commit 1e348e5 | met in simulation in A0 and the A1 rule; open for two withheld reads |
+| Slice outline | about 1.5:1 at 50% | 158.2 x 236.2 um die, 1.494, 52.2% (plan check) | slice r16 | met |
 | Top outline, channels | about 1.6:1, channels at most 12 um | 675.6 x 422.3 um, 1.600, 10.03 um channels, 56.5% (plan check) | top r13 | met on the earlier RTL |
 | Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r15, top r13 | met |
-| SLVT share | at most 25% of cells | slice 10.0%, top 7.1% (plan check) | slice r15, top r13 | met |
-| Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.95%, 10.9 um, all 214 spare flops on chains and ungated leaves; top 2.76%, 18.9 um (plan check) | slice r15, top r13 | met |
+| SLVT share | at most 25% of cells | slice 10.2%, top 7.1% (plan check) | slice r16, top r13 | met |
+| Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 3.06%, 11.0 um, all 224 spare flops on chains and ungated leaves; top 2.76%, 18.9 um (plan check) | slice r16, top r13 | met |
 | Flat timing | both levels flat, every link, both modes | not run on this revision; top r13j on slice r12 passed in func and shift at SS and FF | top r13j, slice r12 | open |
-| Static IR drop | 0.8% slice, 2.2% top | slice r15h not computed (its workload run fails its rate check, which power needs; r12 0.51%); top r13j 1.50% (sign-off), own top check 0.695% on r13 | slice r15h, top r13j | open |
-| Clock slew | 60 ps at TT | slice r15h 48.1 ps; top r13j 54.7 ps | slice r15h, top r13j | met |
-| Pin slew | 0.32 ns | slice r15h: no pin over at any corner (electrical check passes) | slice r15h | met on the slice |
-| DRC, LVS, GDS | clean | slice r15 and r15h: 0 routing markers, drc and lvs pass (sign-off); top r14e routed with 0 markers, drc and lvs pass (sign-off); top r13j clean | slice r15, r15h, top r14e, r13j | met |
-| A1 grant and pop reserve (R13) | 200 ps | 242.8 ps (`make check-reserve`, extracted final database) | slice r15 | met |
-| Cell count | 30,000 a slice, 18,000 top, planned | 69,084 a slice placed (sign-off); top r14 not counted | slice r15h, top r13 | far over the plan |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | cannot be measured while the workload run fails; passed on the RTL of commit 808b52a (slice mutants 29 of 30, 19 of 20) | CI, `tb/README.rst` | open |
+| Static IR drop | 0.8% slice, 2.2% top | slice r16 0.63% VDD, 0.49% VSS (sign-off, 85.3 mW on the workload run at TT); top not laid out on this RTL (r13j 1.50%) | slice r16, top r13j | met on the slice, open at the top |
+| Clock slew | 60 ps at TT | slice r16 37.3 ps; top r15e on the earlier RTL passes clocks; top r13j 54.7 ps | slice r16, top r15e, r13j | met on the slice |
+| Pin slew | 0.32 ns | slice r16: no pin over at any corner; r16e: 17 pins up to 0.326 ns at FF | slice r16, r16e | open |
+| DRC, LVS, GDS | clean | slice r16 and r16e: 0 routing markers, lvs passes on r16e; top r15e and r14e routed with 0 markers; top r13j clean | slice r16, r16e, top r15e, r14e, r13j | met where run |
+| A1 grant and pop reserve (R13) | 200 ps | 218.9 ps (`make check-reserve`, extracted final database) | slice r16 | met |
+| Cell count | 30,000 a slice, 18,000 top, planned | 69,259 a slice placed (plan check); top not counted on this RTL | slice r16, top r13 | far over the plan |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | slice 99.63% lines, 100% branches, mutants 29 of 30 and 17 of 20; top 99.80%, 100%, 29 of 30 and 19 of 20 | sign-off on the RTL of commit 1e348e5 and bench of 4cee012 (`tb/README.rst`, Mutant Survivors) | met |
 | A1 stepping | metal-only, equivalent, signed off | not mapped on this revision; on the earlier RTL slice t2a1 missed setup by 152.0 ps on the pop cone and M1 by 63 XOR shapes, top r13ja1 missed setup by 21.8 ps into the A1 slice's `rst_n` | slice t2a1, top r13ja1 | open |
 
-Open work, in order: the top's round r14e routed, signed off on slice
-r15h's views and GDS, with further rounds as its sign-off asks, flat timing
-and the own checks; the wave period of the four one-entry layouts, by the
-three changes that the specification names (a new slice and top build);
-the twelve-component window with two withheld reads in occupancy mode 2;
-A1 mapped again on the new databases, with its setup on the pop cone, M1
-kept as drawn on rerouted nets and the corner spacing between new and held
-wires; then release 1.0 from one `make signoff` on a clean checkout. The A1
-mapping scripts (`eco/a1_*.tcl`, `make a1-slice-map` and the rest) and the
-top's three ECO rounds of the release targets ran last on the databases of
-commit 55f0fbb (slice r12, top r13j); they stay in the tree, outside CI.
+Open work, in order: a slice round on r16 or r16e that meets setup,
+hold and slew together, with its views; the top of run r16 on those views
+routed, with an ECO round under the port-skew rule of commit 720c888, and
+signed off; flat timing and the own checks of both levels; the
+twelve-component window with two withheld reads in occupancy mode 2; the
+queue-bound BMC to its 36 cycles on this RTL; A1 mapped again on the new
+databases, with its setup on the pop cone, M1 kept as drawn on rerouted
+nets and the corner spacing between new and held wires; then release 1.0
+from one `make signoff` on a clean checkout. The A1 mapping scripts
+(`eco/a1_*.tcl`, `make a1-slice-map` and the rest) and the top's three
+ECO rounds of the release targets ran last on the databases of commit
+55f0fbb (slice r12, top r13j); they stay in the tree, outside CI.
 
 ## Using the repository
 
