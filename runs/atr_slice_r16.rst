@@ -123,3 +123,37 @@ beside the top's round r15e, and ended with no marker.
    repair  fast  setup WNS   210.8 ps  hold WNS     5.6 ps  hold TNS      0.0 ps
    changed: 16 cells moved or resized, 10 new nets, 58 wires destroyed
    full routing: 5723 s, detailed routing markers: 0
+
+The round's sign-off ended in ``SIGNOFF FAIL atr_slice`` with 26 checks
+passed, drc, lvs, routing, equiv, structure, clocks, gatesim, power
+(85.4 mW), ir (0.63%) and mutants among them, and record open. It failed
+on the setup and slew misses below. Hold is met at every corner (+19.1 /
++9.2 / +2.8 ps at SS / TT / FF), shift setup reads +2,751.1 ps and clock
+slew 37.1 ps.
+
+.. code-block:: text
+
+   signoff run signoff/atr_slice.toml -D run=r16e -j 6 --out build/signoff/atr_slice_r16e
+   fail setup/func/SS: -0.066977 ns (at least 0), u_lower.product_x3[26]$_SDFF_PP1_/QN to u_lower.xy_aligned4[3]$_DFF_P_/D; 22 of 25354 endpoints miss, by 0.6222 ns in all
+   fail slew/func/FF: 17 pins over; worst _080895_/C 0.3258 ns (at most 0.32), _080887_/A2 0.3257 ns (at most 0.32)
+
+Every missing path runs through ``place7179``, a BUFx10 that drives 117
+pins (100.5 fF) of the lower interpolator. The new routing took that net
+far enough round that the wire to one OA211 input alone adds about 170 ps
+at SS, and the net's farthest pins see up to 0.326 ns of slew at FF. The
+round's own figures, read on r16's extraction, could not see it.
+
+6. ECO Round r16f
+=================
+
+.. code-block:: text
+
+   make slice-eco RUN=r16e ECO_RUN=r16f ECO_ROUTE=held THREADS=4
+   make slice-eco RUN=r16e ECO_RUN=r16f ECO_ROUTE=full ECO_EDITS=flow/atr_slice/eco_edits.tcl THREADS=7
+
+The round with held routing read sign-off's extraction of r16e and
+repaired it on its own figures (setup at SS from -67.0 ps to +10.6 ps, 17
+slew misses to none, hold at FF +5.4 ps; 31 cells moved or resized, 7 new
+nets). Its routing of the 122 changed nets stopped, because the router
+found no access point on the output of ``_069773_`` (OA22x2) among the
+held wires. The round was started again with every net routed again.

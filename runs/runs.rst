@@ -81,6 +81,9 @@ atr_slice   r14e   ECO final, GDS       9.2       0.0        17.7 / 2.5   0     
 atr_slice   r15    final, GDS           -0.4      -0.0004    13.4 / 1.7   0          0      10,164     69,069   atr_slice_r15.rst
 atr_slice   r15h   ECO final, GDS       4.0       0.0        11.2 / 2.7   0          0      10,166     69,084   atr_slice_r15.rst
 atr_top     r14    global routing       -62.3     -0.30      n/a          0          n/a    n/a        n/a      atr_top_r14.rst
+atr_slice   r16    final                -2.8      -0.005     20.4 / -6.2  0          0      10,216     69,259   atr_slice_r16.rst
+atr_slice   r16e   ECO final, GDS       -67.0     -0.62      19.1 / 2.8   0          0      10,218     n/a      atr_slice_r16.rst
+atr_top     r15    global routing       -74.5     -0.32      n/a          0          n/a    n/a        n/a      atr_top_r15.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -133,7 +136,14 @@ figures on their final databases (r15: SIGNOFF FAIL, 20 checks pass;
 r15h, after an ECO round that routed every net again: SIGNOFF OPEN,
 22 checks pass, open only on the workload run's rate miss and what
 follows from it). The row of top r14 gives the flow's own figures at
-global routing on slice r14e's views (TNS over failing endpoints).
+global routing on slice r14e's views (TNS over failing endpoints). The
+rows of slice r16 (commit 1e348e5, the follow-on admission) and r16e give
+sign-off's figures on their final databases (r16: SIGNOFF FAIL, 21 checks
+pass, drc and lvs not run for want of the GDS step; r16e, after an ECO
+round that routed every net again: SIGNOFF FAIL on setup and pin slew, 26
+checks pass, drc and lvs among them; cells from the plan check of r16).
+The row of top r15 gives the flow's own figures at global routing on slice
+r15h's views, on the RTL of commit 27b3362.
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

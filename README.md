@@ -35,9 +35,13 @@ run and commit.
 - Its ECO round r16e, which routed every net again, met those two paths on
   its own figures, but the new routing ran a 117-pin net of the lower
   interpolator far enough round that sign-off reads setup -67.0 ps at SS
-  on 22 endpoints and 17 pins up to 0.326 ns of slew at FF; lvs, equiv,
-  structure, clocks and 9 other checks pass. A round with held routing on
-  r16e (r16f) was started and is not judged here.
+  on 22 endpoints and 17 pins up to 0.326 ns of slew at FF. Its sign-off
+  passes the other 26 checks, drc, lvs, routing, hold at every corner,
+  gatesim, power and IR drop among them. A round on r16e with held
+  routing (r16f) repaired all of it on its own figures (setup +10.6 ps at
+  SS, hold +5.4 ps at FF, no slew miss), but the router found no access
+  point on one resized cell's output among the held wires, so the round
+  was started again routing every net, and it is not judged here.
 - Top run r16, on slice r16's views, was started from synthesis and had
   reached global routing when this was written; no figure of it is given.
 - Top run r15 (`runs/atr_top_r15.rst`) was laid out on the RTL before
@@ -103,7 +107,7 @@ measured result.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS, 0.943 ns | slack at least 0 | slice r16: -2.8 ps on 2 endpoints (`quad_ni[2]` to the ready register); r16e: -67.0 ps on 22 (a rerouted 117-pin net); slice r15h on the earlier RTL +4.0 ps; top not laid out on this RTL (top r15e on the earlier RTL: setup and output setup met) | slice r16, r16e, r15h; top r15e | open |
-| Hold at SS and FF | slack at least 0 | slice r16: +20.4 / +10.4 / -6.2 ps at SS / TT / FF (1 endpoint); r16e meets hold at every corner; top r15e on the earlier RTL: -3.1 / -5.6 / -7.0 ps on 2 to 6 endpoints | slice r16, r16e; top r15e | open |
+| Hold at SS and FF | slack at least 0 | slice r16: +20.4 / +10.4 / -6.2 ps at SS / TT / FF (1 endpoint); r16e meets hold at every corner (+2.8 ps at FF); top r15e on the earlier RTL: -3.1 / -5.6 / -7.0 ps on 2 to 6 endpoints | slice r16, r16e; top r15e | open |
 | Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | slice r16 with `scan_en` timed: setup +2,759.7 ps at SS; the top on this RTL is not laid out. Shift simulation through all four chains passed on slice r12 and top r13i | slice r16; top r13i | open at the top |
 | Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r16: constrained, sdc and clocks pass, port skew 31.6 ps at SS; top r15e on the earlier RTL: clocks pass | slice r16, top r15e | open at the top |
 | Sustained rate | 8E cycles a wave for every layout (E entries a quad), 48 for twelve components | all 44 layouts at 8E on every slice, worst ratio 1.000, twelve components at 48 (48 x 8 = 384), the four one-entry layouts at 8 | bench `+test=workload`, RTL of commit 1e348e5 (sign-off `bench`, slice r16) | met in simulation |
@@ -117,7 +121,7 @@ measured result.
 | Static IR drop | 0.8% slice, 2.2% top | slice r16 0.63% VDD, 0.49% VSS (sign-off, 85.3 mW on the workload run at TT); top not laid out on this RTL (r13j 1.50%) | slice r16, top r13j | met on the slice, open at the top |
 | Clock slew | 60 ps at TT | slice r16 37.3 ps; top r15e on the earlier RTL passes clocks; top r13j 54.7 ps | slice r16, top r15e, r13j | met on the slice |
 | Pin slew | 0.32 ns | slice r16: no pin over at any corner; r16e: 17 pins up to 0.326 ns at FF | slice r16, r16e | open |
-| DRC, LVS, GDS | clean | slice r16 and r16e: 0 routing markers, lvs passes on r16e; top r15e and r14e routed with 0 markers; top r13j clean | slice r16, r16e, top r15e, r14e, r13j | met where run |
+| DRC, LVS, GDS | clean | slice r16 and r16e: 0 routing markers, drc and lvs pass on r16e (sign-off); top r15e and r14e routed with 0 markers; top r13j clean | slice r16, r16e, top r15e, r14e, r13j | met where run |
 | A1 grant and pop reserve (R13) | 200 ps | 218.9 ps (`make check-reserve`, extracted final database) | slice r16 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 69,259 a slice placed (plan check); top not counted on this RTL | slice r16, top r13 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | slice 99.63% lines, 100% branches, mutants 29 of 30 and 17 of 20; top 99.80%, 100%, 29 of 30 and 19 of 20 | sign-off on the RTL of commit 1e348e5 and bench of 4cee012 (`tb/README.rst`, Mutant Survivors) | met |
