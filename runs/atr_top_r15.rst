@@ -77,3 +77,38 @@ and the latest at +41.8 ps at SS, none beyond the 47.2 ps limit.
    repair  slow  setup WNS    10.8 ps  hold WNS     5.6 ps  hold TNS      0.0 ps
    repair  fast  setup WNS   172.4 ps  hold WNS     5.0 ps  hold TNS      0.0 ps
    changed: 8 cells moved or resized, 180 new nets, 156 wires destroyed
+
+Routing every net again took 95 minutes, beside slice round r16e, and
+ended with no marker. The final stage wrote the GDS with slice r15h's.
+
+5. Sign-Off of r15e (partial)
+=============================
+
+.. code-block:: text
+
+   git worktree add <folder> 720c888     (build/atr_top and build/atr_slice linked to this checkout's)
+   signoff run signoff/atr_top.toml -D run=r15e -D slice_run=r15h -j 8 --out build/signoff/atr_top
+
+The checkout of commit 720c888 holds the RTL that the layout was built
+from. It had no lock folder beside it, so the lock item was not applicable
+there. The run's drc job was stopped by the machine's out-of-memory
+handler at 18.7 GB while slice round r16f routed beside it, so the run
+gave no verdict, and drc, lvs and routing were not judged. The items that
+ended are given below.
+
+.. code-block:: text
+
+   PASS  size, crossings, structure, placement, design, equiv, parasitics, electrical, corners,
+         grid, rtl, macros, exceptions, clocks, constrained, sdc
+   FAIL  slack  hold/func/SS: -0.003112 ns, u_ingest.beat_data_q[102]$_DFF_P_/QN to u_ingest.beat_data_q[104]$_DFF_P_/SI; 2 of 16996 endpoints miss
+                hold/func/TT: -0.005552 ns; 3 endpoints miss
+                hold/func/FF: -0.006982 ns; 6 endpoints miss (the same in mode shift)
+   OPEN  bench, coverage, mutants, gatesim, power, ir: the earlier RTL's rate miss of the one-entry layouts
+
+Setup and output setup pass at every corner, where round r14e had missed
+output setup by 29.4 ps on ``shd_data``. Clocks pass, port skew and clock
+slew included, where r14e read 72 ps of port skew and 121 ps of clock
+slew, and macros pass, since the top was laid out with the abstract it is
+signed off with. The hold misses lie on scan inputs of the ingest beat
+registers, 3 to 7 ps. The port-skew rule of commit 720c888 is therefore
+carried into the top of the follow-on RTL (run r16).

@@ -51,7 +51,9 @@ run and commit.
   corner, output setup, clocks (port skew and clock slew), macros,
   electrical, equiv and rtl, and misses hold by 3.1 / 5.6 / 7.0 ps at SS /
   TT / FF on 2 to 6 scan-input endpoints of the ingest beat registers. Its
-  workload, power and IR items fail on the earlier RTL's rate miss. Top
+  workload, power and IR items fail on the earlier RTL's rate miss. Its drc
+  job was stopped by the machine's out-of-memory handler, so drc, lvs and
+  routing were not judged and the run gave no verdict. Top
   round r14e, with the earlier rule, had missed output setup by 29.4 ps,
   hold by 30.3 ps, clock slew by 61 ps and port skew by 25 ps.
 - `scan_en` is timed in shift mode against its 4,000 ps budget at both
