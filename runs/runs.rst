@@ -84,6 +84,7 @@ atr_top     r14    global routing       -62.3     -0.30      n/a          0     
 atr_slice   r16    final                -2.8      -0.005     20.4 / -6.2  0          0      10,216     69,259   atr_slice_r16.rst
 atr_slice   r16e   ECO final, GDS       -67.0     -0.62      19.1 / 2.8   0          0      10,218     n/a      atr_slice_r16.rst
 atr_top     r15    global routing       -74.5     -0.32      n/a          0          n/a    n/a        n/a      atr_top_r15.rst
+atr_top     r16    global routing       -50.1     -0.26      n/a          0          n/a    n/a        n/a      atr_top_r16.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -142,8 +143,9 @@ sign-off's figures on their final databases (r16: SIGNOFF FAIL, 21 checks
 pass, drc and lvs not run for want of the GDS step; r16e, after an ECO
 round that routed every net again: SIGNOFF FAIL on setup and pin slew, 26
 checks pass, drc and lvs among them; cells from the plan check of r16).
-The row of top r15 gives the flow's own figures at global routing on slice
-r15h's views, on the RTL of commit 27b3362.
+The rows of top r15 and r16 give the flow's own figures at global routing,
+r15 on slice r15h's views and the RTL of commit 27b3362, r16 on slice r16's
+views and the RTL of commit 1e348e5.
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

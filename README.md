@@ -42,8 +42,10 @@ run and commit.
   SS, hold +5.4 ps at FF, no slew miss), but the router found no access
   point on one resized cell's output among the held wires, so the round
   was started again routing every net, and it is not judged here.
-- Top run r16, on slice r16's views, was started from synthesis and had
-  reached global routing when this was written; no figure of it is given.
+- Top run r16 (`runs/atr_top_r16.rst`), on slice r16's views, is globally
+  routed with no overflow, at -50.1 ps of setup on the flow's estimate (the
+  100 ps margin of the `setup_valid` paths included); detailed routing has
+  not been run.
 - Top run r15 (`runs/atr_top_r15.rst`) was laid out on the RTL before
   this revision (commit 27b3362) and slice r15h's views, to try the ECO
   round's new port-skew rule (commit 720c888), and its sign-off was made
