@@ -157,3 +157,29 @@ slew misses to none, hold at FF +5.4 ps; 31 cells moved or resized, 7 new
 nets). Its routing of the 122 changed nets stopped, because the router
 found no access point on the output of ``_069773_`` (OA22x2) among the
 held wires. The round was started again with every net routed again.
+
+Routing every net again took 75 minutes and ended with no marker. The
+round's own figures on sign-off's extraction of r16e, before and after its
+repairs, and sign-off's timing items on r16f are given below.
+
+.. code-block:: text
+
+   before  slow  setup WNS   -67.0 ps  hold WNS    18.9 ps  hold TNS      0.0 ps
+   before  slew violations 17  capacitance violations 0  hold violations 0
+   repair  slow  setup WNS    10.6 ps  hold WNS    20.7 ps  hold TNS      0.0 ps
+   repair  fast  setup WNS   211.5 ps  hold WNS     5.4 ps  hold TNS      0.0 ps
+   repair  slew violations 0  capacitance violations 0  hold violations 0
+   full routing: 4518 s, detailed routing markers: 0
+
+   signoff run signoff/atr_slice.toml -D run=r16f --only slack,electrical,parasitics -j 3 --out build/signoff/atr_slice_r16f_timing
+   PASS  electrical, parasitics
+   fail setup/func/SS: -0.048446 ns (at least 0), u_lower.product_x3[26]$_SDFF_PP1_/QN to u_lower.xy_aligned4[3]$_DFF_P_/D; 14 of 25354 endpoints miss
+   fail hold/func/FF: -0.002466 ns (at least 0), g_bank[1].control_address[2]$_DFF_P_/QN to g_bank[1].u_bank.u_macro/addr_in[2]; 1 endpoint (the same in mode shift)
+
+The repair split ``place7179`` to 34 pins and the slew misses are gone,
+but the new routing again gives the wire to the same OA211 input about
+100 ps at SS, where r16's routing gave the path a slack above -2.8 ps.
+Each full reroute of the slice so far has moved this net's wiring, so the
+next round starts from r16 and keeps the wires of large nets
+(``ECO_MAX_PINS``), which the ECO stage already offers, and mends r16's
+two misses alone.

@@ -40,8 +40,11 @@ run and commit.
   gatesim, power and IR drop among them. A round on r16e with held
   routing (r16f) repaired all of it on its own figures (setup +10.6 ps at
   SS, hold +5.4 ps at FF, no slew miss), but the router found no access
-  point on one resized cell's output among the held wires, so the round
-  was started again routing every net, and it is not judged here.
+  point on one resized cell's output among the held wires. Routed again
+  whole, r16f meets pin slew but misses setup by 48.4 ps at SS on 14
+  endpoints of the same path and hold by 2.5 ps at FF (sign-off's timing
+  items), because the new wiring again runs long to one input of that
+  net. The next round starts from r16 and keeps the wiring of large nets.
 - Top run r16 (`runs/atr_top_r16.rst`), on slice r16's views, is globally
   routed with no overflow, at -50.1 ps of setup on the flow's estimate (the
   100 ps margin of the `setup_valid` paths included); detailed routing has
@@ -131,8 +134,9 @@ measured result.
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | slice 99.63% lines, 100% branches, mutants 29 of 30 and 17 of 20; top 99.80%, 100%, 29 of 30 and 19 of 20 | sign-off on the RTL of commit 1e348e5 and bench of 4cee012 (`tb/README.rst`, Mutant Survivors) | met |
 | A1 stepping | metal-only, equivalent, signed off | not mapped on this revision; on the earlier RTL slice t2a1 missed setup by 152.0 ps on the pop cone and M1 by 63 XOR shapes, top r13ja1 missed setup by 21.8 ps into the A1 slice's `rst_n` | slice t2a1, top r13ja1 | open |
 
-Open work, in order: a slice round on r16 or r16e that meets setup,
-hold and slew together, with its views; the top of run r16 on those views
+Open work, in order: a slice round from r16 that keeps the wiring of
+large nets (`ECO_MAX_PINS`) and meets setup, hold and slew together, with
+its views; the top of run r16 on those views
 routed, with an ECO round under the port-skew rule of commit 720c888, and
 signed off; flat timing and the own checks of both levels; the
 twelve-component window with two withheld reads in occupancy mode 2; the
