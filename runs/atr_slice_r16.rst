@@ -176,6 +176,11 @@ repairs, and sign-off's timing items on r16f are given below.
    fail setup/func/SS: -0.048446 ns (at least 0), u_lower.product_x3[26]$_SDFF_PP1_/QN to u_lower.xy_aligned4[3]$_DFF_P_/D; 14 of 25354 endpoints miss
    fail hold/func/FF: -0.002466 ns (at least 0), g_bank[1].control_address[2]$_DFF_P_/QN to g_bank[1].u_bank.u_macro/addr_in[2]; 1 endpoint (the same in mode shift)
 
+The whole sign-off of r16f (``build/signoff/atr_slice_r16f``, -j 10) ended
+in ``SIGNOFF FAIL atr_slice`` with 27 checks passed, drc, lvs, routing,
+electrical, clocks, gatesim, power, ir and mutants among them, failed only
+on slack, and record open.
+
 The repair split ``place7179`` to 34 pins and the slew misses are gone,
 but the new routing again gives the wire to the same OA211 input about
 100 ps at SS, where r16's routing gave the path a slack above -2.8 ps.

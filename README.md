@@ -41,9 +41,9 @@ run and commit.
   routing (r16f) repaired all of it on its own figures (setup +10.6 ps at
   SS, hold +5.4 ps at FF, no slew miss), but the router found no access
   point on one resized cell's output among the held wires. Routed again
-  whole, r16f meets pin slew but misses setup by 48.4 ps at SS on 14
-  endpoints of the same path and hold by 2.5 ps at FF (sign-off's timing
-  items), because the new wiring again runs long to one input of that
+  whole, r16f passes 27 checks of sign-off, drc, lvs and pin slew among
+  them, and fails only slack: setup by 48.4 ps at SS on 14 endpoints of
+  the same path and hold by 2.5 ps at FF, because the new wiring again runs long to one input of that
   net. The next round starts from r16 and keeps the wiring of large nets.
 - Top run r16 (`runs/atr_top_r16.rst`), on slice r16's views, is globally
   routed with no overflow, at -50.1 ps of setup on the flow's estimate (the
