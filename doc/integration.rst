@@ -457,9 +457,12 @@ the flag itself, and its word shows the flag with ``held`` below 128.
 The forced write bounds how long a coefficient write waits in a slice, which
 A0 leaves to the quad traffic. A0's admission rule allows for one withheld
 read cycle of a twelve-component quad. Two withheld reads of one such quad
-would move it outside the 20-cycle window, but at 8 lanes three reads
-running never share a bank, so the forced write never acts (Specification,
-Latency Window and Throughput). A1's netlist, Liberty views and SPEF differ from A0's, and its
+would move it outside the 20-cycle window. The forced write is not expected
+to act at 8 lanes, because follow-on quads, which read the same banks in
+successive cycles, are taken only while no coefficient write is waiting, and
+three reads of other quads running never share a bank (Specification,
+Latency Window and Throughput). That rests on reasoning and on the
+testbench's A1 runs, not on a proof. A1's netlist, Liberty views and SPEF differ from A0's, and its
 GDS must differ from A0's only from V1 up. The A1 views of both levels are
 handed over beside A0's (section 8) once their databases are built and
 signed off. The A1 views of runs r12a1 and r13ja1 are written (section 8)

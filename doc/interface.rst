@@ -399,9 +399,9 @@ the quad on port 0 is accepted. A quad on port 1 that is not accepted moves
 to port 0 in the cycle after the quad there is accepted. ``quad_ni`` is at
 most 8 and ``quad_nf`` at most 4. ``quad_ready`` is registered, and
 ``quad_ready[0]`` is low in the cycle after every acceptance, except after a
-quad with one buffer entry whose follower on port 1 has the same slot. The
-slice may then keep ``quad_ready[0]`` high and take that follower in the next
-cycle on port 0. A slice raises ``quad_ready[0]`` only when the quad that it
+quad with one buffer entry whose follower on port 1 has the same slot, or the
+same layout and a pixel covered. The slice may then keep ``quad_ready[0]``
+high and take that follower in the next cycle on port 0. A slice raises ``quad_ready[0]`` only when the quad that it
 then accepts will complete in the wave buffer within 20 cycles if it has
 twelve components, whether it is the quad on the port or a quad presented in
 that cycle. The slice reads the layout of a quad that waits on
@@ -435,14 +435,21 @@ write waits more than three cycles for its bank.
 -------------
 
 A slice reads the flat words of a slot only when a quad with Nf above zero
-that takes a lane has another slot than the last such quad before it, or when a commit
-for that slot has arrived since it last read them. It has at most one request
-outstanding and sends the next one only after the return of the last. Word
-``w`` of slot ``s`` is held in flat store bank ``(s + w) mod 4`` at address
-``{s[6:2], w}``. The top grants each bank to one slice a cycle, in round-robin
-order. A request on ``flat_req_`` in cycle t returns on ``flat_rsp_`` in
-cycle t + 3 when it wins its bank at once, and one cycle later for each
-round it loses, so by cycle t + 6 at most.
+that takes a lane has another slot than the last such quad before it, or when
+a commit for that slot has arrived since it last read them. It sends at most
+one request a cycle and has at most ``FLAT_OUTSTANDING`` (4) requests
+outstanding. A request is outstanding from the cycle in which it is sent
+until the cycle of its return, both included. Returns come in the order of
+the requests, at most one a cycle.
+
+Word ``w`` of slot ``s`` is held in flat store bank ``(s + w) mod 4`` at
+address ``{s[6:2], w}``. The top queues up to four requests of each slice,
+and only the oldest asks for its bank, so a slice is granted at most one bank
+a cycle. Each bank is granted to one slice a cycle, in round-robin order. A
+request on ``flat_req_`` in cycle t returns on ``flat_rsp_`` in cycle t + 3
+when it and every earlier outstanding request of the slice win their banks at
+once. Each round lost by it or by an earlier request of the slice delays it
+by one cycle, so a request sent with none outstanding returns by cycle t + 6.
 
 7.4 Retire Port
 ---------------

@@ -187,14 +187,31 @@ commit alone. The top holds ``COEF_CREDITS`` (4) credits for each slice.
 -------------------
 
 Ingest writes the four flat values of a primitive into the flat store as two
-64-bit words. Each slice keeps the flat words of the slot of its last quad with
-Nf above zero. It reads the store again only when that slot changes or a
-commit for the slot has arrived. A large primitive costs one read of each
-word in each slice. The four slices reach the four store banks through a 4 by
-4 crossbar with a round-robin arbiter on each bank. A slice has one request
-outstanding and is granted at most one bank in a cycle. A request returns
-3 cycles after it is sent when it wins its bank at once, and 6 cycles after
-at most, without back-pressure (Interface Specification, Flat Port).
+64-bit words. A slice reads the words of a quad's slot when the quad has Nf
+above zero and another slot than the last such quad, or when a commit for the
+slot has arrived since the last read. Quads of one slot that follow each
+other share the words, so a large primitive costs one read of each word in
+each slice.
+
+The words are kept in a ring of 16 words in each slice. A quad that misses
+takes the next one or two words of the ring in the port register and queues
+their requests. The requests leave one a cycle, in ring order, while fewer
+than ``FLAT_OUTSTANDING`` (4) are outstanding, and the returns fill the words
+in the same order. A word is free again once every quad that uses it has
+written its flat entries. Quads write their flat entries in order, so words
+are freed in ring order, and a quad is taken only when the ring has room for
+its words (section 4.6).
+
+The four slices reach the four store banks through a 4 by 4 crossbar with a
+round-robin arbiter on each bank. The top queues up to four requests of each
+slice, and only the oldest asks for its bank, so returns keep the order of a
+slice's requests. A request returns 3 cycles after it is sent when it and the
+requests ahead of it win their banks at once, and one cycle later for each
+round that any of them loses (Interface Specification, Flat Port). Reads of a
+new slot in every quad therefore cost no cycle while no read waits in the
+crossbar. A twelve-component quad's two requests are sent in cycles 1 and 2
+after it enters the port register, or later behind requests of the quads
+ahead, and return 3 cycles after they are sent.
 
 4.4 Interpolation
 -----------------
@@ -323,7 +340,9 @@ taken when all of the following hold.
   its buffer is writable or will be when at most 16 beats remain to be read
   from it. It is not taken while the wave before its own has flat components
   and the wave before that, in its own buffer, has not started its readout.
-* The job table and the flat words have room (sections 4.3 and 4.4).
+* The job table has room (section 4.4), and the ring of flat words has two
+  free words after any miss of the quad in the port register (section 4.3),
+  unless the quad waiting on port 0 will hit the kept words.
 
 Flat entries are written in the order of their quads, in the cycles that
 interpolated writes leave free. Of the flat entries ahead of a
@@ -341,7 +360,9 @@ it takes a quad with one buffer entry, so that it takes the next quad at once,
 when all of the following hold.
 
 * The quad on port 1, which moves to port 0, has the same slot as the quad
-  taken, and so the same layout and the same kept flat words.
+  taken, or the same layout and a pixel covered. A follower of another slot
+  with flat components misses the kept words, so the ring must have room for
+  its word and for any miss of the quad taken.
 * The quads ahead of the taken quad pop by the next cycle, and no
   coefficient write is waiting or arriving. The taken quad is head two
   cycles on and pops in that cycle, so no read of it may be withheld.
@@ -349,10 +370,11 @@ when all of the following hold.
 * Where the taken quad fills its wave, the follower's new wave has a
   writable buffer, or one that will be by the cycle in which it becomes head.
 
-The follower needs neither the write spacing nor a flat read. The slot and
-layout of the quad that will be on port 0 are registered one cycle ahead,
-so only a 7-bit compare of the slot on port 1 with a register and
-``quad_valid[1]`` are added to the inputs of the ready register.
+The follower needs no write spacing, because it has one buffer write. The
+slot and layout of the quad that will be on port 0 are registered one cycle
+ahead, so only 7-bit compares of the slot and layout on port 1 with
+registers, the OR of its coverage and ``quad_valid[1]`` are added to the
+inputs of the ready register.
 
 Two quads of the largest layout accepted together need eight read cycles, so
 the second one's last interpolated entry would be written in cycle 22. No
@@ -382,15 +404,18 @@ before it there.
 
 **Wave period.** A wave of n quads with E entries a quad leaves a slice every
 nE cycles, one beat a cycle, when no coefficient write takes a bank and no
-flat read waits in the crossbar, for every layout with Ni + Nf above zero. A
-twelve-component wave therefore leaves every 48 cycles. A quad with one entry
-(layouts (1, 0), (2, 0), (0, 1) and (0, 2)) is taken every cycle as a
-follow-on quad, and its wave of eight beats leaves every 8 cycles. At that
+flat read waits in the crossbar, for every layout with Ni + Nf above zero
+and in every order of the quads' slots. A twelve-component wave therefore
+leaves every 48 cycles. A quad with one entry (layouts (1, 0), (2, 0), (0, 1)
+and (0, 2)) is taken every cycle as a follow-on quad, and its wave of eight
+beats leaves every 8 cycles. At that
 rate a wave is still being written when its buffer must pass to the wave
 after next, so these waves need the early handover. A follower must be
 on port 1 when the quad before it is taken, so the top's quad queue for each
 slice holds seven quads, its port, hold, count and layout stages included. The
-workload run of the testbench measures the period of every layout.
+workload run of the testbench measures the period of every layout with the
+quads of one slot, and with the quads of two slots in turn and in runs of
+two.
 
 **Output FIFO.** Shader back-pressure must not break the window. With
 ``shd_ready`` low, the buffer being read out cannot be freed, and a quad
@@ -412,12 +437,22 @@ Stepping A0 allows for that one. The pair ahead and the quad's own four pairs
 take five read cycles, so one read withheld in every four can take two of
 them and move the last write to cycle 20, outside the window. The occupancy
 runs of the testbench show this in their mode of most reads withheld, and it
-is a known miss of the allowance. The A1 rule as specified withholds no read
-at 8 lanes, because three reads running never share a bank (Calistoga-ATR
-Testbench, Slice Monitor). For other quads one head cycle is kept while a
-coefficient write is waiting or arriving, so a withheld read cannot overfill
-the queue. A follow-on quad is taken only while no coefficient write is
-waiting or arriving, so none of its reads is withheld. The slice's unit tests
+is a known miss of the allowance.
+
+The A1 rule forces a write only after it has lost its bank three cycles
+running. A run of follow-on quads reads the same two banks in successive
+cycles when its quads share a slot, but a follower is taken only while no
+coefficient write is waiting or arriving, so no write waits on those reads
+and none of them is withheld. At 8 lanes two successive pairs of one quad read
+four different banks, and any other quad is taken at least two cycles after
+the quad before it, and no sooner than that quad's count of buffer writes. So
+outside a run of followers, three reads running include two successive pairs
+of one quad, and a write loses its bank in two cycles running at most. The
+A1 rule as specified therefore withholds no read at 8 lanes. This is
+reasoning on the admission rule, not a proof. The occupancy runs of the
+testbench in the A1 mode count the forced writes, and none has occurred.
+For other quads one head cycle is kept while a coefficient write is waiting
+or arriving, so a withheld read cannot overfill the queue. The slice's unit tests
 and the occupancy runs of the testbench withhold read grants in the A1
 pattern with the window assertion active.
 

@@ -26,9 +26,18 @@ RATE_WAVES = 8
 RATE_OFFSETS = 12
 RATE_SETTLE = 100
 
+# Stretch kinds, the tag that the bench reads from each wave record
+STRETCH_ONE_SLOT = 1
+STRETCH_ALTERNATE = 2
+STRETCH_PAIRS = 3
+
+# A slice starts its stretch once the quads that the top still holds for the
+# slice before it have gone in, so that no flat read of theirs meets its own
+SLICE_CHANGE_GAP = 48
+
 
 def workload():
-    case = Case("workload", seed=1, max_cycles=30000)
+    case = Case("workload", seed=1, max_cycles=60000)
     case.figures = FIGURE_WAVE_CYCLES | FIGURE_RATE
     case.share_beats = True
     case.layout(8, 4)
@@ -40,36 +49,92 @@ def workload():
 
 
 def layout_rates(case):
-    """Full waves of every layout but (0, 0) in turn, each from one slot."""
+    """Full waves of every layout but (0, 0), first from one slot, then from two."""
     layouts = [(ni, nf) for ni in range(atr_model.MAX_NI + 1)
                for nf in range(atr_model.MAX_NF + 1) if ni + nf]
 
-    # Every primitive is loaded once the twelve-component quads are all accepted
+    # Two primitives of each layout, all loaded once the twelve-component
+    # quads are accepted
     primitives = []
     for number, (ni, nf) in enumerate(layouts):
         case.layout(ni, nf, sync=case.mark() if number == 0 else 0)
-        primitives.append(case.primitive())
-    loaded = primitives[-1].last_beat
+        primitives.append((case.primitive(), case.primitive()))
+    loaded = primitives[-1][1].last_beat
 
     # The first quads on both ports of every slice wait 100 cycles past the
     # last beat, so that every write and commit is done. One slot per layout
-    # keeps its flat words. Twelve offsets a layout keep the case file small.
+    # keeps its flat words. Twelve offsets a primitive keep the case file small.
     quads = atr_model.WAVE_QUADS * RATE_WAVES
-    for stretch, primitive in enumerate(primitives, 1):
-        offsets = [(case.rng.randint(-2048, 2047), case.rng.randint(-2048, 2047))
-                   for _ in range(RATE_OFFSETS)]
-        options = {"after": loaded, "gap": RATE_SETTLE} if stretch == 1 else {}
-        case.spread(primitive, [quads] * 4, ports="both", coverage=0xF, offsets=offsets,
-                    lead=2, last_slice=stretch % 4, stretch=stretch, **options)
-
-    # Every wave of a stretch is full
-    waves = atr_model.pack_waves(case.quads)
-    for stretch in range(1, len(primitives) + 1):
+    offsets = {}
+    expected = [[] for _ in range(4)]
+    for number, (ni, nf) in enumerate(layouts):
+        for primitive in primitives[number]:
+            offsets[primitive.ident] = [(case.rng.randint(-2048, 2047), case.rng.randint(-2048, 2047))
+                                        for _ in range(RATE_OFFSETS)]
+        primitive = primitives[number][0]
+        options = {"after": loaded, "gap": RATE_SETTLE} if number == 0 else {}
+        case.spread(primitive, [quads] * 4, ports="both", coverage=0xF,
+                    offsets=offsets[primitive.ident], lead=2, stretch=STRETCH_ONE_SLOT, **options)
         for slice_index in range(4):
-            sizes = [len(w.quads) for w in waves if w.slice == slice_index and
-                     case.stretch_of.get(w.quads[0].ident) == stretch]
+            expected[slice_index].append((STRETCH_ONE_SLOT, ni, nf))
+
+    # Then each layout on one slice, slices in turn, with its two slots one
+    # of each in turn and then in runs of two
+    slice_before = None
+    for number, (ni, nf) in enumerate(layouts):
+        slice_index = number % 4
+        for kind in (STRETCH_ALTERNATE, STRETCH_PAIRS):
+            gap = SLICE_CHANGE_GAP if slice_index != slice_before else 0
+            slot_change_stretch(case, primitives[number], kind, slice_index, offsets, gap)
+            expected[slice_index].append((kind, ni, nf))
+            slice_before = slice_index
+
+    # Each primitive's last quad is its last in the case
+    for both in primitives:
+        for primitive in both:
+            for quad in primitive.quads:
+                quad.last = False
+            primitive.quads[-1].last = True
+
+    # Every stretch is eight full waves, and consecutive waves of one kind and
+    # layout on a slice belong to one stretch, as the bench reads them
+    waves = atr_model.pack_waves(case.quads)
+    for slice_index in range(4):
+        found = []
+        key_before = None
+        for wave in waves:
+            if wave.slice != slice_index:
+                continue
+            kind = case.stretch_of.get(wave.quads[0].ident, 0)
+            key = (kind, wave.ni, wave.nf)
+            if kind and key != key_before:
+                found.append((key, []))
+            if kind:
+                found[-1][1].append(len(wave.quads))
+            key_before = key
+        if [key for key, _ in found] != expected[slice_index]:
+            raise ValueError(f"workload: slice {slice_index} has stretches {[key for key, _ in found]}")
+        for key, sizes in found:
             if sizes != [atr_model.WAVE_QUADS] * RATE_WAVES:
-                raise ValueError(f"workload: stretch {stretch} on slice {slice_index} has waves of {sizes} quads")
+                raise ValueError(f"workload: stretch {key} on slice {slice_index} has waves of {sizes} quads")
+
+
+def slot_change_stretch(case, both, kind, slice_index, offsets, gap):
+    """64 full quads of the two primitives in both on one slice, alternating or in runs of two.
+
+    The quads go on the two ports of the slice in turn, each once the quad
+    before it is accepted, because the top takes the quads of its two ports
+    in any order and the slice must see the slots in this order.
+    """
+    run = 1 if kind == STRETCH_ALTERNATE else 2
+    taken = {primitive.ident: 0 for primitive in both}
+    for number in range(atr_model.WAVE_QUADS * RATE_WAVES):
+        primitive = both[(number // run) % 2]
+        x, y = offsets[primitive.ident][taken[primitive.ident] % RATE_OFFSETS]
+        taken[primitive.ident] += 1
+        options = {"barrier": 2, "gap": gap} if number == 0 else {"barrier": 1}
+        quad = case.quad(primitive, 2 * slice_index + number % 2, x=x, y=y, coverage=0xF, **options)
+        case.stretch_of[quad.ident] = kind
 
 
 # ----------------------------------------------------------------------------

@@ -43,4 +43,8 @@ package atr_pkg;
   // Coefficient write credits held by the top for each slice
   localparam int COEF_CREDITS   = 4;
 
+  // Flat read requests a slice may have outstanding, and the depth of each
+  // slice's request queue at the top
+  localparam int FLAT_OUTSTANDING = 4;
+
 endpackage

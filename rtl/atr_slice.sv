@@ -134,6 +134,7 @@ module atr_slice
   logic       held_flat;
   logic       held_single;
   logic [6:0] held_slot;
+  logic [6:0] held_layout;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,6 +157,7 @@ module atr_slice
                 && ((upcoming_ni == 4'd0) != (upcoming_nf == 3'd0))
                 && (upcoming_ni <= 4'd2) && (upcoming_nf <= 3'd2);
     held_slot   <= upcoming_upper ? quad_slot[13:7] : quad_slot[6:0];
+    held_layout <= {upcoming_nf, upcoming_ni};
   end
 
   // Layout of the quad at the port
@@ -315,14 +317,15 @@ module atr_slice
   logic [6:0]  coef_port_slot;
   logic [2:0]  coef_port_comp;
   logic [95:0] coef_port_data;
-  logic        flat_set;
+  logic [3:0]  flat_index;
   logic        flat_miss;
+  logic        flat_room_one;
+  logic        flat_room_two;
   logic        flat_release;
-  logic        flat_release_set;
-  logic [1:0]  flat_word_valid [2];
-  logic [63:0] flat_words [2][2];
-  logic        flat_busy;
-  logic        flat_spare_free;
+  logic [3:0]  flat_release_index;
+  logic [1:0]  flat_release_words;
+  logic [15:0] flat_word_valid;
+  logic [63:0] flat_words [16];
   logic        flat_presented_hit;
 
   atr_slice_flat u_flat (
@@ -332,23 +335,24 @@ module atr_slice
     .decide_valid   (port_flat_words != 2'd0),
     .decide_slot    (port_slot),
     .decide_words   (port_flat_words),
-    .decide_set     (flat_set),
+    .decide_index   (flat_index),
     .decide_miss    (flat_miss),
     .presented_slot (held_slot),
     .presented_hit  (flat_presented_hit),
+    .room_one       (flat_room_one),
+    .room_two       (flat_room_two),
     .commit_valid   (coef_port_valid && coef_port_commit),
     .commit_slot    (coef_port_slot),
     .release_valid  (flat_release),
-    .release_set    (flat_release_set),
+    .release_index  (flat_release_index),
+    .release_words  (flat_release_words),
     .flat_req_valid (flat_req_valid),
     .flat_req_slot  (flat_req_slot),
     .flat_req_word  (flat_req_word),
     .flat_rsp_valid (flat_rsp_valid),
     .flat_rsp_data  (flat_rsp_data),
     .word_valid     (flat_word_valid),
-    .words          (flat_words),
-    .busy           (flat_busy),
-    .spare_free     (flat_spare_free)
+    .words          (flat_words)
   );
 
   // ==========================================================================
@@ -368,7 +372,7 @@ module atr_slice
     logic [5:0]      base;
     logic [2:0]      lane;
     logic [1:0]      flat_words;
-    logic            flat_set;
+    logic [3:0]      flat_index;
     logic            flat_odd;
     logic [5:0]      flat_base;
   } quad_t;
@@ -402,7 +406,7 @@ module atr_slice
   assign incoming.base       = port_base;
   assign incoming.lane       = port_lane_index;
   assign incoming.flat_words = port_flat_words;
-  assign incoming.flat_set   = flat_set;
+  assign incoming.flat_index = flat_index;
   assign incoming.flat_odd   = port_nf[0];
   assign incoming.flat_base  = port_base + 6'(port_pairs_raw);
 
@@ -750,15 +754,15 @@ module atr_slice
 
   logic [6:0] retire_slots [RETIRE_DEPTH];
   logic [1:0] job_words [RETIRE_DEPTH];
-  logic       job_set [RETIRE_DEPTH];
+  logic [3:0] job_index [RETIRE_DEPTH];
   logic       job_odd [RETIRE_DEPTH];
   logic [1:0] job_wave [RETIRE_DEPTH];
   logic [5:0] job_base [RETIRE_DEPTH];
   logic [2:0] job_lane [RETIRE_DEPTH];
   logic [1:0] retiring_words;
-  logic       retiring_set;
+  logic [3:0] retiring_index;
   logic [1:0] entry_words;
-  logic       entry_set;
+  logic [3:0] entry_index;
   logic       entry_odd;
   logic [1:0] entry_wave;
   logic [5:0] entry_base;
@@ -780,7 +784,7 @@ module atr_slice
     if (pop) begin
       retire_slots[push_pointer[2:0]] <= head.slot;
       job_words[push_pointer[2:0]]    <= head.flat_words;
-      job_set[push_pointer[2:0]]      <= head.flat_set;
+      job_index[push_pointer[2:0]]    <= head.flat_index;
       job_odd[push_pointer[2:0]]      <= head.flat_odd;
       job_wave[push_pointer[2:0]]     <= head.wave;
       job_base[push_pointer[2:0]]     <= head.flat_base;
@@ -790,15 +794,15 @@ module atr_slice
 
   // Retire in order once the flat words are in
   assign retiring_words = job_words[retire_pointer[2:0]];
-  assign retiring_set   = job_set[retire_pointer[2:0]];
+  assign retiring_index = job_index[retire_pointer[2:0]];
   assign retire_now     = (retire_pointer != push_pointer)
                        && ((retiring_words == 2'd0)
-                           || (flat_word_valid[retiring_set][0]
-                               && ((retiring_words == 2'd1) || flat_word_valid[retiring_set][1])));
+                           || (flat_word_valid[retiring_index]
+                               && ((retiring_words == 2'd1) || flat_word_valid[retiring_index + 4'd1])));
 
   // Flat entries, written in cycles the pipeline leaves free
   assign entry_words   = job_words[flat_pointer[2:0]];
-  assign entry_set     = job_set[flat_pointer[2:0]];
+  assign entry_index   = job_index[flat_pointer[2:0]];
   assign entry_odd     = job_odd[flat_pointer[2:0]];
   assign entry_wave    = job_wave[flat_pointer[2:0]];
   assign entry_base    = job_base[flat_pointer[2:0]];
@@ -811,15 +815,16 @@ module atr_slice
                       && !buffer_read_next[entry_wave[0]]
                       && !(wave_in_use[readout_next] && (entry_wave == readout_next + 2'd2));
   assign flat_write    = flat_present && flat_writable && !token_valid[STAGES-1]
-                      && flat_word_valid[entry_set][flat_sub];
+                      && flat_word_valid[entry_index + {3'd0, flat_sub}];
   assign flat_last     = flat_write && ({1'b0, flat_sub} == entry_words - 2'd1);
   assign flat_advance  = (flat_pointer != push_pointer)
                       && (flat_last || (entry_words == 2'd0)
                           || ({1'b0, flat_sub} == entry_words))
                       && ((flat_pointer != retire_pointer) || retire_now);
 
-  assign flat_release     = flat_advance && (entry_words != 2'd0);
-  assign flat_release_set = entry_set;
+  assign flat_release       = flat_advance && (entry_words != 2'd0);
+  assign flat_release_index = entry_index;
+  assign flat_release_words = entry_words;
   assign retire_occupancy = push_pointer - flat_pointer;
 
   always_ff @(posedge clk) begin
@@ -856,7 +861,7 @@ module atr_slice
   logic [63:0]  flat_pair;
   logic [255:0] flat_beat;
 
-  assign flat_pair = flat_words[entry_set][flat_sub]
+  assign flat_pair = flat_words[entry_index + {3'd0, flat_sub}]
                    & {{32{!(entry_odd && (flat_sub == entry_words[1]))}},
                       32'hffff_ffff};
   assign flat_beat = {4{flat_pair}};
@@ -1128,9 +1133,9 @@ module atr_slice
     end
   end
 
-  // A quad held at port 0 that will not miss the kept flat words can be taken
-  // while a flat read is in progress. This relies on the top holding a quad on
-  // the port until it is accepted. Any other quad waits until the read is done.
+  // A quad held at port 0 that will not miss the kept flat words needs no
+  // free word. This relies on the top holding a quad on the port until it is
+  // accepted. Any other quad waits for room for two words.
   logic presented_no_miss;
 
   assign presented_no_miss = held_valid && (!held_flat || flat_presented_hit);
@@ -1243,28 +1248,35 @@ module atr_slice
 
   // Quad following on port 1
   // A one-entry quad taken now is followed at once by the quad on port 1 when
-  // that one has the same slot, and so the same layout and kept flat words.
-  // The taken quad is head two cycles on and pops in that cycle, so the quads
-  // ahead of it must pop by the next cycle, and no cycle is left for a read
-  // withheld for a coefficient write. When the taken quad fills its wave, the
-  // follower opens the next one.
+  // that one has the same slot, or the same layout and a lane. A follower of
+  // another slot with flat components reads its word, so room is kept for it
+  // and for the taken quad's own miss. The taken quad is head two cycles on
+  // and pops in that cycle, so the quads ahead of it must pop by the next
+  // cycle, and no cycle is left for a read withheld for a coefficient write.
+  // When the taken quad fills its wave, the follower opens the next one.
   logic [3:0] quads_next;
   logic       follow_target_ok;
+  logic       follow_room;
+  logic       follow_same_slot;
+  logic       follow_same_layout;
   logic       follow_ok;
 
   assign quads_next       = open_wave ? 4'd1 : (join_wave ? newest_quads + 4'd1 : newest_quads);
   assign follow_target_ok = !(open_next && (quads_next == 4'(WAVE_QUADS - 1))) || new_other_ok;
-  assign follow_ok        = held_single
-                         && (retire_occupancy + {3'd0, queue_count} + {3'd0, port_valid} <= 4'd6)
-                         && chain_short && !write_waiting
-                         && follow_target_ok
-                         && quad_valid[1] && (quad_slot[13:7] == held_slot);
+  assign follow_room        = !held_flat || (flat_presented_hit ? flat_room_one : flat_room_two);
+  assign follow_same_slot   = quad_slot[13:7] == held_slot;
+  assign follow_same_layout = ({quad_nf[5:3], quad_ni[7:4]} == held_layout) && (quad_coverage[7:4] != 4'd0);
+  assign follow_ok          = held_single
+                           && (retire_occupancy + {3'd0, queue_count} + {3'd0, port_valid} <= 4'd6)
+                           && chain_short && !write_waiting
+                           && follow_target_ok
+                           && quad_valid[1] && (follow_same_slot || (follow_same_layout && follow_room));
 
   // The ready register acts one edge late, so it drops after any acceptance
   // that no quad follows.
   assign ready_next = port_accept ? follow_ok
                    : ((retire_occupancy + {3'd0, queue_count} + {3'd0, port_valid} <= 4'd7)
-                      && (presented_no_miss || (!flat_busy && !flat_miss && flat_spare_free))
+                      && (presented_no_miss || flat_room_two)
                       && spacing_done
                       && window_ok);
 

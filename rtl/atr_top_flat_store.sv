@@ -22,30 +22,52 @@ module atr_top_flat_store
 );
 
   // ==========================================================================
-  // Request registers
+  // Request queues
   // ==========================================================================
 
   // Word w of slot s lives in bank (s + w) mod 4 at address {s[6:2], w}.
+  // Each slice has at most FLAT_OUTSTANDING requests out, and only the oldest
+  // of its queue asks for a bank, so its returns keep the order of its
+  // requests.
   logic [3:0]           request_q;
   logic [1:0]           request_bank_q [4];
   logic [5:0]           request_address_q [4];
   logic [3:0]           granted;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      request_q <= '0;
-    end else begin
-      request_q <= (request_q & ~granted) | flat_req_valid;
-    end
-  end
+  for (genvar slice = 0; slice < 4; slice++) begin : g_request
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      if (flat_req_valid[slice]) begin
-        request_bank_q[slice]    <= flat_req_slot[slice*SLOT_W +: 2] + 2'(flat_req_word[slice]);
-        request_address_q[slice] <= {flat_req_slot[slice*SLOT_W+2 +: 5], flat_req_word[slice]};
+    logic [1:0] bank_q [FLAT_OUTSTANDING];
+    logic [5:0] address_q [FLAT_OUTSTANDING];
+    logic [2:0] write_pointer_q;
+    logic [2:0] read_pointer_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        write_pointer_q <= 3'd0;
+        read_pointer_q  <= 3'd0;
+      end else begin
+        write_pointer_q <= write_pointer_q + {2'd0, flat_req_valid[slice]};
+        read_pointer_q  <= read_pointer_q + {2'd0, granted[slice]};
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (flat_req_valid[slice]) begin
+        bank_q[write_pointer_q[1:0]]    <= flat_req_slot[slice*SLOT_W +: 2] + 2'(flat_req_word[slice]);
+        address_q[write_pointer_q[1:0]] <= {flat_req_slot[slice*SLOT_W+2 +: 5], flat_req_word[slice]};
+      end
+    end
+
+    assign request_q[slice]         = write_pointer_q != read_pointer_q;
+    assign request_bank_q[slice]    = bank_q[read_pointer_q[1:0]];
+    assign request_address_q[slice] = address_q[read_pointer_q[1:0]];
+
+    always @(posedge clk) begin
+      if (rst_n && reset_n) begin
+        assert (!(flat_req_valid[slice] && (write_pointer_q - read_pointer_q == 3'(FLAT_OUTSTANDING))));
+      end
+    end
+
   end
 
   // ==========================================================================
@@ -188,12 +210,6 @@ module atr_top_flat_store
     end
 
     assign flat_rsp_data[slice*FLAT_W +: FLAT_W] = response_register_q;
-
-    always @(posedge clk) begin
-      if (rst_n && reset_n) begin
-        assert (!(flat_req_valid[slice] && (request_q[slice] || wait_q[slice])));
-      end
-    end
 
   end
 

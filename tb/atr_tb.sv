@@ -14,7 +14,7 @@ module atr_tb;
 
   localparam int WORD_W     = 384;
   localparam int CASE_WORDS = 40000;
-  localparam int MAX_QUADS  = 16384;
+  localparam int MAX_QUADS  = 20480;
   localparam int MAX_PRIMS  = 1024;
   localparam int MAX_WAVES  = 1024;
   localparam int MAX_STATS  = 64;
@@ -27,10 +27,12 @@ module atr_tb;
   // A twelve-component wave is 384 pixel-components at LANES a cycle
   localparam real RATE_LIMIT = 384.0 / LANES;
 
-  // Layout stretches of the rate check, and the waves left out at each end
-  localparam int MAX_STRETCH     = 63;
-  localparam int RATE_SKIP_FIRST = 2;
-  localparam int RATE_SKIP_LAST  = 1;
+  // Stretch kinds of the rate check, and the waves left out at each end
+  localparam int STRETCH_ONE_SLOT  = 1;
+  localparam int STRETCH_ALTERNATE = 2;
+  localparam int STRETCH_PAIRS     = 3;
+  localparam int RATE_SKIP_FIRST   = 2;
+  localparam int RATE_SKIP_LAST    = 1;
 
   localparam int SHD_FIXED        = 0;
   localparam int SHD_UNTIL_STALL  = 1;
@@ -263,6 +265,7 @@ module atr_tb;
   int  first_beats [4][MAX_WAVES];
   int  first_wave  [4][MAX_WAVES];
   int  first_size  [4][MAX_WAVES];
+  int  first_changes [4][MAX_WAVES];
   int  first_beat_count [4];
   int  probe_one_cycle [4];
   int  probe_next_hits;
@@ -369,20 +372,44 @@ module atr_tb;
     if (errors >= ERROR_LIMIT) finish_run();
   endtask
 
-  // Stretch of the n-th wave sent by a slice, -1 where the model has no such wave
+  // Stretch kind of the n-th wave sent by a slice, -1 where the model has no such wave
   function automatic int seen_stretch(input int slice_index, input int number);
     if (first_wave[slice_index][number] < 0) return -1;
     return wave_stretch(first_wave[slice_index][number]);
   endfunction
 
-  // Steady period of the full waves of each layout on every slice
+  function automatic string stretch_name(input int kind);
+    case (kind)
+      STRETCH_ONE_SLOT:  return "one slot";
+      STRETCH_ALTERNATE: return "alternate";
+      STRETCH_PAIRS:     return "pairs";
+      default:           return "unknown";
+    endcase
+  endfunction
+
+  // Slot changes between the lanes of a full wave of each stretch kind
+  function automatic int stretch_changes(input int kind);
+    case (kind)
+      STRETCH_ALTERNATE: return 7;
+      STRETCH_PAIRS:     return 3;
+      default:           return 0;
+    endcase
+  endfunction
+
+  // Steady period of the full waves of every stretch. A stretch is a run of
+  // consecutive waves of a slice with one kind and one layout.
   task automatic measure_rates();
-    int  stretch;
+    int  kind;
     int  slice_index;
+    int  position;
+    int  stop_position;
     int  number;
     int  ni;
     int  nf;
+    int  key;
     int  expected;
+    int  low_wave;
+    int  high_wave;
     int  first;
     int  count;
     int  start;
@@ -390,36 +417,53 @@ module atr_tb;
     int  limit;
     int  measured;
     int  failing;
-    bit  over;
-    bit  present;
+    int  kind_measured [4];
+    bit  present [3 * 9 * 5];
+    bit  over [3 * 9 * 5];
+    bit  stretch_over;
     real period;
+    real ratio;
     real worst_ratio;
+    real change_worst_ratio;
 
-    measured = 0;
-    failing = 0;
+    for (key = 0; key < 3 * 9 * 5; key++) begin
+      present[key] = 1'b0;
+      over[key] = 1'b0;
+    end
     worst_ratio = 0.0;
-    for (stretch = 1; stretch <= MAX_STRETCH; stretch++) begin
-      present = 1'b0;
-      over = 1'b0;
-      for (slice_index = 0; slice_index < 4; slice_index++) begin
-        expected = 0;
-        for (number = 0; number < wave_length[slice_index]; number++)
-          if (wave_stretch(wave_list[slice_index][number]) == stretch) begin
-            if (expected == 0) begin
-              ni = wave_ni(wave_list[slice_index][number]);
-              nf = wave_nf(wave_list[slice_index][number]);
-            end
-            expected++;
-          end
-        if (expected == 0) continue;
-        present = 1'b1;
+    change_worst_ratio = 0.0;
+    for (slice_index = 0; slice_index < 4; slice_index++) begin
+      position = 0;
+      while (position < wave_length[slice_index]) begin
+        kind = wave_stretch(wave_list[slice_index][position]);
+        ni = wave_ni(wave_list[slice_index][position]);
+        nf = wave_nf(wave_list[slice_index][position]);
+        stop_position = position;
+        while (stop_position + 1 < wave_length[slice_index] &&
+               wave_stretch(wave_list[slice_index][stop_position + 1]) == kind &&
+               wave_ni(wave_list[slice_index][stop_position + 1]) == ni &&
+               wave_nf(wave_list[slice_index][stop_position + 1]) == nf)
+          stop_position++;
+        low_wave = wave_list[slice_index][position];
+        high_wave = wave_list[slice_index][stop_position];
+        expected = stop_position - position + 1;
+        position = stop_position + 1;
+        if (kind == 0) continue;
+        if (kind > STRETCH_PAIRS) begin
+          errors++;
+          $display("ERROR: rate slice %0d: unknown stretch kind %0d", slice_index, kind);
+          continue;
+        end
+        key = ((kind - 1) * 9 + ni) * 5 + nf;
+        present[key] = 1'b1;
         limit = 8 * entries(ni, nf);
+        stretch_over = 1'b0;
 
         // Waves sent, which follow one another within a stretch
         first = -1;
         count = 0;
         for (number = 0; number < first_beat_count[slice_index]; number++)
-          if (seen_stretch(slice_index, number) == stretch) begin
+          if (first_wave[slice_index][number] >= low_wave && first_wave[slice_index][number] <= high_wave) begin
             if (first < 0) first = number;
             count++;
           end
@@ -427,40 +471,63 @@ module atr_tb;
         stop = first + count - 1 - RATE_SKIP_LAST;
         if (count != expected || stop <= start) begin
           errors++;
-          over = 1'b1;
-          $display("ERROR: rate Ni=%0d Nf=%0d slice %0d: %0d of the model's %0d waves sent, too few to measure",
-                   ni, nf, slice_index, count, expected);
+          over[key] = 1'b1;
+          $display("ERROR: rate Ni=%0d Nf=%0d slice %0d, %s: %0d of the model's %0d waves sent, too few to measure",
+                   ni, nf, slice_index, stretch_name(kind), count, expected);
           continue;
         end
-        for (number = start; number <= stop; number++)
-          if (first_size[slice_index][number] != 8) begin
+        for (number = first; number < first + count; number++) begin
+          if (number >= start && number <= stop && first_size[slice_index][number] != 8) begin
             errors++;
-            over = 1'b1;
-            $display("ERROR: rate Ni=%0d Nf=%0d slice %0d: measured wave %0d holds %0d quads, not 8",
-                     ni, nf, slice_index, number - first, first_size[slice_index][number]);
+            stretch_over = 1'b1;
+            $display("ERROR: rate Ni=%0d Nf=%0d slice %0d, %s: measured wave %0d holds %0d quads, not 8",
+                     ni, nf, slice_index, stretch_name(kind), number - first, first_size[slice_index][number]);
           end
+          if (first_changes[slice_index][number] != stretch_changes(kind)) begin
+            errors++;
+            stretch_over = 1'b1;
+            $display("ERROR: rate Ni=%0d Nf=%0d slice %0d, %s: wave %0d changes slot %0d times between lanes, not %0d",
+                     ni, nf, slice_index, stretch_name(kind), number - first,
+                     first_changes[slice_index][number], stretch_changes(kind));
+          end
+        end
 
         period = real'(first_beats[slice_index][stop] - first_beats[slice_index][start]) / real'(stop - start);
-        $display("BENCH rate Ni=%0d Nf=%0d slice %0d: %0.2f cycles a wave, limit %0d", ni, nf, slice_index,
-                 period, limit);
+        ratio = period / real'(limit);
+        $display("BENCH rate Ni=%0d Nf=%0d slice %0d, %s: %0.2f cycles a wave, limit %0d", ni, nf, slice_index,
+                 stretch_name(kind), period, limit);
         if (period > real'(limit)) begin
           errors++;
-          over = 1'b1;
-          $display("ERROR: rate Ni=%0d Nf=%0d slice %0d: %0.2f cycles a wave exceeds the limit of %0d (8E)",
-                   ni, nf, slice_index, period, limit);
+          stretch_over = 1'b1;
+          $display("ERROR: rate Ni=%0d Nf=%0d slice %0d, %s: %0.2f cycles a wave exceeds the limit of %0d (8E)",
+                   ni, nf, slice_index, stretch_name(kind), period, limit);
         end
-        if (period / real'(limit) > worst_ratio) worst_ratio = period / real'(limit);
+        if (stretch_over) over[key] = 1'b1;
+        if (ratio > worst_ratio) worst_ratio = ratio;
+        if (kind != STRETCH_ONE_SLOT && ratio > change_worst_ratio) change_worst_ratio = ratio;
       end
-      if (present) measured++;
-      if (over) failing++;
     end
 
+    // One count for each layout and kind, over every slice it ran on
+    measured = 0;
+    failing = 0;
+    for (kind = 1; kind <= STRETCH_PAIRS; kind++) kind_measured[kind] = 0;
+    for (key = 0; key < 3 * 9 * 5; key++) begin
+      if (present[key]) begin
+        measured++;
+        kind_measured[key / (9 * 5) + 1]++;
+      end
+      if (over[key]) failing++;
+    end
     if (measured == 0) begin
       errors++;
       $display("ERROR: no layout stretch to measure the wave rate on");
     end
-    $display("BENCH rate: %0d layouts measured, %0d over 8E cycles a wave", measured, failing);
+    $display("BENCH rate: %0d layout stretches measured (one slot %0d, alternate %0d, pairs %0d), %0d over 8E cycles a wave",
+             measured, kind_measured[STRETCH_ONE_SLOT], kind_measured[STRETCH_ALTERNATE],
+             kind_measured[STRETCH_PAIRS], failing);
     $display("FIGURE rate_worst_ratio %0.3f", worst_ratio);
+    $display("FIGURE rate_slot_change_worst_ratio %0.3f", change_worst_ratio);
     $display("FIGURE rate_layouts_failing %0d", failing);
   endtask
 
@@ -716,6 +783,11 @@ module atr_tb;
       if (first_beat_count[slice_index] < MAX_WAVES) begin
         first_beats[slice_index][first_beat_count[slice_index]] = cycle;
         first_size[slice_index][first_beat_count[slice_index]] = quads;
+        first_changes[slice_index][first_beat_count[slice_index]] = 0;
+        for (lane = 1; lane < quads; lane++)
+          if (quad_slot_of(lane_queue[slice_index][lane_head[slice_index] + lane]) !=
+              quad_slot_of(lane_queue[slice_index][lane_head[slice_index] + lane - 1]))
+            first_changes[slice_index][first_beat_count[slice_index]]++;
         first_wave[slice_index][first_beat_count[slice_index]] =
           determined && wave_next[slice_index] < wave_length[slice_index] ?
           wave_list[slice_index][wave_next[slice_index]] : -1;

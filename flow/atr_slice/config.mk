@@ -23,12 +23,6 @@ export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(ASAP7_DIR)/lib/NLDM/$(m).
 export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/common/synth_canonicalize.tcl
 export SYNTH_SCRIPT           = $(PROJECT)/flow/common/synth_names.tcl
 
-# The flat unit's request slot and word equal its kept slot and job word
-# (same data and enable, no reset). Both flops of each pair are kept, because
-# the merged pairs left these RTL registers without a partner (run r8).
-export KEEP_REGISTERS = atr_slice_flat*/flat_req_slot atr_slice_flat*/current_slot \
-                        atr_slice_flat*/job_word      atr_slice_flat*/flat_req_word
-
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------

@@ -25,6 +25,7 @@ module bound
 );
 
   logic [1:0] quad_ready;
+  logic       flat_req_valid;
 
   // Functional mode only, so scan_en is held low
   atr_slice u_slice (
@@ -48,7 +49,7 @@ module bound
     .coef_data      (coef_data),
     .coef_credit    (),
     .coef_done      (),
-    .flat_req_valid (),
+    .flat_req_valid (flat_req_valid),
     .flat_req_slot  (),
     .flat_req_word  (),
     .flat_rsp_valid (flat_rsp_valid),
@@ -77,6 +78,26 @@ module bound
   always_comb begin
     if (!started) begin
       assume (!rst_n);
+    end
+  end
+
+  // ==========================================================================
+  // Flat returns only for requests sent
+  // ==========================================================================
+
+  logic [2:0] flat_outstanding = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flat_outstanding <= 3'd0;
+    end else begin
+      flat_outstanding <= flat_outstanding + {2'd0, flat_req_valid} - {2'd0, flat_rsp_valid};
+    end
+  end
+
+  always_comb begin
+    if (flat_outstanding == 3'd0) begin
+      assume (!flat_rsp_valid);
     end
   end
 

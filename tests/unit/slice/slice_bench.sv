@@ -172,32 +172,55 @@ module slice_bench;
   // Flat store
   // ==========================================================================
 
-  // A request in cycle t returns in cycle t + flat_latency, or at a random
-  // latency of 3 to 6 cycles when flat_latency is 0.
+  // Returns come in request order, at most one a cycle. A request sent in
+  // cycle t returns no sooner than t + flat_latency (t + 3 to t + 6 at random
+  // when flat_latency is 0) and no sooner than the cycle after the return
+  // before it. A request is outstanding up to and including its return cycle.
+  localparam int FLAT_OUTSTANDING = 4;
+  localparam int FLAT_QUEUE       = 16;
+
   logic [31:0] flat_store [128][4];
-  int          flat_countdown;
-  logic [63:0] flat_pending;
+  int          flat_due [FLAT_QUEUE];
+  logic [63:0] flat_data [FLAT_QUEUE];
+  int          flat_head;
+  int          flat_count;
+  int          flat_tail;
+  int          flat_most;
+
+  initial flat_most = 0;
 
   always @(posedge clk) begin
     flat_rsp_valid <= 1'b0;
     if (!live) begin
-      flat_countdown <= 0;
+      flat_head  = 0;
+      flat_count = 0;
     end else begin
-      if (flat_countdown == 1) begin
-        flat_rsp_valid <= 1'b1;
-        flat_rsp_data  <= flat_pending;
-      end
-      if (flat_countdown != 0) begin
-        flat_countdown <= flat_countdown - 1;
-      end
+      // Request, counted against those outstanding before this cycle's return
       if (flat_req_valid) begin
-        if (flat_countdown != 0) begin
-          $display("FAIL flat request at cycle %0d with one outstanding", cycle);
+        if (flat_count >= FLAT_OUTSTANDING) begin
+          $display("FAIL flat request at cycle %0d with %0d outstanding", cycle, flat_count);
           errors = errors + 1;
         end
-        flat_countdown <= (flat_latency != 0) ? flat_latency - 1 : 2 + ($urandom % 4);
-        flat_pending   <= {flat_store[flat_req_slot][2*flat_req_word+1],
-                           flat_store[flat_req_slot][2*flat_req_word]};
+        if (flat_count < FLAT_QUEUE) begin
+          flat_tail = (flat_head + flat_count) % FLAT_QUEUE;
+          flat_due[flat_tail]  = cycle + ((flat_latency != 0) ? flat_latency : 3 + ($urandom % 4));
+          flat_data[flat_tail] = {flat_store[flat_req_slot][2*flat_req_word+1],
+                                  flat_store[flat_req_slot][2*flat_req_word]};
+          flat_count = flat_count + 1;
+        end
+        if (flat_count > flat_most) flat_most = flat_count;
+      end
+
+      // Return seen in this cycle
+      if (flat_rsp_valid) begin
+        flat_head  = (flat_head + 1) % FLAT_QUEUE;
+        flat_count = flat_count - 1;
+      end
+
+      // Next return, oldest request first
+      if (flat_count != 0 && flat_due[flat_head] <= cycle + 1) begin
+        flat_rsp_valid <= 1'b1;
+        flat_rsp_data  <= flat_data[flat_head];
       end
     end
   end
@@ -490,6 +513,7 @@ module slice_bench;
     if (window_first >= 0) begin
       $display("FIGURE window first %0d max %0d", window_first, window_max);
     end
+    $display("FIGURE flat_outstanding max %0d", flat_most);
     if (errors != 0) $fatal(1, "FAIL %0d bench errors", errors);
     $display("DONE %0d quads at cycle %0d", quad_total, cycle);
     $finish;
