@@ -3,7 +3,7 @@
 # ============================================================================
 --- rtl/atr_slice.sv
 +++ rtl/atr_slice.sv
-@@ -572,7 +572,6 @@
+@@ -576,7 +576,6 @@
      .write_valid     (coef_write_valid),
      .write_banks     (coef_head.banks),
      .write_address   (coef_head.address),

@@ -3,7 +3,7 @@
 # ============================================================================
 --- tb/atr_tb.sv
 +++ tb/atr_tb.sv
-@@ -672,6 +672,10 @@
+@@ -863,6 +863,10 @@
  
      expected = stat_word(status_next);
      care = 64'hFFFF_FFFF_FFFF_FFFF;
