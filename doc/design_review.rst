@@ -85,8 +85,8 @@ have not been run yet.
      - Slice 0 waits at bank 1 for slot 5 and at bank 2 for slot 6. Both banks
        grant it in one cycle, and one word is lost on its single return port.
      - Medium
-     - One request outstanding per slice, at most one grant per slice in a
-       cycle, returns in request order.
+     - Only the oldest request of each slice asks for a bank, so a slice
+       has at most one grant in a cycle, and returns come in request order.
      - Testbench run ring, whose one-quad flat-only primitives reach all
        four slices.
    * - R6

@@ -224,8 +224,8 @@ Specification.
 
 The bank arbiter grants the quad's two reads and at most one coefficient write
 in one cycle. It pops the quad queue when the head quad's last read is granted.
-A quad with no coefficient read (Ni = 0, or an end marker) is popped once its
-flat request has been sent, or at once when it needs none. In stepping A0 quad
+A quad with no coefficient read (Ni = 0, or an end marker) is popped in its
+first cycle as head, and its flat words are waited for at retirement. In stepping A0 quad
 reads always win a bank, and a write waits while reads hold its bank.
 
 The quad queue holds one quad, which enters from the port register and is the

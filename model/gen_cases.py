@@ -204,10 +204,29 @@ def every_slot(case):
             case.quad(primitives[slot], 2 * slice_index, after=last_beat,
                       gap=100 if number == 0 else 0, timeout=number == 0)
 
+    ring_fill(case, primitives, last_beat)
+
     for slot in range(atr_model.SLOTS):
         for slice_index in range(4):
             case.quad(primitives[slot], 2 * slice_index, after=last_beat,
                       last=slice_index == 3)
+
+
+# Flat-only slots whose two words lie in store banks 0 and 1
+RING_FILL_SLOTS = [slot for slot in range(0, atr_model.SLOTS, 4) if bin(slot).count("1") % 2 == 0]
+RING_FILL_QUADS = 64
+
+
+def ring_fill(case, primitives, loaded):
+    """A new (0, 4) slot in every quad on all four slices at once, so that flat returns fall behind."""
+    # Only the first quad of each slice waits for the quads before it, so the
+    # four slices run the stretch together and their requests keep meeting on
+    # banks 0 and 1.
+    for number in range(RING_FILL_QUADS):
+        for slice_index in range(4):
+            slot = RING_FILL_SLOTS[(number + 4 * slice_index + 1) % len(RING_FILL_SLOTS)]
+            case.quad(primitives[slot], 2 * slice_index, after=loaded,
+                      barrier=2 if number == 0 else 0)
 
 
 # ----------------------------------------------------------------------------
