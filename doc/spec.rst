@@ -237,27 +237,27 @@ leaves the port register, and only when the buffer it writes is writable by
 the cycle in which it becomes head. An assertion in the slice RTL checks in
 every simulation that no quad enters a full queue.
 
-The proofs of ``tests/slice_queue/run.sh`` on the RTL of commit 27b3362 gave
-the results in the following table (``build/slice_queue/i29``, with a limit
+The proofs of ``tests/slice_queue/run.sh`` on the RTL of commit 20b08df gave
+the results in the following table (``build/slice_queue/r17``, with a limit
 of 9,000 s a proof). The SRAM macros and interpolator components are cut out
 and their outputs are free values. The harness holds a quad on port 0 until
 it is accepted, moves the quad on port 1 to port 0 when the quad there is
-accepted, and keeps layouts within Ni = 8 and Nf = 4, as the top does
-(Interface Specification, Quad Ports). That RTL had no follow-on admission
-and no early handover (section 4.6), and the proofs have not been run
-on the RTL that has them.
+accepted, gives two quads of one slot on the two ports one layout, keeps
+layouts within Ni = 8 and Nf = 4, as the top does (Interface Specification,
+Quad Ports), and returns a flat word only for a request sent.
 
 ============================== ========================================= ===================
 Proof                          Method                                    Result
 ============================== ========================================= ===================
-Queue bound, A0                BMC from reset, 36 cycles                 Holds (65 minutes)
-Queue bound, A1 patch          BMC from reset, 36 cycles                 Holds for 32, then
+Queue bound, A0                BMC from reset, 36 cycles                 Holds for 30, then
+                                                                         time-out
+Queue bound, A1 patch          BMC from reset, 36 cycles                 Holds for 25, then
                                                                          time-out
 Quad admitted before its       BMC from reset, 16 cycles                 Reached
 buffer is writable
 ============================== ========================================= ===================
 
-The A1 bound proof was stopped by the limit short of its 36 cycles, so the
+Both bound proofs were stopped by the limit short of their 36 cycles, so the
 script fails. Beyond the cycles that the proofs reach the bound is checked in
 simulation only, by the slice assertion and by the testbench's occupancy
 runs. Each proof gives the opposite verdict on its bad input in
