@@ -185,7 +185,11 @@ their test enable. ``scan_en`` must be low in ``func`` mode. Shift runs at
 100 MHz with the budgets of section 2.4. ``scan_en`` switches between shift
 and capture on shift-clock edges, and its paths to every scan flop and clock
 gate are timed in ``shift`` mode, setup and hold, against its 4,000 ps
-budget. The block has four chains. Chain i
+budget. Slice run r17 meets it (setup +2,985.5 ps at SS). The top does not
+yet: in top run r17 ``scan_en`` reaches ``u_slice3`` 643.8 ps late at SS,
+because the placement stage buffered the top's ``scan_en`` net as a chain of
+about 30 buffers (3.7 ns) rather than a tree (``signoff/pending``, row
+atr_top:slack). The block has four chains. Chain i
 runs from ``scan_in[i]`` through chain i of ``u_slice0``, ``u_slice1``,
 ``u_slice2`` and ``u_slice3`` in that order, then through the top's own flops,
 and ends on the 16 top flops nearest ``scan_out[i]``. The scan flop has only

@@ -1088,14 +1088,14 @@ atr_top    r13j         2            18              r13ja1
 9. Status
 =========
 
-This revision changes the slice's admission rule, adds the follow-on
-admission and the early buffer handover, gives the top's quad queue a
-seventh quad (sections 4.4 to 4.6) and times ``scan_en`` in shift mode.
-Both levels of stepping A0 before it were signed off (slice run r12, top
-run r13j, RTL of commit 55f0fbb). Of this revision, slice run r16 is
-routed with no marker and misses setup by 2.8 ps at SS and hold by 6.2 ps
-at FF, and its ECO round r16e meets both but misses setup on a rerouted
-net of the lower interpolator. The top has not been laid out on it.
+This revision reads the flat words with up to four requests outstanding into
+a ring of 16 words, queues four requests of each slice in the flat store,
+and takes a one-entry follower of another slot with the same layout
+(sections 4.3 and 4.6), so every order of slots keeps the wave period. Both
+levels of stepping A0 were last signed off on the RTL of commit 55f0fbb
+(slice run r12, top run r13j). Of this revision, slice run r17 is routed
+with no marker and misses setup by 23.0 ps at SS and pin slew on one
+118-pin net, and top run r17 is routed with no marker before any ECO round.
 ``signoff/pending`` lists every open item with its figure, and the README
-gives each target's figure with the run that made it. Sizes and margins above
-that name no run are derived or planned.
+gives each target's figure with the run that made it. Sizes and margins
+above that name no run are derived or planned.

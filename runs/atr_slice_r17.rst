@@ -119,4 +119,16 @@ further.
 
 The 96 changed nets were routed with every other wire held in 16 minutes.
 The rule check around them found 109 markers (83 of them corner spacing
-against held wires), and the repair passes routed 150 nets again.
+against held wires, 19 end-of-line keep-outs). The first repair pass routed
+150 nets again and stayed at 14 markers from its 40th to its 49th
+iteration, so the round was stopped after 65 minutes, as the held routing
+of rounds r12a1 and r16f had also failed to converge.
+
+6. ECO Round r17f
+=================
+
+.. code-block:: text
+
+   make slice-eco RUN=r17 ECO_RUN=r17f ECO_ROUTE=full ECO_EDITS=flow/atr_slice/eco_edits.tcl THREADS=7
+
+Round r17f makes r17e's repairs again and routes every net again.

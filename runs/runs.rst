@@ -83,8 +83,11 @@ atr_slice   r15h   ECO final, GDS       4.0       0.0        11.2 / 2.7   0     
 atr_top     r14    global routing       -62.3     -0.30      n/a          0          n/a    n/a        n/a      atr_top_r14.rst
 atr_slice   r16    final                -2.8      -0.005     20.4 / -6.2  0          0      10,216     69,259   atr_slice_r16.rst
 atr_slice   r16e   ECO final, GDS       -67.0     -0.62      19.1 / 2.8   0          0      10,218     n/a      atr_slice_r16.rst
+atr_slice   r17    final, GDS           -23.0     -0.03      12.8 / 3.6   0          0      10,870     73,368   atr_slice_r17.rst
+atr_slice   r17e   ECO (stopped)        -6.7      n/a        15.7 / 5.8   n/a        14     n/a        n/a      atr_slice_r17.rst
 atr_top     r15    global routing       -74.5     -0.32      n/a          0          n/a    n/a        n/a      atr_top_r15.rst
 atr_top     r16    global routing       -50.1     -0.26      n/a          0          n/a    n/a        n/a      atr_top_r16.rst
+atr_top     r17    final, GDS           -28.5     -1.32      n/a / -12.7  0          0      n/a        n/a      atr_top_r17.rst
 =========== ====== ==================== ========= ========== ============ ========== ====== ========== ======== ===================
 
 The databases of every run up to slice r7e and top r8 were on an earlier
@@ -145,7 +148,12 @@ round that routed every net again: SIGNOFF FAIL on setup and pin slew, 26
 checks pass, drc and lvs among them; cells from the plan check of r16).
 The rows of top r15 and r16 give the flow's own figures at global routing,
 r15 on slice r15h's views and the RTL of commit 27b3362, r16 on slice r16's
-views and the RTL of commit 1e348e5.
+views and the RTL of commit 1e348e5. The rows of slice r17 and top r17
+(commit 20b08df, pipelined flat reads) give sign-off's figures on their
+final databases (slice: SIGNOFF FAIL on setup and pin slew, 26 checks
+pass; top: sign-off without drc, before any ECO round, hold at FF). The
+row of slice r17e gives the ECO session's figures on sign-off's extraction
+of r17 and the markers at which its held routing was stopped.
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros
