@@ -70,10 +70,13 @@ branches, mutants 29 of 30 and 18 of 20).
    signoff run signoff/atr_top.toml -D run=r17 -D slice_run=r17 -j 6 --out build/signoff/atr_top_r17 \
      --only lock,design,gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
-Lock, design, size, structure, crossings, placement, equiv, grid,
-parasitics, electrical, corners, rtl, exceptions, constrained, sdc and lvs
-passed. Gatesim and power passed every item of their own and failed only
-on their pending rows, which were then removed. The following failed.
+The run ended in ``SIGNOFF FAIL atr_top`` with 17 checks passed: lock,
+design, size, structure, crossings, placement, equiv, grid, parasitics,
+electrical, corners, rtl, exceptions, constrained, sdc, lvs and routing.
+Antenna was not applicable. Gatesim, power (417.9 mW on the workload run
+at TT, the four slices included) and ir (1.63% against 2.2%) passed every
+item of their own and failed only on their pending rows, which were then
+removed. The following failed.
 
 .. code-block:: text
 

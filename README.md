@@ -45,7 +45,8 @@ Figures below name their run and commit.
 - Top run r17 (`runs/atr_top_r17.rst`), on the flat request queue, is
   routed with no marker; it was built on views of slice r17's clock tree
   database and has had no ECO round. Its sign-off without drc passes lvs,
-  equiv, rtl, structure, electrical, gatesim and power, and fails on setup
+  routing, equiv, rtl, structure, electrical, gatesim, power (417.9 mW) and
+  IR drop (1.63%), and fails on setup
   (-28.5 ps at SS, 126 endpoints from the slices' `quad_ready`), hold
   (-12.7 ps at FF, 4 endpoints), `scan_en` in shift (below), port skew
   (69.2 ps against 47.2 ps) and clock slew (98.1 ps against 60 ps), and on
@@ -115,7 +116,7 @@ measured result.
 | SLVT share | at most 25% of cells | slice 9.3%; top 7.1% on the earlier RTL (plan check) | slice r17, top r13 | met on the slice |
 | Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.77% (213 groups), 12.2 um, all 213 spare flops on chains and ungated leaves; top 2.76%, 18.9 um on the earlier RTL (plan check) | slice r17, top r13 | met on the slice |
 | Flat timing | both levels flat, every link, both modes | not run on this revision; top r13j on slice r12 passed in func and shift at SS and FF | top r13j, slice r12 | open |
-| Static IR drop | 0.8% slice, 2.2% top | slice r17 0.52% (sign-off, 86.4 mW on the workload run at TT); top r17 not yet judged | slice r17; top r17 | met on the slice, open at the top |
+| Static IR drop | 0.8% slice, 2.2% top | slice r17 0.52% (sign-off, 86.4 mW on the workload run at TT); top r17 1.63% (417.9 mW with the four slices) | slice r17; top r17 | met |
 | Clock slew | 60 ps at TT | slice r17 43.8 ps; top r17 98.1 ps | slice r17; top r17 | met on the slice, open at the top |
 | Pin slew | 0.32 ns | slice r17: 53 pins of one 118-pin readout net up to 0.376 ns at FF | slice r17 | open |
 | DRC, LVS, GDS | clean | slice r17: 0 routing markers, drc and lvs pass (sign-off); top r17 routed with 0 markers, lvs passes, drc not yet run | slice r17; top r17 | met on the slice, open at the top |
