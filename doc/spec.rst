@@ -1093,9 +1093,9 @@ a ring of 16 words, queues four requests of each slice in the flat store,
 and takes a one-entry follower of another slot with the same layout
 (sections 4.3 and 4.6), so every order of slots keeps the wave period. Both
 levels of stepping A0 were last signed off on the RTL of commit 55f0fbb
-(slice run r12, top run r13j). Of this revision, slice run r17 is routed
-with no marker and misses setup by 23.0 ps at SS and pin slew on one
-118-pin net, and top run r17 is routed with no marker before any ECO round.
+(slice run r12, top run r13j). Of this revision, slice run r17f is routed
+with no marker and misses only setup, by 6.5 ps at SS on the ready register
+of port 0, and top run r17 is routed with no marker before any ECO round.
 ``signoff/pending`` lists every open item with its figure, and the README
 gives each target's figure with the run that made it. Sizes and margins
 above that name no run are derived or planned.

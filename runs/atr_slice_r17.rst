@@ -131,4 +131,46 @@ of rounds r12a1 and r16f had also failed to converge.
 
    make slice-eco RUN=r17 ECO_RUN=r17f ECO_ROUTE=full ECO_EDITS=flow/atr_slice/eco_edits.tcl THREADS=7
 
-Round r17f makes r17e's repairs again and routes every net again.
+Round r17f makes r17e's repairs again and routes every net again. Routing
+every net took 92 minutes and ended with no marker, and the final stage and
+GDS followed.
+
+.. code-block:: text
+
+   edit   input325 on quad_ni[2]: BUFx12f_ASAP7_75t_SL -> BUFx3_ASAP7_75t_SL
+   repair  slow  setup WNS    -6.7 ps  hold WNS    15.7 ps  hold TNS      0.0 ps
+   repair  slew violations 0  capacitance violations 0  hold violations 0
+   changed: 23 cells moved or resized, 20 new nets, 66 wires destroyed
+   full routing: 5545 s, detailed routing markers: 0
+
+   signoff run signoff/atr_slice.toml -D run=r17f -j 7 --out build/signoff/atr_slice_r17f
+   SIGNOFF FAIL atr_slice (not signed off): 27 passed; failed: slack; open: record
+   fail setup/func/SS: -0.006544 ns (at least 0), quad_ni[2] to upcoming_upper$_SDFF_PN0_/D; 1 of 27377 endpoints miss
+
+The round's sign-off passes 27 checks, drc, lvs, routing, electrical (no
+pin over the slew limit), clocks, equiv, gatesim, power (86.4 mW), ir
+(0.52%), coverage and mutants among them, and fails only on setup at SS,
+by 6.5 ps on one endpoint, the ready register of port 0 from the layout
+input ``quad_ni[2]``. Hold is met at every corner (+13.8 / +7.4 / +5.6 ps
+at SS / TT / FF), setup in shift reads +2,950.5 ps at SS, clock slew
+43.1 ps and port skew 64.6 ps. Unlike r16e, the full reroute left the large
+nets' timing as r17's extraction read it.
+
+Every cell on the missing path is SLVT already, from the port buffer to the
+last OA21 before the register. A swap round on r17f
+(``make slice-eco RUN=r17f ECO_RUN=r17g ECO_ROUTE=swap``) found no cell to
+swap on it and was stopped before its final stage. The remaining 6.5 ps
+must come from the logic between the layout inputs of port 1 and the ready
+register, or from the capture clock of that register, in a later round.
+
+The figures of the three databases are compared in the following table.
+
+=============================== ===================== ===================== =====================
+Figure                          r17                   r17e (own figures)    r17f
+=============================== ===================== ===================== =====================
+Setup at SS (ps)                -23.0 (2 endpoints)   -6.7                  -6.5 (1 endpoint)
+Hold at FF (ps)                 +3.6                  +5.8                  +5.6
+Pins over the 0.32 ns slew      53 (FF)               0                     0
+Routing markers                 0                     14 (stopped)          0
+Sign-off checks passed          26                    n/a                   27
+=============================== ===================== ===================== =====================

@@ -96,3 +96,35 @@ the slice clock insertion that the clock tree balanced against (section 1),
 and the LEF difference from the early views, so the next top run starts
 from floorplan on the routed slice's views, with the ``scan_en`` net
 buffered as a tree before placement repair.
+
+4. Flat Timing
+==============
+
+Flat timing read both levels' final netlists with sign-off's extraction of
+each (top r17, slice r17), every slice's SPEF under its instance path.
+
+.. code-block:: text
+
+   make flat-timing RUN=r17 SLICE_RUN=r17 THREADS=4
+   flat timing: FAIL func/slow setup -18.4 ps (41 endpoints), func/fast hold -12.7 ps (4 endpoints),
+                shift/slow setup -847.1 ps (4184 endpoints), shift/fast hold -12.7 ps (4 endpoints)
+
+The results by link are given in the following table, in picoseconds.
+
+=================== ============ ============ ============== ==============
+Link                func, SS     func, FF     shift, SS      shift, FF
+                    setup        hold         setup          hold
+=================== ============ ============ ============== ==============
+Top to slice        +28.7        +18.8        -847.1         +18.8
+Slice to top        -18.4        +1.5         +9,038.6       +1.5
+Slice to slice      +232.8       +137.8       +9,289.8       +137.8
+Inside a slice      +0.8         +8.0         +9,057.8       +8.0
+All                 -18.4        -12.7        -847.1         -12.7
+=================== ============ ============ ============== ==============
+
+The shift miss is the top's ``scan_en`` chain of section 3, which flat
+timing sees at the scan enables inside the slices (4,184 endpoints). The
+hold misses are the top's own quad queue paths of section 3. Inside the
+slices flat timing reads +0.8 ps of setup at SS, where the slice's own
+sign-off read -23.0 ps on the port-1 layout input; the flat figure times
+that input from the top's register rather than from the port budget.

@@ -85,6 +85,7 @@ atr_slice   r16    final                -2.8      -0.005     20.4 / -6.2  0     
 atr_slice   r16e   ECO final, GDS       -67.0     -0.62      19.1 / 2.8   0          0      10,218     n/a      atr_slice_r16.rst
 atr_slice   r17    final, GDS           -23.0     -0.03      12.8 / 3.6   0          0      10,870     73,368   atr_slice_r17.rst
 atr_slice   r17e   ECO (stopped)        -6.7      n/a        15.7 / 5.8   n/a        14     n/a        n/a      atr_slice_r17.rst
+atr_slice   r17f   ECO final, GDS       -6.5      -0.007     13.8 / 5.6   0          0      10,874     73,388   atr_slice_r17.rst
 atr_top     r15    global routing       -74.5     -0.32      n/a          0          n/a    n/a        n/a      atr_top_r15.rst
 atr_top     r16    global routing       -50.1     -0.26      n/a          0          n/a    n/a        n/a      atr_top_r16.rst
 atr_top     r17    final, GDS           -28.5     -1.32      n/a / -12.7  0          0      n/a        n/a      atr_top_r17.rst
@@ -153,7 +154,9 @@ views and the RTL of commit 1e348e5. The rows of slice r17 and top r17
 final databases (slice: SIGNOFF FAIL on setup and pin slew, 26 checks
 pass; top: sign-off without drc, before any ECO round, hold at FF). The
 row of slice r17e gives the ECO session's figures on sign-off's extraction
-of r17 and the markers at which its held routing was stopped.
+of r17 and the markers at which its held routing was stopped, and the row
+of r17f sign-off's figures after that round's repairs with every net routed
+again (SIGNOFF FAIL on setup alone, 27 checks pass).
 
 Area is the standard-cell area, except for atr_slice r1, whose figure is the
 floorplan's design area with macros. Cells are standard cells, macros

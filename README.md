@@ -32,16 +32,16 @@ Figures below name their run and commit.
   29 of 30 and 18 of 20, the new survivor shown equivalent in
   `tb/README.rst`, Ring Room Term).
 - Slice run r17 (`runs/atr_slice_r17.rst`) is routed with no marker. Its
-  sign-off passes 26 checks, drc, lvs, gatesim, power (86.4 mW), IR drop
-  (0.52%) and hold at every corner among them, and fails on setup, -23.0 ps
-  at SS on 2 endpoints from the port-1 layout input through two hold
-  buffers into `held_single`, and on pin slew, 53 pins of one 118-pin
-  readout net up to 0.376 ns at FF. Its plan check and A1 reserve check
-  (245.3 ps) pass. ECO round r17e repaired both on its own figures (setup
-  at SS -6.7 ps, no slew miss) but its routing with every other wire held
-  stayed at 14 markers and was stopped. Round r17f makes the same repairs
-  and routes every net again; it had not finished when these figures were
-  written.
+  sign-off passes 26 checks and fails on setup (-23.0 ps at SS) and on pin
+  slew (53 pins of one 118-pin readout net). Its ECO round r17f, which
+  repaired both and routed every net again, passes 27 checks of sign-off,
+  drc, lvs, routing, electrical, clocks, equiv, gatesim, power (86.4 mW),
+  IR drop (0.52%), coverage and mutants among them, and fails only on setup
+  at SS, by 6.5 ps on one endpoint, the ready register of port 0 from the
+  layout input `quad_ni[2]`, on a path of SLVT cells alone. Hold is met at
+  every corner (+5.6 ps at FF). The plan check and A1 reserve check (245.3
+  ps) pass on r17. A round with held routing (r17e) stayed at 14 markers
+  and was stopped, and a swap round on r17f found no cell to swap.
 - Top run r17 (`runs/atr_top_r17.rst`), on the flat request queue, is
   routed with no marker; it was built on views of slice r17's clock tree
   database and has had no ECO round. Its sign-off without drc passes lvs,
@@ -104,8 +104,8 @@ measured result.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 0.943 ns | slack at least 0 | slice r17: -23.0 ps on 2 endpoints (port-1 layout input through two hold buffers to `held_single`); top r17 -28.5 ps on 126 endpoints before any ECO round | slice r17; top r17 | open |
-| Hold at SS and FF | slack at least 0 | slice r17: +12.8 / +6.9 / +3.6 ps at SS / TT / FF; top r17 -12.7 ps at FF on 4 endpoints | slice r17; top r17 | met on the slice, open at the top |
+| Setup at SS, 0.943 ns | slack at least 0 | slice r17f: -6.5 ps on 1 endpoint (`quad_ni[2]` to the ready register, SLVT cells alone; r17 -23.0 ps); top r17 -28.5 ps on 126 endpoints before any ECO round | slice r17f, r17; top r17 | open |
+| Hold at SS and FF | slack at least 0 | slice r17f: +13.8 / +7.4 / +5.6 ps at SS / TT / FF; top r17 -12.7 ps at FF on 4 endpoints | slice r17f; top r17 | met on the slice, open at the top |
 | Scan shift, 100 MHz | timed in mode `shift`, `scan_en` at its 4,000 ps budget | slice r17 with `scan_en` timed: setup +2,985.5 ps at SS, hold met; top r17 misses by 643.8 ps at SS (a buffer chain on `scan_en`). Shift simulation through all four chains passed on slice r12 and top r13i, and has not run on this revision | slice r17; top r17 | met on the slice, open at the top |
 | Port budgets | 380 / 425 / 470 ps, slice 470 ps | slice r17: constrained, sdc and clocks pass, port skew 64.0 ps at SS against 5% of the period; top r17 port skew 69.2 ps against 47.2 ps | slice r17, top r17 | met on the slice, open at the top |
 | Sustained rate | 8E cycles a wave for every layout (E entries a quad), 48 for twelve components | all 44 layouts at 8E on one slot and with two slots in turn and in runs of two (132 stretches), worst ratio 1.000, twelve components at 48 | bench `+test=workload`, RTL of commit 20b08df (sign-off `bench` at both levels) | met in simulation |
@@ -115,22 +115,23 @@ measured result.
 | Routing layers | slice M2 to M6, top M2 to M7, M8 and M9 power | as planned at both levels (plan check) | slice r15, top r13 | met |
 | SLVT share | at most 25% of cells | slice 9.3%; top 7.1% on the earlier RTL (plan check) | slice r17, top r13 | met on the slice |
 | Spare groups | at least 2%, every cell within 25 um, flops on ungated leaves and chains | slice 2.77% (213 groups), 12.2 um, all 213 spare flops on chains and ungated leaves; top 2.76%, 18.9 um on the earlier RTL (plan check) | slice r17, top r13 | met on the slice |
-| Flat timing | both levels flat, every link, both modes | not run on this revision; top r13j on slice r12 passed in func and shift at SS and FF | top r13j, slice r12 | open |
+| Flat timing | both levels flat, every link, both modes | top r17 on slice r17 (`make flat-timing`): func setup -18.4 ps at SS (slice to top), hold -12.7 ps at FF (top quad queue), shift setup -847.1 ps at SS (the top's `scan_en` chain into the slices); inside the slices setup +0.8 ps and hold +8.0 ps | top r17, slice r17 | open |
 | Static IR drop | 0.8% slice, 2.2% top | slice r17 0.52% (sign-off, 86.4 mW on the workload run at TT); top r17 1.63% (417.9 mW with the four slices) | slice r17; top r17 | met |
 | Clock slew | 60 ps at TT | slice r17 43.8 ps; top r17 98.1 ps | slice r17; top r17 | met on the slice, open at the top |
-| Pin slew | 0.32 ns | slice r17: 53 pins of one 118-pin readout net up to 0.376 ns at FF | slice r17 | open |
-| DRC, LVS, GDS | clean | slice r17: 0 routing markers, drc and lvs pass (sign-off); top r17 routed with 0 markers, lvs passes, drc not yet run | slice r17; top r17 | met on the slice, open at the top |
+| Pin slew | 0.32 ns | slice r17f: no pin over at any corner (r17: 53 pins of one 118-pin readout net); top r17: electrical passes | slice r17f, r17; top r17 | met |
+| DRC, LVS, GDS | clean | slice r17 and r17f: 0 routing markers, drc and lvs pass (sign-off); top r17 routed with 0 markers, lvs passes, drc not judged yet | slice r17, r17f; top r17 | met on the slice, open at the top |
 | A1 grant and pop reserve (R13) | 200 ps | 245.3 ps (`make check-reserve`, extracted final database) | slice r17 | met |
 | Cell count | 30,000 a slice, 18,000 top, planned | 73,368 a slice placed (sign-off placement) | slice r17 | far over the plan |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | slice 99.64% lines, 100% branches, mutants 29 of 30 and 17 of 20; top 99.80%, 100%, 29 of 30 and 18 of 20 | sign-off on the RTL of commit 20b08df (slice r17, `build/signoff/atr_top_rtl17`) | met |
 | A1 stepping | metal-only, equivalent, signed off | not mapped on this revision; on the RTL of commit 55f0fbb slice t2a1 missed setup by 152.0 ps on the pop cone and M1 by 63 XOR shapes, top r13ja1 missed setup by 21.8 ps into the A1 slice's `rst_n` | slice t2a1, top r13ja1 | open |
 
-Open work, in order: slice round r17f (every net routed again) signed off,
-with a swap round (`ECO_ROUTE=swap`, which now mends small setup misses as
-well as hold) if setup is still short, and its views; the top built again
+Open work, in order: the last 6.5 ps of slice setup on the ready register
+of port 0 (its path is SLVT throughout, so it needs a change of the logic
+or of the register's clock), then the slice's views; the top built again
 from floorplan on those views, with `scan_en` buffered as a tree, then its
-ECO round and sign-off; flat timing, the scan shift simulation and the top's
-plan check on this revision; the twelve-component window with two withheld
+ECO round, drc and sign-off; flat timing passing on them (top r17 on slice
+r17 fails it, `runs/atr_top_r17.rst`); the scan shift simulation and the
+top's plan check on this revision; the twelve-component window with two withheld
 reads in occupancy mode 2; the queue-bound BMC to its 36 cycles; A1 mapped
 on the new databases; then release 1.0 from one `make signoff` on a clean
 checkout. The A1 mapping scripts (`eco/a1_*.tcl`, `make a1-slice-map` and
